@@ -34,7 +34,7 @@ MACRO_LEFS := $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
 MACRO_GDS := $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
 else
 MACRO_LEFS := $(PARTITION_OUT)/fld_sector.lef
-MACRO_GDS := $(PARTITION_OUT)/6_final.gds
+MACRO_GDS := $(PARTITION_OUT)/7_eco.gds
 endif
 export MACRO_LEFS MACRO_GDS
 
@@ -56,7 +56,7 @@ define inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(@F) changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route finish gds eco views views-eco abstract check check-faults ci-flow clean FORCE
+.PHONY: synth floorplan place cts route finish gds eco views abstract check check-faults ci-flow clean FORCE
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -112,11 +112,15 @@ $(OUT)/3_place.odb: $(OUT)/3_place.inputs
 	$(call TIME,place) $(OPENROAD) -log $(OUT)/3_2_place.log flow/place.tcl
 
 # Clock tree and timing repair
+# The top, timed one corner a session, repairs hold at the fast corner in a second session
+FAST_HOLD := $(if $(filter fld_top,$(LEVEL)),flow/hold_fast.tcl)
+
 $(OUT)/4_cts.inputs: $(OUT)/3_place.odb FORCE
-	$(call inputs,$< flow/common.tcl flow/cts.tcl $(CFG) $(SDC) $(HOOKS))
+	$(call inputs,$< flow/common.tcl flow/cts.tcl $(FAST_HOLD) $(CFG) $(SDC) $(HOOKS))
 
 $(OUT)/4_cts.odb: $(OUT)/4_cts.inputs
 	$(call TIME,cts) $(OPENROAD) -log $(OUT)/4_cts.log flow/cts.tcl
+	$(if $(FAST_HOLD),$(call TIME,hold_fast) env CORNERS=fast $(OPENROAD) -log $(OUT)/4_hold_fast.log $(FAST_HOLD))
 
 # Global and detailed routing
 $(OUT)/5_route.inputs: $(OUT)/4_cts.odb FORCE
@@ -162,10 +166,11 @@ $(OUT)/7_eco.gds: $(OUT)/7_eco.odb flow/gds.py
 	mv $(ECO_GDS_DIR)/6_final.gds $@
 	@tail -3 $(OUT)/7_eco_gds.log
 
-# Partition views for the top, from the routed partition, one corner a session
+# Partition views for the top, from the partition's ECO database, one corner a session
+# The top takes the partition that signs off: its views, its netlist and its GDS all come from 7_eco.
 $(PARTITION_OUT)/abstract.inputs: FORCE
-	+$(MAKE) LEVEL=fld_sector finish
-	$(call inputs,$(PARTITION_OUT)/6_final.odb $(PARTITION_OUT)/6_final.spef flow/common.tcl flow/abstract.tcl constraints/fld_sector.func.sdc)
+	+$(MAKE) LEVEL=fld_sector eco
+	$(call inputs,$(PARTITION_OUT)/7_eco.odb $(PARTITION_OUT)/7_eco.spef flow/common.tcl flow/abstract.tcl constraints/fld_sector.func.sdc)
 
 $(PARTITION_OUT)/fld_sector.lef: $(PARTITION_OUT)/abstract.inputs
 	$(call TIME,abstract_slow) env LEVEL=fld_sector BUILD_DIR=$(PARTITION_OUT) CORNERS=slow $(OPENROAD) -log $(PARTITION_OUT)/7_abstract_slow.log flow/abstract.tcl
@@ -173,17 +178,6 @@ $(PARTITION_OUT)/fld_sector.lef: $(PARTITION_OUT)/abstract.inputs
 	$(call TIME,abstract_fast) env LEVEL=fld_sector BUILD_DIR=$(PARTITION_OUT) CORNERS=fast $(OPENROAD) -log $(PARTITION_OUT)/7_abstract_fast.log flow/abstract.tcl
 
 $(PARTITION_OUT)/fld_sector_slow.lib $(PARTITION_OUT)/fld_sector_fast.lib $(PARTITION_OUT)/fld_sector_typ.lib: $(PARTITION_OUT)/fld_sector.lef
-
-# Partition views from the ECO database, kept in build/eco/views beside those of 6_final
-ECO_VIEWS_DIR := build/eco/views
-
-views-eco: $(PARTITION_OUT)/7_eco.odb
-	@mkdir -p $(ECO_VIEWS_DIR)
-	ln -sf $(abspath $(PARTITION_OUT)/7_eco.odb) $(ECO_VIEWS_DIR)/6_final.odb
-	ln -sf $(abspath $(PARTITION_OUT)/7_eco.spef) $(ECO_VIEWS_DIR)/6_final.spef
-	for corner in slow typ fast; do \
-	  env LEVEL=fld_sector BUILD_DIR=$(ECO_VIEWS_DIR) CORNERS=$$corner $(OPENROAD) -log $(ECO_VIEWS_DIR)/abstract_$$corner.log flow/abstract.tcl || exit 1; \
-	done
 
 # Checks
 CHECK_DB ?= $(OUT)/3_1_global.odb
@@ -206,6 +200,49 @@ check-faults: build/fld_sector/3_1_global.odb
 ci-flow:
 	$(MAKE) LEVEL=fld_sector build/fld_sector/3_1_global.odb
 	$(MAKE) LEVEL=fld_sector check
+
+# Whole sign-off: both levels to GDS, sign-off of each, then the project's own checks
+# The partition's sign-off runs beside the top's layout. Each verdict is kept in
+# build/signoff/<level>.log, and the target fails at the end unless every one passed.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_TOP_JOBS ?= 12
+SIGNOFF_DIR := build/signoff
+.PHONY: signoff signoff-sector signoff-top top-layout signoff-summary
+
+signoff:
+	@mkdir -p $(SIGNOFF_DIR)
+	$(MAKE) LEVEL=fld_sector eco
+	$(MAKE) -j2 signoff-sector top-layout
+	$(MAKE) signoff-top
+	-$(MAKE) own-checks > $(SIGNOFF_DIR)/own_checks.log 2>&1; echo $$? > $(SIGNOFF_DIR)/own_checks.status
+	$(MAKE) signoff-summary
+
+top-layout:
+	$(MAKE) LEVEL=fld_top gds
+
+signoff-sector:
+	@mkdir -p $(SIGNOFF_DIR)
+	-signoff run signoff/fld_sector.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/fld_sector > $(SIGNOFF_DIR)/fld_sector.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/fld_sector.status
+	@tail -1 $(SIGNOFF_DIR)/fld_sector.log
+
+signoff-top:
+	@mkdir -p $(SIGNOFF_DIR)
+	-signoff run signoff/fld_top.toml -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_DIR)/fld_top > $(SIGNOFF_DIR)/fld_top.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/fld_top.status
+	@tail -1 $(SIGNOFF_DIR)/fld_top.log
+
+# A missing log or status is a failure, never a pass
+signoff-summary:
+	@status=0; \
+	for level in fld_sector fld_top; do \
+	  verdict=$$(tail -1 $(SIGNOFF_DIR)/$$level.log 2>/dev/null); \
+	  echo "$$level: $${verdict:-no verdict}"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1;; esac; \
+	done; \
+	echo "own checks: $$(grep -h '^PASS: own checks\|^FAIL: own checks' $(SIGNOFF_DIR)/own_checks.log 2>/dev/null || echo 'no result')"; \
+	grep -q '^PASS: own checks' $(SIGNOFF_DIR)/own_checks.log 2>/dev/null || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/fld_sector build/fld_top build/faults

@@ -11,10 +11,10 @@ ci: ci-model ci-bench ci-flow check-faults ci-early
 ci-model:
 	python3 -m pytest model -q
 
-# Run the bench on the RTL at both levels, with mutants
+# Run the bench on the RTL at both levels, with coverage and mutants
 ci-bench:
-	signoff run signoff/fld_sector.toml --only lock,design,bench,mutants -j 12 --out $(SIGNOFF_OUT)/ci_sector_bench
-	signoff run signoff/fld_top.toml --only lock,design,bench,mutants -j 12 --out $(SIGNOFF_OUT)/ci_top_bench
+	signoff run signoff/fld_sector.toml --only lock,design,bench,coverage,mutants -j 12 --out $(SIGNOFF_OUT)/ci_sector_bench
+	signoff run signoff/fld_top.toml --only lock,design,bench,coverage,mutants -j 12 --out $(SIGNOFF_OUT)/ci_top_bench
 
 # Write partition views from the placed partition, which serve checks that read no delay
 ci-views:

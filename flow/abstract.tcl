@@ -3,8 +3,8 @@
 source flow/common.tcl
 set corner [lindex $corners 0]
 
-# Take the routed partition, or for early constraint checks a placed one
-set view_source 6_final
+# Take the partition's ECO database, or for early constraint checks a placed one
+set view_source 7_eco
 if {[info exists ::env(VIEW_SOURCE)]} {
   set view_source $::env(VIEW_SOURCE)
 }
@@ -28,8 +28,8 @@ unset_timing_derate
 # Read the parasitics extracted from the routed partition
 # A placed partition has no tree and no extraction, so its view serves only checks that read no
 # delay, such as the early constraint check in CI.
-if {$view_source eq "6_final"} {
-  read_spef $out/6_final.spef
+if {[file exists $out/$view_source.spef]} {
+  read_spef $out/$view_source.spef
 } else {
   estimate_parasitics -placement
 }

@@ -107,6 +107,8 @@ set clock_pad_delay 0.15
 # Repair hold at the slow corner with room for the fast one, which read up to 0.1 ns worse on
 # flop-to-flop scan paths, since each session times one corner
 set hold_margin 0.15
+# The fast corner gets its own session after the tree (flow/hold_fast.tcl)
+set fast_hold_margin 0.05
 
 # Routing
 # Leave Metal3 to Metal5 whole, since every horizontal top-level wire runs in the south or north channel.

@@ -54,6 +54,69 @@ for {set round 1} {$round <= $antenna_iterations && [check_antennas]} {incr roun
   repair_antennas -iterations 1
   detailed_route {*}$detail_args
 }
+
+# Reroute the nets that the router's last markers name
+# At the top a few markers can stay through every later round (one from round 14 to 32 in an
+# earlier run). Routing those nets again from their guides, with every other wire kept, ends them
+# sooner than further rounds over the whole die.
+proc marker_nets {block report} {
+  set category [$block findMarkerCategory DRC]
+  set nets {}
+  if {$category eq "NULL" || $category eq ""} {
+    return $nets
+  }
+  $category writeTR $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source $sources {
+      set net NULL
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet $name]
+      } elseif {[regexp {^iterm:(.+)/([^/]+)$} $source -> inst_name pin]} {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL"} {
+          set net [[$inst findITerm $pin] getNet]
+        }
+      } elseif {[regexp {^bterm:(.+)$} $source -> name]} {
+        set net [[$block findBTerm $name] getNet]
+      }
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+proc marker_count {block} {
+  set category [$block findMarkerCategory DRC]
+  if {$category eq "NULL" || $category eq ""} {
+    return 0
+  }
+  return [$category getMarkerCount]
+}
+if {![info exists marker_rounds]} {
+  set marker_rounds 3
+}
+set block [ord::get_db_block]
+for {set round 1} {$round <= $marker_rounds && [marker_count $block] > 0} {incr round} {
+  set nets [marker_nets $block $out/5_route_markers_$round.rpt]
+  puts "Marker repair, round $round: [marker_count $block] markers on [llength $nets] signal nets"
+  if {![llength $nets]} {
+    break
+  }
+  foreach net $nets {
+    puts "  rerouting [$net getName]"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route {*}$detail_args
+}
+puts "Router markers after routing: [marker_count $block]"
+
 check_antennas -report_file $out/5_route_antennas.rpt
 if {[info exists route_post_script]} {
   source $route_post_script

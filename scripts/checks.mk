@@ -129,7 +129,7 @@ fault-floorplan-figures:
 
 fault-scan-shift:
 	@mkdir -p $(FAULT_WORK)
-	python3 tests/faults/scan_enable_tied_low.py $(or $(SECTOR_NETLIST),build/fld_sector/6_final.v) $(FAULT_WORK)/fld_sector_tied_low.v
+	python3 tests/faults/scan_enable_tied_low.py $(or $(SECTOR_NETLIST),build/fld_sector/7_eco.v) $(FAULT_WORK)/fld_sector_tied_low.v
 	-@SECTOR_NETLIST=$(FAULT_WORK)/fld_sector_tied_low.v WORK_DIR=$(FAULT_WORK)/scan_shift \
 	  $(RUN_CHECK) $(FAULT_WORK)/scan-shift.log $(SIM_TIMEOUT) scripts/scan_shift.sh fld_sector
 	$(call expect_failure,scan-shift)

@@ -39,7 +39,7 @@ foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 
 # Link the top with the partition netlist
 set top_netlist [require_file [setting TOP_NETLIST build/fld_top/6_final.v]]
-set sector_netlist [require_file [setting SECTOR_NETLIST build/fld_sector/6_final.v]]
+set sector_netlist [require_file [setting SECTOR_NETLIST build/fld_sector/7_eco.v]]
 puts "Reading $sector_netlist"
 read_verilog $sector_netlist
 puts "Reading $top_netlist"
@@ -61,9 +61,12 @@ foreach sector $sectors {
 puts "Linked fld_top with [join [lmap sector $sectors {get_full_name $sector}] {, }] as netlists"
 
 # Read the parasitics of both levels
+# These are the SPEF files that sign-off extracted and scaled for the corner, so that both read the same RC.
 set suffix [string toupper $corner]
-set top_spef [require_file [setting TOP_SPEF_$suffix build/fld_top/6_final_$corner.spef]]
-set sector_spef [require_file [setting SECTOR_SPEF_$suffix build/fld_sector/6_final_$corner.spef]]
+array set rc_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set signoff_dir [setting SIGNOFF_DIR build/signoff]
+set top_spef [require_file [setting TOP_SPEF_$suffix $signoff_dir/fld_top/parasitics/$rc_corner($corner).spef]]
+set sector_spef [require_file [setting SECTOR_SPEF_$suffix $signoff_dir/fld_sector/parasitics/$rc_corner($corner).spef]]
 puts "Reading $top_spef"
 if {![read_spef $top_spef]} {
   error "could not read $top_spef"

@@ -16,7 +16,7 @@ set lines {}
 
 # Measure partition utilization
 set utilization_target 52.0
-set sector_db [setting SECTOR_DB build/fld_sector/6_final.odb]
+set sector_db [setting SECTOR_DB build/fld_sector/7_eco.odb]
 if {![file readable $sector_db]} {
   error "missing $sector_db"
 }

@@ -31,7 +31,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "fld_sector"
 lef = "$views/fld_sector.lef"
-gds = "build/fld_sector/6_final.gds"
+gds = "build/fld_sector/7_eco.gds"
 lib = { slow = "$views/fld_sector_slow.lib", typical = "$views/fld_sector_typ.lib", fast = "$views/fld_sector_fast.lib" }
 
 # Scan
