@@ -244,6 +244,14 @@ signoff-summary:
 	grep -q '^PASS: own checks' $(SIGNOFF_DIR)/own_checks.log 2>/dev/null || status=1; \
 	exit $$status
 
+# Layout pictures of both levels for runs/, from the databases that sign off
+.PHONY: pictures
+pictures:
+	env QT_QPA_PLATFORM=offscreen PICTURE_DB=build/fld_sector/7_eco.odb PICTURE=runs/fld_sector/layout.png \
+	  openroad -no_init -gui -exit scripts/layout_picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DB=build/fld_top/6_final.odb PICTURE=runs/fld_top/layout.png \
+	  openroad -no_init -gui -exit scripts/layout_picture.tcl
+
 clean:
 	rm -rf build/fld_sector build/fld_top build/faults
 

@@ -52,16 +52,16 @@ parasitics.
      - Default
      - Variable
    * - netlists
-     - ``build/fld_top/6_final.v``, ``build/fld_sector/6_final.v``
+     - ``build/fld_top/6_final.v``, ``build/fld_sector/7_eco.v``
      - ``TOP_NETLIST``, ``SECTOR_NETLIST``
    * - top parasitics
-     - ``build/fld_top/6_final_slow.spef``, ``build/fld_top/6_final_fast.spef``
+     - ``slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef`` in ``build/signoff/fld_top/parasitics``
      - ``TOP_SPEF_SLOW``, ``TOP_SPEF_FAST``
    * - partition parasitics
-     - ``build/fld_sector/6_final_slow.spef``, ``build/fld_sector/6_final_fast.spef``
+     - the same names in ``build/signoff/fld_sector/parasitics``
      - ``SECTOR_SPEF_SLOW``, ``SECTOR_SPEF_FAST``
    * - databases
-     - ``build/fld_top/6_final.odb``, ``build/fld_sector/6_final.odb``
+     - ``build/fld_top/6_final.odb``, ``build/fld_sector/7_eco.odb``
      - ``TOP_DB``, ``SECTOR_DB``
    * - sign-off reports
      - ``build/signoff/fld_top/report.json``, ``build/signoff/fld_sector/report.json``
@@ -74,8 +74,9 @@ parasitics.
      - ``RTL_DIR``
 
 The slow parasitics must be extracted with maximum RC and the fast ones with minimum RC. The
-finish stage writes a single ``6_final.spef`` from the nominal extraction rules. You can point both
-corner variables at it, but the corners then differ only in their cell views.
+defaults are the files that each level's sign-off run extracted and scaled for its corners, so
+the own checks read the same RC as sign-off and run after it (``make signoff`` orders them so).
+``SIGNOFF_DIR`` moves all four defaults to another sign-off folder.
 
 Flat timing
 -----------

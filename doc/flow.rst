@@ -18,8 +18,10 @@ You run a stage with make, for example::
     make place LEVEL=fld_top
     make ci-flow
 
-The top's targets depend on the partition's views, which are written from the routed partition,
-so ``make place LEVEL=fld_top`` first brings the partition up to ``finish``. Make decides by content: before each stage it writes
+The top's targets depend on the partition's views, which are written from the partition's ECO
+database (``7_eco``), so ``make place LEVEL=fld_top`` first brings the partition up to ``eco``.
+The top sees the same partition that signs off: its views, its netlist in the project's flat
+checks and its GDS all come from ``7_eco``. Make decides by content: before each stage it writes
 ``build/<level>/<stage>.inputs`` with the hashes of the stage's scripts, settings, constraints and
 input checkpoint, and touches that file only when a hash changes. A stage whose inputs are
 unchanged is skipped even when its files are newer.
@@ -43,7 +45,7 @@ peak memory of each stage are appended to ``build/<level>/runtime.txt``.
      - ``global_place.tcl`` (with ``scan_stitch.tcl``), ``place.tcl``
      - ``3_1_global.odb``, ``3_place.odb``
    * - ``cts``
-     - ``cts.tcl``
+     - ``cts.tcl``; at the top also ``hold_fast.tcl``
      - ``4_cts.odb``
    * - ``route``
      - ``route.tcl``
@@ -58,7 +60,7 @@ peak memory of each stage are appended to ``build/<level>/runtime.txt``.
      - ``eco.tcl``, then ``gds.py``
      - ``7_eco.odb``, ``7_eco.def``, ``7_eco.v``, ``7_eco.spef``, ``7_eco.gds``
    * - ``views`` (or ``abstract``)
-     - ``abstract.tcl``, one session per corner
+     - ``abstract.tcl`` on ``7_eco``, one session per corner
      - ``fld_sector.lef``, ``fld_sector_slow.lib``, ``fld_sector_typ.lib``, ``fld_sector_fast.lib``
    * - ``check``
      - ``scripts/check_floorplan.tcl``
@@ -66,6 +68,9 @@ peak memory of each stage are appended to ``build/<level>/runtime.txt``.
    * - ``ci-flow``
      - the partition through global placement, then ``check``
      - none
+   * - ``signoff``
+     - both levels to GDS, ``signoff run`` on each, then ``make own-checks``
+     - ``build/signoff/<level>/`` and the verdicts in ``build/signoff/<level>.log``
 
 Settings by stage
 -----------------
@@ -177,7 +182,9 @@ on the 6 nearest tree buffers, and keeps the one whose arrival is closest to tho
 
 With the tree built, the constraints are read again with ``::clock_tree_built`` set, so that the
 port budgets count from the mean clock arrival. Setup is then repaired at the slow corner and hold
-at both corners, with margins of 0.05 ns, and the cells are legalized. Note that the flow times
+at both corners, with margins of 0.05 ns, and the cells are legalized. The top times one corner
+a session (``CORNERS`` = slow), so ``hold_fast.tcl`` then repairs hold at the fast corner in a second
+session on the same checkpoint, with ``fast_hold_margin`` (0.05 ns). Note that the flow times
 on nominal RC and sign-off on max RC at the slow corner, which costs the worst paths about 0.19 ns
 (``runs/fld_sector/route_signoff.rst``). The hooks
 ``cts_pre_script`` and ``cts_post_script`` are sourced around ``clock_tree_synthesis`` when a level
@@ -193,8 +200,11 @@ because routing moves the SRAM clock pins against their input registers by up to
 SRAMs' hold times are 0.9 ns. Antennas are repaired on the global routes, and again after
 detailed routing for up to ``antenna_iterations`` rounds. The detailed router runs with a fixed
 seed and the pinned thread count. ``5_1_global_slack.rpt`` gives slack on the global routes, and
-``5_route_drc.rpt`` the router's remaining markers. ``route_pre_script`` and
-``route_post_script`` are the hooks.
+``5_route_drc.rpt`` the router's remaining markers. A level may cap the detailed router's
+rounds with ``detailed_route_iterations`` (the top stops at 24). After the router, the nets that
+its remaining markers name (``5_route_markers_<round>.rpt``) lose their wires and are routed again
+from their guides, every other wire kept, for up to ``marker_rounds`` rounds (3), and the log ends
+with the count of markers left. ``route_pre_script`` and ``route_post_script`` are the hooks.
 
 Finishing
 ~~~~~~~~~
@@ -225,7 +235,7 @@ partition's sign-off configuration names ``7_eco.odb`` and ``7_eco.gds``.
 Timing views
 ~~~~~~~~~~~~
 
-The views are written from ``6_final.odb`` and its SPEF, one corner per OpenROAD session, because
+The views are written from ``7_eco.odb`` and its SPEF, one corner per OpenROAD session, because
 with several corners loaded the fast view gets the slow corner's clock-to-output. The session
 reads the functional constraints with ``::timing_view`` set, which leaves the clock port without a
 driving cell (``write_timing_model`` would otherwise add it to every arc). Case analysis and derates
