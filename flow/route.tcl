@@ -49,7 +49,11 @@ if {[info exists detailed_route_iterations]} {
 detailed_route {*}$detail_args
 
 # Repair the antennas that detailed routing leaves, and route again
-for {set round 1} {$round <= $antenna_iterations && [check_antennas]} {incr round} {
+# A level may allow fewer rounds here than on the guides (detailed_antenna_rounds)
+if {![info exists detailed_antenna_rounds]} {
+  set detailed_antenna_rounds $antenna_iterations
+}
+for {set round 1} {$round <= $detailed_antenna_rounds && [check_antennas]} {incr round} {
   puts "Antenna repair after detailed routing, round $round"
   repair_antennas -iterations 1
   detailed_route {*}$detail_args
