@@ -119,8 +119,7 @@ set route_layer_adjustments {{Metal2 0.3} {Metal3 0.0} {Metal4 0.0} {Metal5 0.0}
 # Stop after 24 rounds. The south channel's middle kept one marker from round 14 to round 32
 # in an earlier run, and an ECO mends what remains faster than further rounds.
 set detailed_route_iterations 24
-# No antenna round after detailed routing. Each one routes again from the router's first passes: on
-# the first whole run the first round (84 nets, 150 diodes) took 70 minutes, and the second
-# (8 nets, 9 diodes) stalled in its third pass for over an hour. What remains is in
-# 5_route_antennas.rpt and in sign-off's antenna check.
-set detailed_antenna_rounds 0
+# Antenna rounds after detailed routing: each routes again from the router's first passes. On the
+# first whole run, round 1 (84 nets, 150 diodes) took 70 minutes, round 2 (8 nets, 9 diodes) ended at
+# 0 markers and round 3 (1 net, 2 diodes) was at 12 markers within a minute. OpenROAD writes its log
+# in blocks, so the log's date can lag a round by an hour: judge progress from the process.

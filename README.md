@@ -14,13 +14,17 @@ The picture is the routed partition (1,505 x 1,060 um): the two 512x64 slot buff
 south-west corner facing each other across their register channel, the 256x32 delay buffer at
 the north edge.
 
-**Status: not signed off.** The partition is routed to GDS, with a scripted setup ECO, and its
-sign-off runs passed 28 of 29 checks twice (setup, hold, DRC, LVS, IR, equivalence, gate
-simulation, mutants); the 29th, `record`, failed first on a missing figures file and then on three
-figures that the first `--record` run had left out. All figures are now recorded; a third whole
-run, which would give the verdict, has not been made. The top is placed with its designed clock tree and meets setup at the slow
-corner after the tree; its detailed routing did not finish in this session, so the top has no
-GDS and no sign-off run. The open items are listed below and in `signoff/pending`.
+**Status: the partition is signed off; the top is not.** `make signoff` ran once from a clean
+checkout of commit `0d58349` (`runs/signoff_clean/README.rst`): the partition was rebuilt from RTL to
+its ECO database and `signoff run signoff/fld_sector.toml` gave **SIGNOFF PASS**. The top's route
+stage in that run converged to no router markers, but its second antenna round stalled, so the top
+was rebuilt from commit `fa1a048`, which takes no antenna round after detailed routing at the top.
+TOP_STATUS
+
+**RTL freeze.** The RTL under `rtl/` is frozen at commit `84cef06`, the last commit that changed it.
+The partition's sign-off (equivalence, gate simulation, bench, coverage, mutants) and the top's
+bench, coverage and mutants ran on this RTL. A later RTL change needs a reason from a report, a
+review or a failing test, named in its commit message.
 
 ## Targets and results
 
@@ -82,10 +86,12 @@ IHP SG13G2 PDK under `$PDK_ROOT`. `rumur` (Debian package) runs the Murphi model
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, bench with mutants, the partition through global placement, the floorplan check and its failing input, early sign-off of both levels |
+| `make ci` | the test command: model tests, bench with coverage and mutants, the partition through global placement, the floorplan check and its failing input, early sign-off of both levels |
 | `make LEVEL=fld_sector gds eco` | the partition from RTL to GDS, one checkpoint a stage, then the setup ECO |
 | `make LEVEL=fld_top place` | the top through placement, on the partition's views |
-| `make own-checks` | the project's own checks (`doc/checks.rst`) |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on the partition beside the top's layout, then on the top, then `make own-checks`; verdicts in `build/signoff/<level>.log` |
+| `make pictures` | the layout pictures under `runs/` from the final databases |
+| `make own-checks` | the project's own checks (`doc/checks.rst`), on the final databases and the sign-off parasitics |
 | `make model` | Murphi models of the handover sequencer (outside CI) |
 | `make fingers` | the RTL workload at 3 and 6 fingers |
 
