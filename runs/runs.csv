@@ -18,3 +18,5 @@ sector_route_final,fld_sector,route,5307bf8-dirty,-0.904,-18.700,0.025,0,0,43883
 sector_eco_margin_0p10,fld_sector,eco,24b91e2-dirty,-0.038,-0.093,0.018,,0,439040,2026-12-22
 sector_eco_margin_0p25,fld_sector,eco,24b91e2-dirty,0.061,0.000,0.018,,0,439493,2026-12-22
 sector_eco_signoff,fld_sector,signoff,71c1d25,0.061,0.000,0.018,0,0,439493,2026-12-22
+top_route_first,fld_top,finish,fa1a048,-0.384,-2.682,0.217,0,0,,2026-12-22
+sector_clean_signoff,fld_sector,signoff,0d58349,0.061,0.000,0.018,0,0,439493,2026-12-22
