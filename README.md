@@ -10,7 +10,7 @@ the AHB-Lite register port. Slot-rate logic runs on `dclk2` and `dclk4`, divided
 
 ![fld_sector, routed](runs/fld_sector/layout.png)
 
-The picture is the routed partition (1,505 x 1,060 um): the two 512x64 slot buffers at the
+The picture is the routed partition (1,479 x 1,060 um, `make pictures` on `7_eco`): the two 512x64 slot buffers at the
 south-west corner facing each other across their register channel, the 256x32 delay buffer at
 the north edge.
 
@@ -19,7 +19,10 @@ checkout of commit `0d58349` (`runs/signoff_clean/README.rst`): the partition wa
 its ECO database and `signoff run signoff/fld_sector.toml` gave **SIGNOFF PASS**. The top's route
 stage in that run converged to no router markers, but its second antenna round stalled, so the top
 was rebuilt from commit `fa1a048`, which takes no antenna round after detailed routing at the top.
-TOP_STATUS
+The top is routed with no router markers and streamed to GDS (`runs/fld_top/route_first.rst`),
+but misses setup in the flow's extraction (dclk2 -0.384 ns, dclk4 -0.115 ns) and keeps 84 antenna
+nets; its sign-off run without the DRC deck was started at the end of the session and its verdict
+is not recorded here. The misses are in `signoff/pending`.
 
 **RTL freeze.** The RTL under `rtl/` is frozen at commit `84cef06`, the last commit that changed it.
 The partition's sign-off (equivalence, gate simulation, bench, coverage, mutants) and the top's
@@ -28,26 +31,26 @@ review or a failing test, named in its commit message.
 
 ## Targets and results
 
-Figures name their run (records under `runs/`) and come from commit `71c1d25` unless the row
-says otherwise. "Flow" figures are the flow's own timing with estimated parasitics; sign-off
-figures come from `signoff run`.
+Figures name their run (records under `runs/`). Partition figures come from the clean `make
+signoff` run of commit `0d58349`; top figures from the build of commit `fa1a048`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| partition setup, slow corner, max RC | >= 0 ns | +0.061 ns (sign-off) | `runs/fld_sector/signoff_eco.rst` |
-| partition hold, fast corner, min RC | >= 0 ns | +0.018 ns (sign-off) | `runs/fld_sector/signoff_eco.rst` |
-| top setup, slow corner | >= 0 ns | dclk +0.080, dclk2 +0.029, dclk4 +0.073, hclk +3.095 ns after the tree (flow, estimated) | top `make LEVEL=fld_top cts` on the routed partition's views, `runs/fld_top/cts_trunk.rst` |
-| top hold | >= 0 ns | +0.371 ns at the slow corner after the tree (flow); fast corner +0.058 ns in the earlier tree run | `runs/fld_top/cts_trunk.rst` |
+| partition setup, slow corner, max RC | >= 0 ns | +0.061 ns (sign-off, PASS) | `runs/signoff_clean/README.rst` |
+| partition hold, fast corner, min RC | >= 0 ns | +0.018 ns (sign-off, PASS) | `runs/signoff_clean/README.rst` |
+| top setup, slow corner | >= 0 ns | dclk +0.416, dclk2 -0.384, dclk4 -0.115, hclk +3.123 ns (flow extraction): missed | `runs/fld_top/route_first.rst` |
+| top hold | >= 0 ns | +0.217 ns slow (flow extraction); fast +0.120 ns after the tree (estimated) | `runs/fld_top/route_first.rst`, `runs/signoff_clean/README.rst` |
+| top router markers, antennas | 0 | 0 markers; 84 antenna nets: missed | `runs/fld_top/route_first.rst` |
 | insertion delay, dclk port to any flop or SRAM | <= 5.1 ns | 4.33 to 5.42 ns after the tree (estimated): missed | `runs/fld_top/cts_trunk.rst` |
 | skew at crossing register pairs | <= 0.8 ns | within 0.24 ns slow, 0.57 ns fast (estimated) | `runs/fld_top/cts_trunk.rst` |
 | skew within a clock | <= 0.8 ns | partition 0.34 ns (sign-off); top dclk4 0.76 ns (estimated) | `runs/fld_sector/signoff_eco.rst`, `runs/fld_top/cts_trunk.rst` |
-| partition utilization | 52% | 52.25% routed | `runs/fld_sector/signoff_eco.rst` |
+| partition utilization | 52% | 52.25% routed | `runs/signoff_clean/README.rst` |
 | channel between partitions | <= 40 um | 40 um | `flow/fld_top.cfg.tcl` |
 | static IR drop, partition + top | <= 3% (2.0% + 1.0%) | partition 0.097%; top not measured | `runs/fld_sector/signoff_eco.rst` |
 | sample interval (bench) | <= 48 dclk | 48 | sign-off bench, both levels |
 | DRC latency (bench) | <= 8 dclk4 | 7 | sign-off bench, both levels |
-| mutants caught | 26 of 30, 14 of 20 control | top 26 and 14, partition 26 and 18 | CI, `build/signoff/ci_*_bench` |
-| coverage, lines and branches | 90% | partition 98.8% and 98.1%, top 97.1% and 97.0% | partition sign-off; top coverage run of commit `ce54902` |
+| mutants caught | 26 of 30, 14 of 20 control | partition 86.7% and 90.0% (sign-off); top 26 and 14 (CI) | `runs/signoff_clean/README.rst`, CI |
+| coverage, lines and branches | 90% | partition 98.8% and 98.1% (sign-off), top 97.1% and 97.0% | sign-off; top coverage run of commit `0d58349` (now in CI) |
 
 Cells at the first full synthesis (flow synthesis, commit `4f06754`): the partition has 23,056
 cells, 21,636 without buffers and ties, against the planned 17,000, at `NUM_FINGERS` = 3, the count
@@ -61,20 +64,19 @@ against the planned 11,000, because the predictor and sequencer work on one sect
 
 Closed:
 - specification, reference model, RTL of both levels and the self-checking bench (ten runs,
-  bit-exact against the model);
+  bit-exact against the model); RTL freeze at `84cef06`;
 - bench, coverage and mutants at both levels, and `--early` at both levels, in CI;
-- Murphi models of the handover sequencer (`make model`), the finger-range script (`make fingers`:
-  48-cycle sample interval and SINR in 10 and 13 cycles at 3 and 6 fingers);
-- the partition to GDS with a scripted setup ECO; its sign-off run passed every check but `record`.
+- Murphi models of the handover sequencer (`make model`), the finger-range script (`make fingers`);
+- the partition: rebuilt from a clean checkout by `make signoff` and signed off (SIGNOFF PASS);
+- the top routed to GDS with no router markers, on the signed-off partition's views.
 
 Open:
-- the partition's `SIGNOFF PASS`: one more whole run with every figure now in `runs/signoff.csv`;
-- the top's detailed routing (capped at 24 rounds, then an ECO for what remains), fill, GDS,
-  extracted timing and its full sign-off run;
-- insertion delay over 5.1 ns on the top's far registers in the tree estimate;
-- the project's own flat-timing, crossing-report, clock and IR-sum checks on final databases
-  (they run on the placed and clock-tree databases and report misses there);
-- RTL freeze, after the first full pass of the top.
+- the top's setup (dclk2 output mux -0.384 ns, dclk4 predictor -0.115 ns): a top ECO stage;
+- the top's 84 antenna nets: the next build takes the antenna rounds again;
+- the top's whole sign-off run, its DRC deck and its recorded figures; `make signoff` end to end;
+- the project's own flat-timing, crossing, clock, IR-sum and scan-shift checks on the final
+  databases of both levels (they need the top's sign-off parasitics; four-state passes);
+- insertion delay over 5.1 ns on the top's far registers in the tree estimate.
 
 ## Tools
 
