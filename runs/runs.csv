@@ -20,3 +20,4 @@ sector_eco_margin_0p25,fld_sector,eco,24b91e2-dirty,0.061,0.000,0.018,,0,439493,
 sector_eco_signoff,fld_sector,signoff,71c1d25,0.061,0.000,0.018,0,0,439493,2026-12-22
 top_route_first,fld_top,finish,fa1a048,-0.384,-2.682,0.217,0,0,,2026-12-22
 sector_clean_signoff,fld_sector,signoff,0d58349,0.061,0.000,0.018,0,0,439493,2026-12-22
+top_signoff_first,fld_top,signoff,fa1a048,-0.904,-21.95,-2.304,0,,186220,2026-12-22

@@ -20,9 +20,10 @@ its ECO database and `signoff run signoff/fld_sector.toml` gave **SIGNOFF PASS**
 stage in that run converged to no router markers, but its second antenna round stalled, so the top
 was rebuilt from commit `fa1a048`, which takes no antenna round after detailed routing at the top.
 The top is routed with no router markers and streamed to GDS (`runs/fld_top/route_first.rst`),
-but misses setup in the flow's extraction (dclk2 -0.384 ns, dclk4 -0.115 ns) and keeps 84 antenna
-nets; its sign-off run without the DRC deck was started at the end of the session and its verdict
-is not recorded here. The misses are in `signoff/pending`.
+and its first sign-off run (every check but the DRC deck, `runs/fld_top/signoff_first.rst`) gave
+SIGNOFF FAIL: 21 checks pass (equivalence, gate simulation, LVS, bench, coverage, mutants among
+them); slack, electrical, clocks, antenna, ir, crossings, structure and record fail. The misses,
+each with its figure, are in `signoff/pending`.
 
 **RTL freeze.** The RTL under `rtl/` is frozen at commit `84cef06`, the last commit that changed it.
 The partition's sign-off (equivalence, gate simulation, bench, coverage, mutants) and the top's
@@ -38,15 +39,15 @@ signoff` run of commit `0d58349`; top figures from the build of commit `fa1a048`
 |---|---|---|---|
 | partition setup, slow corner, max RC | >= 0 ns | +0.061 ns (sign-off, PASS) | `runs/signoff_clean/README.rst` |
 | partition hold, fast corner, min RC | >= 0 ns | +0.018 ns (sign-off, PASS) | `runs/signoff_clean/README.rst` |
-| top setup, slow corner | >= 0 ns | dclk +0.416, dclk2 -0.384, dclk4 -0.115, hclk +3.123 ns (flow extraction): missed | `runs/fld_top/route_first.rst` |
-| top hold | >= 0 ns | +0.217 ns slow (flow extraction); fast +0.120 ns after the tree (estimated) | `runs/fld_top/route_first.rst`, `runs/signoff_clean/README.rst` |
+| top setup, slow corner | >= 0 ns | -0.904 ns (sign-off, func, slot_data to dec_data); flow extraction dclk2 -0.384, dclk4 -0.115 ns: missed | `runs/fld_top/signoff_first.rst` |
+| top hold | >= 0 ns | func met; shift -2.30 ns on the hclk side (sign-off): missed | `runs/fld_top/signoff_first.rst` |
 | top router markers, antennas | 0 | 0 markers; 84 antenna nets: missed | `runs/fld_top/route_first.rst` |
 | insertion delay, dclk port to any flop or SRAM | <= 5.1 ns | 4.33 to 5.42 ns after the tree (estimated): missed | `runs/fld_top/cts_trunk.rst` |
 | skew at crossing register pairs | <= 0.8 ns | within 0.24 ns slow, 0.57 ns fast (estimated) | `runs/fld_top/cts_trunk.rst` |
 | skew within a clock | <= 0.8 ns | partition 0.34 ns (sign-off); top dclk4 0.76 ns (estimated) | `runs/fld_sector/signoff_eco.rst`, `runs/fld_top/cts_trunk.rst` |
 | partition utilization | 52% | 52.25% routed | `runs/signoff_clean/README.rst` |
 | channel between partitions | <= 40 um | 40 um | `flow/fld_top.cfg.tcl` |
-| static IR drop, partition + top | <= 3% (2.0% + 1.0%) | partition 0.097%; top not measured | `runs/fld_sector/signoff_eco.rst` |
+| static IR drop, partition + top | <= 3% (2.0% + 1.0%) | partition 0.097%; top VSS 1.34% (over its 1%) | `runs/fld_sector/signoff_eco.rst`, `runs/fld_top/signoff_first.rst` |
 | sample interval (bench) | <= 48 dclk | 48 | sign-off bench, both levels |
 | DRC latency (bench) | <= 8 dclk4 | 7 | sign-off bench, both levels |
 | mutants caught | 26 of 30, 14 of 20 control | partition 86.7% and 90.0% (sign-off); top 26 and 14 (CI) | `runs/signoff_clean/README.rst`, CI |
@@ -71,9 +72,11 @@ Closed:
 - the top routed to GDS with no router markers, on the signed-off partition's views.
 
 Open:
-- the top's setup (dclk2 output mux -0.384 ns, dclk4 predictor -0.115 ns): a top ECO stage;
+- the top's sign-off misses: func setup -0.904 ns and 307 slew misses on the partition output
+  wires (buffering and an ECO stage at the top), shift hold and scan_clk skew on the hclk side,
+  VSS drop 1.34%, crossing entries for the top, `ahb_htrans[0]` under `[[allow]]`;
 - the top's 84 antenna nets: the next build takes the antenna rounds again;
-- the top's whole sign-off run, its DRC deck and its recorded figures; `make signoff` end to end;
+- the top's DRC deck and recorded figures; `make signoff` end to end (the clean run has no top verdict);
 - the project's own flat-timing, crossing, clock, IR-sum and scan-shift checks on the final
   databases of both levels (they need the top's sign-off parasitics; four-state passes);
 - insertion delay over 5.1 ns on the top's far registers in the tree estimate.
