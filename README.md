@@ -42,9 +42,9 @@ signoff` run of commit `0d58349`; top figures from the build of commit `fa1a048`
 | top setup, slow corner | >= 0 ns | -0.904 ns (sign-off, func, slot_data to dec_data); flow extraction dclk2 -0.384, dclk4 -0.115 ns: missed | `runs/fld_top/signoff_first.rst` |
 | top hold | >= 0 ns | func met; shift -2.30 ns on the hclk side (sign-off): missed | `runs/fld_top/signoff_first.rst` |
 | top router markers, antennas | 0 | 0 markers; 84 antenna nets: missed | `runs/fld_top/route_first.rst` |
-| insertion delay, dclk port to any flop or SRAM | <= 5.1 ns | 4.33 to 5.42 ns after the tree (estimated): missed | `runs/fld_top/cts_trunk.rst` |
+| insertion delay, dclk port to any flop or SRAM | <= 5.1 ns | 3.05 to 3.96 ns, slow corner, flat (own check): met | `runs/own_checks/README.rst` |
 | skew at crossing register pairs | <= 0.8 ns | within 0.24 ns slow, 0.57 ns fast (estimated) | `runs/fld_top/cts_trunk.rst` |
-| skew within a clock | <= 0.8 ns | partition 0.34 ns (sign-off); top dclk4 0.76 ns (estimated) | `runs/fld_sector/signoff_eco.rst`, `runs/fld_top/cts_trunk.rst` |
+| skew within a clock | <= 0.8 ns | partition 0.34 ns (sign-off); flat dclk 1.147 ns, dclk4 0.689 ns (own check): missed | `runs/fld_sector/signoff_eco.rst`, `runs/own_checks/README.rst` |
 | partition utilization | 52% | 52.25% routed | `runs/signoff_clean/README.rst` |
 | channel between partitions | <= 40 um | 40 um | `flow/fld_top.cfg.tcl` |
 | static IR drop, partition + top | <= 3% (2.0% + 1.0%) | partition 0.097%; top VSS 1.34% (over its 1%) | `runs/fld_sector/signoff_eco.rst`, `runs/fld_top/signoff_first.rst` |
@@ -77,9 +77,9 @@ Open:
   VSS drop 1.34%, crossing entries for the top, `ahb_htrans[0]` under `[[allow]]`;
 - the top's 84 antenna nets: the next build takes the antenna rounds again;
 - the top's DRC deck and recorded figures; `make signoff` end to end (the clean run has no top verdict);
-- the project's own flat-timing, crossing, clock, IR-sum and scan-shift checks on the final
-  databases of both levels (they need the top's sign-off parasitics; four-state passes);
-- insertion delay over 5.1 ns on the top's far registers in the tree estimate.
+- the own checks ran on the final databases (`runs/own_checks/README.rst`): floorplan figures,
+  scan shift and four-state pass; flat timing, the crossing report and the clock check fail on
+  the top's dec_data setup and on skew within dclk (1.147 ns).
 
 ## Tools
 
