@@ -114,13 +114,16 @@ $(OUT)/3_place.odb: $(OUT)/3_place.inputs
 # Clock tree and timing repair
 # The top, timed one corner a session, repairs hold at the fast corner in a second session
 FAST_HOLD := $(if $(filter fld_top,$(LEVEL)),flow/hold_fast.tcl)
+# and shift-mode hold on the hclk side in a third (flow/hold_shift.tcl)
+SHIFT_HOLD := $(if $(filter fld_top,$(LEVEL)),flow/hold_shift.tcl)
 
 $(OUT)/4_cts.inputs: $(OUT)/3_place.odb FORCE
-	$(call inputs,$< flow/common.tcl flow/cts.tcl $(FAST_HOLD) $(CFG) $(SDC) $(HOOKS))
+	$(call inputs,$< flow/common.tcl flow/cts.tcl $(FAST_HOLD) $(SHIFT_HOLD) $(CFG) $(SDC) $(HOOKS))
 
 $(OUT)/4_cts.odb: $(OUT)/4_cts.inputs
 	$(call TIME,cts) $(OPENROAD) -log $(OUT)/4_cts.log flow/cts.tcl
 	$(if $(FAST_HOLD),$(call TIME,hold_fast) env CORNERS=fast $(OPENROAD) -log $(OUT)/4_hold_fast.log $(FAST_HOLD))
+	$(if $(SHIFT_HOLD),$(call TIME,hold_shift) env CORNERS=slow $(OPENROAD) -log $(OUT)/4_hold_shift.log $(SHIFT_HOLD))
 
 # Global and detailed routing
 $(OUT)/5_route.inputs: $(OUT)/4_cts.odb FORCE
@@ -146,18 +149,29 @@ $(OUT)/6_final.gds: $(OUT)/6_final_gds.inputs
 	$(call TIME,gds) klayout -b -zz -r flow/gds.py > $(OUT)/6_final_gds.log 2>&1 || (tail -20 $(OUT)/6_final_gds.log; exit 1)
 	@tail -3 $(OUT)/6_final_gds.log
 
-# Setup ECO on the routed partition
-$(OUT)/7_eco.inputs: $(OUT)/6_final.odb FORCE
-	$(call inputs,$< $(OUT)/6_final.spef flow/common.tcl flow/eco.tcl $(CFG) $(SDC))
+# ECO on the routed level
+# The partition repairs setup and hold with both corners loaded (flow/eco.tcl). The top, timed one
+# corner a session, repairs slew and setup at the slow corner and then hold at the fast one
+# (flow/eco_top.tcl).
+ECO_SCRIPT := $(if $(filter fld_top,$(LEVEL)),flow/eco_top.tcl,flow/eco.tcl)
 
+$(OUT)/7_eco.inputs: $(OUT)/6_final.odb FORCE
+	$(call inputs,$< $(OUT)/6_final.spef flow/common.tcl $(ECO_SCRIPT) $(CFG) $(SDC))
+
+ifeq ($(LEVEL),fld_top)
+$(OUT)/7_eco.odb: $(OUT)/7_eco.inputs
+	$(call TIME,eco_slow) env CORNERS=slow ECO_SOURCE=6_final $(OPENROAD) -log $(OUT)/7_eco_slow.log $(ECO_SCRIPT)
+	$(call TIME,eco_fast) env CORNERS=fast ECO_SOURCE=7_eco $(OPENROAD) -log $(OUT)/7_eco_fast.log $(ECO_SCRIPT)
+else
 $(OUT)/7_eco.odb: $(OUT)/7_eco.inputs
 	/usr/bin/time -f "eco %e s %M kB" -o $(OUT)/7_eco.time $(OPENROAD) -log $(OUT)/7_eco.log flow/eco.tcl
 	@cat $(OUT)/7_eco.time
+endif
 
 $(OUT)/7_eco.def $(OUT)/7_eco.v $(OUT)/7_eco.spef: $(OUT)/7_eco.odb
 
 # gds.py streams <BUILD_DIR>/6_final.def, so it is pointed at a folder that holds the ECO's DEF under that name
-ECO_GDS_DIR := build/eco/gds
+ECO_GDS_DIR := $(OUT)/eco_gds
 
 $(OUT)/7_eco.gds: $(OUT)/7_eco.odb flow/gds.py
 	@mkdir -p $(ECO_GDS_DIR)
@@ -218,7 +232,7 @@ signoff:
 	$(MAKE) signoff-summary
 
 top-layout:
-	$(MAKE) LEVEL=fld_top gds
+	$(MAKE) LEVEL=fld_top eco
 
 signoff-sector:
 	@mkdir -p $(SIGNOFF_DIR)
@@ -249,7 +263,7 @@ signoff-summary:
 pictures:
 	env QT_QPA_PLATFORM=offscreen PICTURE_DB=build/fld_sector/7_eco.odb PICTURE=runs/fld_sector/layout.png \
 	  openroad -no_init -gui -exit scripts/layout_picture.tcl
-	env QT_QPA_PLATFORM=offscreen PICTURE_DB=build/fld_top/6_final.odb PICTURE=runs/fld_top/layout.png \
+	env QT_QPA_PLATFORM=offscreen PICTURE_DB=build/fld_top/7_eco.odb PICTURE=runs/fld_top/layout.png \
 	  openroad -no_init -gui -exit scripts/layout_picture.tcl
 
 clean:

@@ -18,14 +18,14 @@ committed, since each is rebuilt.
      - Partition
      - Top
    * - netlist
-     - ``build/fld_sector/6_final.v``
-     - ``build/fld_top/6_final.v``
+     - ``build/fld_sector/7_eco.v``
+     - ``build/fld_top/7_eco.v``
    * - database
-     - ``build/fld_sector/6_final.odb``
-     - ``build/fld_top/6_final.odb``
+     - ``build/fld_sector/7_eco.odb``
+     - ``build/fld_top/7_eco.odb``
    * - GDS
-     - ``build/fld_sector/6_final.gds``
-     - ``build/fld_top/6_final.gds``
+     - ``build/fld_sector/7_eco.gds``
+     - ``build/fld_top/7_eco.gds``
    * - LEF abstract
      - ``build/fld_sector/fld_sector.lef``
      - ``build/fld_top/fld_top.lef``

@@ -384,4 +384,70 @@ if {![info exists clock_taps]} {
     }
   }
   puts "Clock pad buffers: $clock_pad_count"
+
+  # Pad the hclk tree to the dclk family's register arrival
+  # In shift both root muxes pass scan_clk, so the hclk registers, on a short tree of their own, were
+  # clocked 2.4 ns before the dclk family's: the port registers spread over twice the limit of 1.2 ns,
+  # and hclk-to-dclk paths missed hold by 2.3 ns. In func hclk is asynchronous to the dclk family, its
+  # port budgets count from its own mean arrival and its crossings ignore latency, so the delay costs
+  # hclk nothing there. The chain goes right after the hclk root mux, ahead of the tree.
+  if {[info exists hclk_pad_port]} {
+    set hclk_net [[$block findBTerm $hclk_pad_port] getNet]
+    set hclk_mux ""
+    foreach iterm [$hclk_net getITerms] {
+      if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $clock_mux_master]} {
+        set hclk_mux [$iterm getInst]
+      }
+    }
+    if {$hclk_mux eq ""} {
+      error "No $clock_mux_master is fed by the $hclk_pad_port port"
+    }
+    set hclk_root [[$hclk_mux findITerm X] getNet]
+    set hclk_sinks [all_registers -clock $hclk_pad_port -clock_pins]
+    if {![llength $hclk_sinks]} {
+      error "No register is clocked by $hclk_pad_port"
+    }
+    set hclk_pad_count 0
+    for {set round 1} {$round <= 8} {incr round} {
+      estimate_parasitics -placement
+      set pin_target 0.0
+      foreach tap $clock_taps {
+        if {[dict get $tap kind] eq "partition"} {
+          set pin_target [expr {max($pin_target, [tap_arrival $tap])}]
+        }
+      }
+      set target [expr {$pin_target + $internal_latency}]
+      set sum 0.0
+      foreach pin $hclk_sinks {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      }
+      set arrival [expr {$sum / [llength $hclk_sinks]}]
+      set count [expr {int(floor(($target - $arrival) / $clock_pad_delay))}]
+      puts [format "Round %d: hclk registers (%d) arrival %.3f target %.3f pad %d" $round [llength $hclk_sinks] $arrival $target $count]
+      if {$count <= 0} {
+        break
+      }
+      # Move every load of the root net to the end of a new chain
+      set loads {}
+      foreach iterm [$hclk_root getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      lassign [inst_centre $hclk_mux] x y
+      set net $hclk_root
+      foreach iterm $loads {
+        $iterm disconnect
+      }
+      for {set index 0} {$index < $count} {incr index} {
+        set pad [clock_buffer clock_pad_hclk_[incr hclk_pad_count] $clock_pad_master $x $y $net]
+        set net [[$pad findITerm X] getNet]
+      }
+      foreach iterm $loads {
+        $iterm connect $net
+      }
+      set hclk_root $net
+    }
+    puts "hclk pad buffers: $hclk_pad_count"
+  }
 }

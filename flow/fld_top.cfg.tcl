@@ -104,11 +104,17 @@ set clock_max_fanout 8
 # A pad stage is taken at its slowest delay with a light load, so that padding never overshoots
 set clock_pad_master sg13g2_buf_2
 set clock_pad_delay 0.15
+# Pad the hclk tree after its root mux to the dclk family's register arrival, so that scan_clk reaches
+# both alike in shift (flow/clock_top.tcl)
+set hclk_pad_port hclk
 # Repair hold at the slow corner with room for the fast one, which read up to 0.1 ns worse on
 # flop-to-flop scan paths, since each session times one corner
 set hold_margin 0.15
 # The fast corner gets its own session after the tree (flow/hold_fast.tcl)
 set fast_hold_margin 0.05
+# Shift hold on the hclk side gets its own session after the tree (flow/hold_shift.tcl), at the slow
+# corner, where the two trees' mismatch is largest
+set shift_hold_margin 0.1
 
 # Routing
 # Leave Metal3 to Metal5 whole, since every horizontal top-level wire runs in the south or north channel.
@@ -123,3 +129,11 @@ set detailed_route_iterations 24
 # first whole run, round 1 (84 nets, 150 diodes) took 70 minutes, round 2 (8 nets, 9 diodes) ended at
 # 0 markers and round 3 (1 net, 2 diodes) was at 12 markers within a minute. OpenROAD writes its log
 # in blocks, so the log's date can lag a round by an hour: judge progress from the process.
+
+# ECO on the routed top (flow/eco_top.tcl)
+# The resizer estimates the wires of the nets that it touches, and the first sign-off run read slews up
+# to 1.565 ns on extracted partition output wires that the estimate had kept under 1 ns, so the slew
+# repair aims 20% low. The setup margin covers the touched nets' estimate in the same way.
+set eco_slew_margin 20
+set eco_cap_margin 20
+set eco_setup_margin 0.2

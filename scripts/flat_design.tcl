@@ -38,7 +38,7 @@ foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 }
 
 # Link the top with the partition netlist
-set top_netlist [require_file [setting TOP_NETLIST build/fld_top/6_final.v]]
+set top_netlist [require_file [setting TOP_NETLIST build/fld_top/7_eco.v]]
 set sector_netlist [require_file [setting SECTOR_NETLIST build/fld_sector/7_eco.v]]
 puts "Reading $sector_netlist"
 read_verilog $sector_netlist

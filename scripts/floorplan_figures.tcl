@@ -43,7 +43,7 @@ lappend lines [format "%-34s %8.2f %%  target %.0f %% (%s)" "partition utilizati
 
 # Measure the channels between partitions
 set channel_limit 40.0
-set top_db [setting TOP_DB build/fld_top/6_final.odb]
+set top_db [setting TOP_DB build/fld_top/7_eco.odb]
 if {![file readable $top_db]} {
   error "missing $top_db"
 }

@@ -4,7 +4,7 @@ set -euo pipefail
 
 level=${1:?usage: scan_shift.sh fld_sector|fld_top}
 sector_netlist=${SECTOR_NETLIST:-build/fld_sector/7_eco.v}
-top_netlist=${TOP_NETLIST:-build/fld_top/6_final.v}
+top_netlist=${TOP_NETLIST:-build/fld_top/7_eco.v}
 work=${WORK_DIR:-build/scripts/scan_shift}/$level
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

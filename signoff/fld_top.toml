@@ -8,8 +8,8 @@ views = "build/fld_sector"
 
 [files]
 synth = "build/fld_top/1_synth.v"
-odb = "build/fld_top/6_final.odb"
-gds = "build/fld_top/6_final.gds"
+odb = "build/fld_top/7_eco.odb"
+gds = "build/fld_top/7_eco.gds"
 
 # Modes
 [[mode]]
@@ -54,3 +54,9 @@ input_ns = [0.0, 6.2]
 name = "scan_clk"
 modes = ["func"]
 input_ns = [0.0, 10.0]
+
+# Unread ports
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the register slave answers SEQ as it answers NONSEQ, so only HTRANS[1] (a transfer or not) is read"
