@@ -60,3 +60,43 @@ input_ns = [0.0, 10.0]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the register slave answers SEQ as it answers NONSEQ, so only HTRANS[1] (a transfer or not) is read"
+
+# Clock-domain crossings
+# The register handshake between hclk and dclk is a request and acknowledge pair, each through a
+# two-stage synchronizer. The bus access and the read data are held while their side's flag is up.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req_reg", "u_regbus.ack_reg"]
+reason = "register handshake flags, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.write_reg", "u_ahb.wdata[*]_reg", "u_ahb.address[*]_reg"]
+reason = "the bus access is held from the request until the acknowledge, and the dclk side loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regbus.rdata[*]_reg"]
+reason = "read data is held from the acknowledge until the request falls, and the hclk side takes it only on the synchronized acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clocks.u_reset_rst_dclk.stage*_reg", "u_clocks.u_reset_rst_hclk.stage*_reg"]
+modes = ["func"]
+reason = "the block reset is asserted asynchronously and released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_clocks.u_reset_hresetn_dclk.stage*_reg"]
+modes = ["func"]
+reason = "the bus reset reaches the dclk side's handshake through a two-stage reset synchronizer"
+
+# Scan inputs
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_sector*.scan_in"]
+reason = "scan_in is read only in shift, and the partitions' scan path is deselected in the functional mode"
