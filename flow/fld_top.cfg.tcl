@@ -104,8 +104,8 @@ set clock_max_fanout 8
 # A pad stage is taken at its slowest delay with a light load, so that padding never overshoots
 set clock_pad_master sg13g2_buf_2
 set clock_pad_delay 0.15
-# Pad the hclk tree after its root mux to the dclk family's register arrival, so that scan_clk reaches
-# both alike in shift (flow/clock_top.tcl)
+# In shift, pad the hclk root mux's scan_clk input to the dclk family's register arrival
+# (flow/hold_shift.tcl)
 set hclk_pad_port hclk
 # Repair hold at the slow corner with room for the fast one, which read up to 0.1 ns worse on
 # flop-to-flop scan paths, since each session times one corner
