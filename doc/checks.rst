@@ -52,7 +52,7 @@ parasitics.
      - Default
      - Variable
    * - netlists
-     - ``build/fld_top/6_final.v``, ``build/fld_sector/7_eco.v``
+     - ``build/fld_top/7_eco.v``, ``build/fld_sector/7_eco.v``
      - ``TOP_NETLIST``, ``SECTOR_NETLIST``
    * - top parasitics
      - ``slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef`` in ``build/signoff/fld_top/parasitics``
@@ -61,7 +61,7 @@ parasitics.
      - the same names in ``build/signoff/fld_sector/parasitics``
      - ``SECTOR_SPEF_SLOW``, ``SECTOR_SPEF_FAST``
    * - databases
-     - ``build/fld_top/6_final.odb``, ``build/fld_sector/7_eco.odb``
+     - ``build/fld_top/7_eco.odb``, ``build/fld_sector/7_eco.odb``
      - ``TOP_DB``, ``SECTOR_DB``
    * - sign-off reports
      - ``build/signoff/fld_top/report.json``, ``build/signoff/fld_sector/report.json``

@@ -45,7 +45,7 @@ peak memory of each stage are appended to ``build/<level>/runtime.txt``.
      - ``global_place.tcl`` (with ``scan_stitch.tcl``), ``place.tcl``
      - ``3_1_global.odb``, ``3_place.odb``
    * - ``cts``
-     - ``cts.tcl``; at the top also ``hold_fast.tcl``
+     - ``cts.tcl``; at the top also ``hold_fast.tcl`` and ``hold_shift.tcl``
      - ``4_cts.odb``
    * - ``route``
      - ``route.tcl``
@@ -56,8 +56,8 @@ peak memory of each stage are appended to ``build/<level>/runtime.txt``.
    * - ``gds``
      - ``gds.py`` (KLayout)
      - ``6_final.gds``
-   * - ``eco`` (partition)
-     - ``eco.tcl``, then ``gds.py``
+   * - ``eco``
+     - ``eco.tcl`` (partition) or ``eco_top.tcl`` (top, two sessions), then ``gds.py``
      - ``7_eco.odb``, ``7_eco.def``, ``7_eco.v``, ``7_eco.spef``, ``7_eco.gds``
    * - ``views`` (or ``abstract``)
      - ``abstract.tcl`` on ``7_eco``, one session per corner
@@ -184,7 +184,19 @@ With the tree built, the constraints are read again with ``::clock_tree_built`` 
 port budgets count from the mean clock arrival. Setup is then repaired at the slow corner and hold
 at both corners, with margins of 0.05 ns, and the cells are legalized. The top times one corner
 a session (``CORNERS`` = slow), so ``hold_fast.tcl`` then repairs hold at the fast corner in a second
-session on the same checkpoint, with ``fast_hold_margin`` (0.05 ns). Note that the flow times
+session on the same checkpoint, with ``fast_hold_margin`` (0.05 ns).
+
+In shift, both root muxes pass ``scan_clk``. The ``hclk`` registers then sit on a short tree of their
+own, and they saw ``scan_clk`` 2.4 ns before the rest of the top in the first top sign-off run, which
+broke the port skew limit and hold on every ``hclk`` to ``dclk`` path. ``hold_shift.tcl`` reads the
+shift constraints in a third session, estimates the clock wires on Metal5 as the tree stage does, and
+puts ``sg13g2_buf_2`` stages on the ``scan_clk`` input of the ``hclk`` root mux until the ``hclk``
+registers' mean arrival is within one stage of the other registers'. Func deselects that input, so
+the functional ``hclk`` latency, from which the AHB-Lite port budgets count, does not move. The
+session then repairs hold with ``shift_hold_margin`` (0.1 ns) on the paths that start or end at an
+``hclk`` register only, so that no shift repair lands on the ``dclk`` family's functional paths.
+
+Note that the flow times
 on nominal RC and sign-off on max RC at the slow corner, which costs the worst paths about 0.19 ns
 (``runs/fld_sector/route_signoff.rst``). The hooks
 ``cts_pre_script`` and ``cts_post_script`` are sourced around ``clock_tree_synthesis`` when a level
@@ -220,8 +232,8 @@ and SRAM layouts. The LEF files are given with absolute paths, because the techn
 relative ones from the DEF's folder and the vias are then lost with only a warning. The script
 fails on a cell without layout other than the SRAMs' empty placeholder cells.
 
-Setup ECO
-~~~~~~~~~
+ECO
+~~~
 
 ``eco.tcl`` works on the routed partition. It times ``6_final.odb`` with the extracted parasitics
 scaled to the sign-off RC corners (capacitance times 1.12 at slow and 0.88 at fast), repairs setup
@@ -231,6 +243,15 @@ are legalized, the wires of every net on a changed cell are removed, and those n
 again incrementally before antenna repair and fill. ``global_route -start_incremental`` must come
 before ``repair_timing`` on a routed database, which otherwise stops in the global router. The
 partition's sign-off configuration names ``7_eco.odb`` and ``7_eco.gds``.
+
+``eco_top.tcl`` does the same on the routed top, one corner a session. The first session
+(``CORNERS`` = slow, from ``6_final``) repairs slew and capacitance with margins of 20% and then
+setup with a 0.2 ns margin, with buffering capped at 1% of the cells, because the first top
+sign-off run found partition output wires at up to 1.565 ns of slew that repair had judged under
+1 ns on estimated wires. The second session (``CORNERS`` = fast, from ``7_eco``) repairs hold at zero
+margin. Each session reroutes the nets that it touched, fills, extracts and writes ``7_eco`` again,
+with ``7_eco_<corner>_slack.rpt``, ``_drv.rpt`` and ``_changes.rpt`` beside it. The top's sign-off
+configuration also names ``7_eco.odb`` and ``7_eco.gds``.
 
 Timing views
 ~~~~~~~~~~~~
