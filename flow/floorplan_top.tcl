@@ -41,6 +41,20 @@ foreach inst $partitions {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
+# Remove the first row above the partitions
+# pdngen starts each TopMetal1 strap above a partition's halo at its first connection, so the bottom
+# rail of this row, 0.9 um above the halo, was fed only at the ends of the strip. The first top
+# sign-off run read the VSS drop there at 1.34%, over the top's 1% share.
+set first_north_row [expr {$south_channel + $partition_height + $macro_halo}]
+foreach row [$block getRows] {
+  set row_y [expr {[lindex [$row getOrigin] 1] / double([$block getDbUnitsPerMicron])}]
+  set row_height [expr {[[$row getSite] getHeight] / double([$block getDbUnitsPerMicron])}]
+  if {$row_y >= $first_north_row && $row_y < $first_north_row + $row_height} {
+    puts [format "Removed row %s at %.2f" [$row getName] $row_y]
+    odb::dbRow_destroy $row
+  }
+}
+
 # Restrict signal routing
 $block setMinRoutingLayer [[$tech findLayer $min_routing_layer] getRoutingLevel]
 $block setMaxRoutingLayer [[$tech findLayer $max_routing_layer] getRoutingLevel]
