@@ -11,6 +11,13 @@ synth = "build/fld_top/1_synth.v"
 odb = "build/fld_top/7_eco.odb"
 gds = "build/fld_top/7_eco.gds"
 
+# Design rules
+# The top holds about 11,000 cells of its own beside four partitions, whose own runs check the kit's
+# extra rules on their GDS. The top's run checks the main rules only, as a release run does above
+# 10,000 cells.
+[decks]
+extra_rules = false
+
 # Modes
 [[mode]]
 name = "func"
