@@ -220,6 +220,8 @@ ci-flow:
 # build/signoff/<level>.log, and the target fails at the end unless every one passed.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_TOP_JOBS ?= 12
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
 SIGNOFF_DIR := build/signoff
 .PHONY: signoff signoff-sector signoff-top top-layout signoff-summary
 
@@ -236,13 +238,13 @@ top-layout:
 
 signoff-sector:
 	@mkdir -p $(SIGNOFF_DIR)
-	-signoff run signoff/fld_sector.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/fld_sector > $(SIGNOFF_DIR)/fld_sector.log 2>&1; \
+	-signoff run signoff/fld_sector.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/fld_sector > $(SIGNOFF_DIR)/fld_sector.log 2>&1; \
 	  echo $$? > $(SIGNOFF_DIR)/fld_sector.status
 	@tail -1 $(SIGNOFF_DIR)/fld_sector.log
 
 signoff-top:
 	@mkdir -p $(SIGNOFF_DIR)
-	-signoff run signoff/fld_top.toml -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_DIR)/fld_top > $(SIGNOFF_DIR)/fld_top.log 2>&1; \
+	-signoff run signoff/fld_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/fld_top > $(SIGNOFF_DIR)/fld_top.log 2>&1; \
 	  echo $$? > $(SIGNOFF_DIR)/fld_top.status
 	@tail -1 $(SIGNOFF_DIR)/fld_top.log
 
