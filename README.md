@@ -14,16 +14,16 @@ The picture is the routed partition (1,479 x 1,060 um, `make pictures` on `7_eco
 south-west corner facing each other across their register channel, the 256x32 delay buffer at
 the north edge.
 
-**Status: the partition is signed off; the top is not.** `make signoff` ran once from a clean
-checkout of commit `0d58349` (`runs/signoff_clean/README.rst`): the partition was rebuilt from RTL to
-its ECO database and `signoff run signoff/fld_sector.toml` gave **SIGNOFF PASS**. The top's route
-stage in that run converged to no router markers, but its second antenna round stalled, so the top
-was rebuilt from commit `fa1a048`, which takes no antenna round after detailed routing at the top.
-The top is routed with no router markers and streamed to GDS (`runs/fld_top/route_first.rst`),
-and its first sign-off run (every check but the DRC deck, `runs/fld_top/signoff_first.rst`) gave
-SIGNOFF FAIL: 21 checks pass (equivalence, gate simulation, LVS, bench, coverage, mutants among
-them); slack, electrical, clocks, antenna, ir, crossings, structure and record fail. The misses,
-each with its figure, are in `signoff/pending`.
+**Status: the partition is signed off; the top is not.** `make signoff` ran from a clean checkout
+of commit `98a00fb`, brought to `785a2ac` before the top's route (`runs/signoff_clean/second_run.rst`).
+The partition was rebuilt from RTL to its views in 26 minutes and gave **SIGNOFF PASS** again. The
+top was rebuilt from synthesis and routed to 0 router markers and 0 antenna nets in 3 hours 10
+minutes. Sign-off checks on that routed top (`runs/fld_top/signoff_route.rst`, every check but
+bench, coverage, mutants, gate simulation, equivalence, RTL, macros, DRC and LVS) pass clocks,
+antenna, ir, crossings and structure, which failed on the first top, and still fail slack (func
+setup -0.780 ns into `dec_data`, shift hold -0.043 ns at fast) and electrical (248 pins over the
+1 ns slew limit). The top's ECO stage and the top's full sign-off run had not finished when these
+figures were recorded; the misses, each with its figure, are in `signoff/pending`.
 
 **RTL freeze.** The RTL under `rtl/` is frozen at commit `84cef06`, the last commit that changed it.
 The partition's sign-off (equivalence, gate simulation, bench, coverage, mutants) and the top's
@@ -33,21 +33,24 @@ review or a failing test, named in its commit message.
 ## Targets and results
 
 Figures name their run (records under `runs/`). Partition figures come from the clean `make
-signoff` run of commit `0d58349`; top figures from the build of commit `fa1a048`.
+signoff` runs of commits `0d58349` and `785a2ac`, which gave the same figures; top figures from the
+routed top of the clean run of `785a2ac` unless a row names an earlier run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| partition setup, slow corner, max RC | >= 0 ns | +0.061 ns (sign-off, PASS) | `runs/signoff_clean/README.rst` |
-| partition hold, fast corner, min RC | >= 0 ns | +0.018 ns (sign-off, PASS) | `runs/signoff_clean/README.rst` |
-| top setup, slow corner | >= 0 ns | -0.904 ns (sign-off, func, slot_data to dec_data); flow extraction dclk2 -0.384, dclk4 -0.115 ns: missed | `runs/fld_top/signoff_first.rst` |
-| top hold | >= 0 ns | func met; shift -2.30 ns on the hclk side (sign-off): missed | `runs/fld_top/signoff_first.rst` |
-| top router markers, antennas | 0 | 0 markers; 84 antenna nets: missed | `runs/fld_top/route_first.rst` |
-| insertion delay, dclk port to any flop or SRAM | <= 5.1 ns | 3.05 to 3.96 ns, slow corner, flat (own check): met | `runs/own_checks/README.rst` |
-| skew at crossing register pairs | <= 0.8 ns | within 0.24 ns slow, 0.57 ns fast (estimated) | `runs/fld_top/cts_trunk.rst` |
-| skew within a clock | <= 0.8 ns | partition 0.34 ns (sign-off); flat dclk 1.147 ns, dclk4 0.689 ns (own check): missed | `runs/fld_sector/signoff_eco.rst`, `runs/own_checks/README.rst` |
+| partition setup, slow corner, max RC | >= 0 ns | +0.061 ns (sign-off, PASS) | `runs/signoff_clean/second_run.rst` |
+| partition hold, fast corner, min RC | >= 0 ns | +0.018 ns (sign-off, PASS) | `runs/signoff_clean/second_run.rst` |
+| top setup, slow corner | >= 0 ns | -0.780 ns (sign-off, func, `sec_active` to `dec_data`, before the ECO): missed | `runs/fld_top/signoff_route.rst` |
+| top hold | >= 0 ns | func met; shift -0.043 ns at fast, -0.031 ns at typical (sign-off): missed | `runs/fld_top/signoff_route.rst` |
+| top slew | <= 1 ns | 248 pins over, worst 1.621 ns (sign-off, before the ECO): missed | `runs/fld_top/signoff_route.rst` |
+| top router markers, antennas | 0 | 0 markers, 0 antenna nets (sign-off antenna: PASS) | `runs/fld_top/signoff_route.rst` |
+| scan_clk port skew, shift | <= 1.2 ns | sign-off clocks: PASS (2.39 ns on the first top) | `runs/fld_top/signoff_route.rst` |
+| insertion delay, dclk port to any flop or SRAM | <= 5.1 ns | 3.05 to 3.96 ns, slow corner, flat, first top (own check): met | `runs/own_checks/README.rst` |
+| skew at crossing register pairs | <= 0.8 ns | dclk4 to dclk pair -0.293 ns, first top (own check): missed | `runs/own_checks/README.rst` |
+| skew within a clock | <= 0.8 ns | partition 0.34 ns (sign-off); flat dclk 1.147 ns, dclk4 0.689 ns, first top (own check): missed | `runs/fld_sector/signoff_eco.rst`, `runs/own_checks/README.rst` |
 | partition utilization | 52% | 52.25% routed | `runs/signoff_clean/README.rst` |
 | channel between partitions | <= 40 um | 40 um | `flow/fld_top.cfg.tcl` |
-| static IR drop, partition + top | <= 3% (2.0% + 1.0%) | partition 0.097%; top VSS 1.34% (over its 1%) | `runs/fld_sector/signoff_eco.rst`, `runs/fld_top/signoff_first.rst` |
+| static IR drop, partition + top | <= 3% (2.0% + 1.0%) | partition 0.097%; top within its 1% (sign-off ir: PASS; 1.34% VSS on the first top) | `runs/fld_sector/signoff_eco.rst`, `runs/fld_top/signoff_route.rst`, `runs/fld_top/ir_rail.rst` |
 | sample interval (bench) | <= 48 dclk | 48 | sign-off bench, both levels |
 | DRC latency (bench) | <= 8 dclk4 | 7 | sign-off bench, both levels |
 | mutants caught | 26 of 30, 14 of 20 control | partition 86.7% and 90.0% (sign-off); top 26 and 14 (CI) | `runs/signoff_clean/README.rst`, CI |
@@ -68,18 +71,21 @@ Closed:
   bit-exact against the model); RTL freeze at `84cef06`;
 - bench, coverage and mutants at both levels, and `--early` at both levels, in CI;
 - Murphi models of the handover sequencer (`make model`), the finger-range script (`make fingers`);
-- the partition: rebuilt from a clean checkout by `make signoff` and signed off (SIGNOFF PASS);
-- the top routed to GDS with no router markers, on the signed-off partition's views.
+- the partition: rebuilt from a clean checkout by `make signoff` and signed off (SIGNOFF PASS), twice;
+- the top routed to GDS from a clean checkout with no router markers and no antenna nets, on the
+  signed-off partition's views; its scan_clk balance in shift, VSS rail, crossing entries and
+  unread-port entry pass their sign-off checks on that routed top.
 
 Open:
-- the top's sign-off misses: func setup -0.904 ns and 307 slew misses on the partition output
-  wires (buffering and an ECO stage at the top), shift hold and scan_clk skew on the hclk side,
-  VSS drop 1.34%, crossing entries for the top, `ahb_htrans[0]` under `[[allow]]`;
-- the top's 84 antenna nets: the next build takes the antenna rounds again;
-- the top's DRC deck and recorded figures; `make signoff` end to end (the clean run has no top verdict);
-- the own checks ran on the final databases (`runs/own_checks/README.rst`): floorplan figures,
-  scan shift and four-state pass; flat timing, the crossing report and the clock check fail on
-  the top's dec_data setup and on skew within dclk (1.147 ns).
+- the top's sign-off misses on the routed top: func setup -0.780 ns on `sec_active` to `dec_data`
+  and 248 slew misses on the partition output wires, which the top's ECO stage (`flow/eco_top.tcl`)
+  works on; shift hold -0.043 ns at fast, which the tree stage's fast-corner shift session
+  (commit `12ebd06`, after the clean run) repairs at placement;
+- a full `signoff run` of the top on its ECO database (DRC, LVS, bench on the netlist, gate
+  simulation and equivalence among the checks not yet run on a routed top of this flow), its
+  recorded figures, and `make signoff` to its end;
+- the own checks on the new top (flat timing, the crossing report and the clock check failed on
+  the first top, `runs/own_checks/README.rst`, on dec_data setup and on skew within dclk).
 
 ## Tools
 
