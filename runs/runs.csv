@@ -21,3 +21,7 @@ sector_eco_signoff,fld_sector,signoff,71c1d25,0.061,0.000,0.018,0,0,439493,2026-
 top_route_first,fld_top,finish,fa1a048,-0.384,-2.682,0.217,0,0,,2026-12-22
 sector_clean_signoff,fld_sector,signoff,0d58349,0.061,0.000,0.018,0,0,439493,2026-12-22
 top_signoff_first,fld_top,signoff,fa1a048,-0.904,-21.95,-2.304,0,,186220,2026-12-22
+top_tree_shift_balance,fld_top,cts,4a9fa6a,0.029,0.000,0.189,,,,2026-12-22
+sector_clean_signoff_second,fld_sector,signoff,785a2ac,0.061,0.000,0.018,0,0,439493,2026-12-22
+top_route_second,fld_top,finish,785a2ac,-0.281,-2.291,0.337,0,0,,2026-12-22
+top_signoff_route,fld_top,signoff,785a2ac,-0.780,-19.07,-0.043,0,,186490,2026-12-22
