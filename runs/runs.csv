@@ -25,3 +25,4 @@ top_tree_shift_balance,fld_top,cts,4a9fa6a,0.029,0.000,0.189,,,,2026-12-22
 sector_clean_signoff_second,fld_sector,signoff,785a2ac,0.061,0.000,0.018,0,0,439493,2026-12-22
 top_route_second,fld_top,finish,785a2ac,-0.281,-2.291,0.337,0,0,,2026-12-22
 top_signoff_route,fld_top,signoff,785a2ac,-0.780,-19.07,-0.043,0,,186490,2026-12-22
+top_signoff_eco_first,fld_top,signoff,785a2ac,-0.167,-0.492,0.011,0,,189240,2026-12-22

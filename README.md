@@ -17,13 +17,13 @@ the north edge.
 **Status: the partition is signed off; the top is not.** `make signoff` ran from a clean checkout
 of commit `98a00fb`, brought to `785a2ac` before the top's route (`runs/signoff_clean/second_run.rst`).
 The partition was rebuilt from RTL to its views in 26 minutes and gave **SIGNOFF PASS** again. The
-top was rebuilt from synthesis and routed to 0 router markers and 0 antenna nets in 3 hours 10
-minutes. Sign-off checks on that routed top (`runs/fld_top/signoff_route.rst`, every check but
-bench, coverage, mutants, gate simulation, equivalence, RTL, macros, DRC and LVS) pass clocks,
-antenna, ir, crossings and structure, which failed on the first top, and still fail slack (func
-setup -0.780 ns into `dec_data`, shift hold -0.043 ns at fast) and electrical (248 pins over the
-1 ns slew limit). The top's ECO stage and the top's full sign-off run had not finished when these
-figures were recorded; the misses, each with its figure, are in `signoff/pending`.
+top was rebuilt from synthesis, routed to 0 router markers and 0 antenna nets in 3 hours 10
+minutes, and taken through its ECO stage. On the routed top, sign-off's clocks, antenna, ir,
+crossings and structure checks now pass, which failed on the first top
+(`runs/fld_top/signoff_route.rst`). The ECO took func setup from -0.780 to -0.167 ns and met hold,
+but its antenna rounds left three clock nets open, and its new buffers 21 slew misses
+(`runs/fld_top/eco_first.rst`). The top's full sign-off run in `make signoff` had not ended when
+these figures were recorded. The misses, each with its figure, are in `signoff/pending`.
 
 **RTL freeze.** The RTL under `rtl/` is frozen at commit `84cef06`, the last commit that changed it.
 The partition's sign-off (equivalence, gate simulation, bench, coverage, mutants) and the top's
@@ -34,16 +34,17 @@ review or a failing test, named in its commit message.
 
 Figures name their run (records under `runs/`). Partition figures come from the clean `make
 signoff` runs of commits `0d58349` and `785a2ac`, which gave the same figures; top figures from the
-routed top of the clean run of `785a2ac` unless a row names an earlier run.
+clean run of `785a2ac`, on its ECO database unless a row names the routed database before the ECO
+(`6_final`) or an earlier run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | partition setup, slow corner, max RC | >= 0 ns | +0.061 ns (sign-off, PASS) | `runs/signoff_clean/second_run.rst` |
 | partition hold, fast corner, min RC | >= 0 ns | +0.018 ns (sign-off, PASS) | `runs/signoff_clean/second_run.rst` |
-| top setup, slow corner | >= 0 ns | -0.780 ns (sign-off, func, `sec_active` to `dec_data`, before the ECO): missed | `runs/fld_top/signoff_route.rst` |
-| top hold | >= 0 ns | func met; shift -0.043 ns at fast, -0.031 ns at typical (sign-off): missed | `runs/fld_top/signoff_route.rst` |
-| top slew | <= 1 ns | 248 pins over, worst 1.621 ns (sign-off, before the ECO): missed | `runs/fld_top/signoff_route.rst` |
-| top router markers, antennas | 0 | 0 markers, 0 antenna nets (sign-off antenna: PASS) | `runs/fld_top/signoff_route.rst` |
+| top setup, slow corner | >= 0 ns | -0.167 ns (sign-off, func, dclk4, 4 endpoints); -0.780 ns on `6_final`: missed | `runs/fld_top/eco_first.rst` |
+| top hold | >= 0 ns | +0.011 ns, every mode and corner (sign-off); shift -0.043 ns at fast on `6_final`: met | `runs/fld_top/eco_first.rst` |
+| top slew | <= 1 ns | 21 pins over, worst 2.145 ns (sign-off); 248 pins on `6_final`: missed | `runs/fld_top/eco_first.rst` |
+| top router markers, antennas, opens | 0 | 0 markers and 0 antenna nets; 3 clock nets open after the ECO (sign-off routing): missed | `runs/fld_top/eco_first.rst` |
 | scan_clk port skew, shift | <= 1.2 ns | sign-off clocks: PASS (2.39 ns on the first top) | `runs/fld_top/signoff_route.rst` |
 | insertion delay, dclk port to any flop or SRAM | <= 5.1 ns | 3.05 to 3.96 ns, slow corner, flat, first top (own check): met | `runs/own_checks/README.rst` |
 | skew at crossing register pairs | <= 0.8 ns | dclk4 to dclk pair -0.293 ns, first top (own check): missed | `runs/own_checks/README.rst` |
@@ -77,15 +78,17 @@ Closed:
   unread-port entry pass their sign-off checks on that routed top.
 
 Open:
-- the top's sign-off misses on the routed top: func setup -0.780 ns on `sec_active` to `dec_data`
-  and 248 slew misses on the partition output wires, which the top's ECO stage (`flow/eco_top.tcl`)
-  works on; shift hold -0.043 ns at fast, which the tree stage's fast-corner shift session
-  (commit `12ebd06`, after the clean run) repairs at placement;
-- a full `signoff run` of the top on its ECO database (DRC, LVS, bench on the netlist, gate
-  simulation and equivalence among the checks not yet run on a routed top of this flow), its
-  recorded figures, and `make signoff` to its end;
-- the own checks on the new top (flat timing, the crossing report and the clock check failed on
-  the first top, `runs/own_checks/README.rst`, on dec_data setup and on skew within dclk).
+- the top's ECO (`flow/eco_top.tcl`): its antenna rounds must leave the clock network alone (three
+  clock nets open, Metal4 shorts at the partitions' clock pins), and its buffers must be judged
+  with wire estimates (21 slew misses); func setup -0.167 ns on dclk4 (`hysteresis` to
+  `serving_value`) remains;
+- the top's full sign-off run on a clean ECO database, with DRC and LVS, its recorded figures, and
+  `make signoff` to its end;
+- the own checks on the new top: flat timing on the routed top before the ECO misses func setup
+  and, at fast, shift hold (`runs/own_checks_route/README.rst`); the crossing report and the clock
+  check failed on the first top on dec_data setup and on skew within dclk;
+- the top's detailed route takes about two hours and the antenna rounds another hour, which leaves
+  room for one top build in a session.
 
 ## Tools
 
