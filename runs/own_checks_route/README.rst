@@ -9,8 +9,16 @@ so on), because the run's own sign-off folder held the partition only.
 
 The first pass (``verdicts_first_pass.txt``) named the sign-off folder through ``SIGNOFF_DIR``,
 which the Makefile sets for itself, so flat timing, the crossing report and the clock check found
-no SPEF and failed; floorplan figures, scan shift (2 chains of the partition, 10 of the top) and
-the four-state simulation passed. The second pass gave flat timing (the ``.txt`` files here):
+no SPEF and failed; scan shift (2 chains of the partition, 10 of the top) and the four-state
+simulation passed. Later passes gave the ``.txt`` files here:
+
+- flat timing: FAIL, func slow and shift fast (table below);
+- crossing report: FAIL, 73 negative slacks over 928 crossing endpoints, all setup at the slow
+  corner, dclk to dclk2 (``dec_data``, worst -0.897 ns) and dclk to dclk4 (worst -0.338 ns);
+- clock check: FAIL at slow, 3 figures over 0.8 ns (skew within dclk 1.286 ns for setup, the dclk4
+  to dclk pair -0.318 ns, and dclk to dclk4 at 0.799 ns within the limit); insertion delay 3.055
+  to 4.013 ns against 5.1 ns; fast passes;
+- floorplan figures: PASS, with the IR-drop sum at 0.190% (partition 0.097%, top 0.093%).
 
 .. list-table:: Flat timing, worst slack (ns)
    :header-rows: 1

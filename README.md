@@ -46,12 +46,12 @@ clean run of `785a2ac`, on its ECO database unless a row names the routed databa
 | top slew | <= 1 ns | 21 pins over, worst 2.145 ns (sign-off); 248 pins on `6_final`: missed | `runs/fld_top/eco_first.rst` |
 | top router markers, antennas, opens | 0 | 0 markers and 0 antenna nets; 3 clock nets open after the ECO (sign-off routing): missed | `runs/fld_top/eco_first.rst` |
 | scan_clk port skew, shift | <= 1.2 ns | sign-off clocks: PASS (2.39 ns on the first top) | `runs/fld_top/signoff_route.rst` |
-| insertion delay, dclk port to any flop or SRAM | <= 5.1 ns | 3.05 to 3.96 ns, slow corner, flat, first top (own check): met | `runs/own_checks/README.rst` |
-| skew at crossing register pairs | <= 0.8 ns | dclk4 to dclk pair -0.293 ns, first top (own check): missed | `runs/own_checks/README.rst` |
-| skew within a clock | <= 0.8 ns | partition 0.34 ns (sign-off); flat dclk 1.147 ns, dclk4 0.689 ns, first top (own check): missed | `runs/fld_sector/signoff_eco.rst`, `runs/own_checks/README.rst` |
+| insertion delay, dclk port to any flop or SRAM | <= 5.1 ns | 3.055 to 4.013 ns, slow corner, flat, `6_final` (own check): met | `runs/own_checks_route/README.rst` |
+| skew at crossing register pairs | <= 0.8 ns | dclk4 to dclk pair -0.318 ns, `6_final` (own check): missed | `runs/own_checks_route/README.rst` |
+| skew within a clock | <= 0.8 ns | partition 0.34 ns (sign-off); flat dclk 1.286 ns, dclk4 0.751 ns, `6_final` (own check): missed | `runs/fld_sector/signoff_eco.rst`, `runs/own_checks_route/README.rst` |
 | partition utilization | 52% | 52.25% routed | `runs/signoff_clean/README.rst` |
 | channel between partitions | <= 40 um | 40 um | `flow/fld_top.cfg.tcl` |
-| static IR drop, partition + top | <= 3% (2.0% + 1.0%) | partition 0.097%; top within its 1% (sign-off ir: PASS; 1.34% VSS on the first top) | `runs/fld_sector/signoff_eco.rst`, `runs/fld_top/signoff_route.rst`, `runs/fld_top/ir_rail.rst` |
+| static IR drop, partition + top | <= 3% (2.0% + 1.0%) | 0.190% (partition 0.097%, top 0.093%, own check on sign-off's figures; 1.34% VSS on the first top) | `runs/own_checks_route/README.rst`, `runs/fld_top/ir_rail.rst` |
 | sample interval (bench) | <= 48 dclk | 48 | sign-off bench, both levels |
 | DRC latency (bench) | <= 8 dclk4 | 7 | sign-off bench, both levels |
 | mutants caught | 26 of 30, 14 of 20 control | partition 86.7% and 90.0% (sign-off); top 26 and 14 (CI) | `runs/signoff_clean/README.rst`, CI |
@@ -84,9 +84,10 @@ Open:
   `serving_value`) remains;
 - the top's full sign-off run on a clean ECO database, with DRC and LVS, its recorded figures, and
   `make signoff` to its end;
-- the own checks on the new top: flat timing on the routed top before the ECO misses func setup
-  and, at fast, shift hold (`runs/own_checks_route/README.rst`); the crossing report and the clock
-  check failed on the first top on dec_data setup and on skew within dclk;
+- the own checks on the routed top before the ECO (`runs/own_checks_route/README.rst`): flat
+  timing and the crossing report miss func setup at slow (dec_data, worst -0.897 ns) and flat
+  timing shift hold at fast; the clock check misses skew within dclk (1.286 ns) and the dclk4 to
+  dclk pair (-0.318 ns); floorplan figures, scan shift and four-state pass;
 - the top's detailed route takes about two hours and the antenna rounds another hour, which leaves
   room for one top build in a session.
 
