@@ -253,6 +253,10 @@ margin. Each session reroutes the nets that it touched, fills, extracts and writ
 with ``7_eco_<corner>_slack.rpt``, ``_drv.rpt`` and ``_changes.rpt`` beside it. The top's sign-off
 configuration also names ``7_eco.odb`` and ``7_eco.gds``.
 
+Note that the script does not yet keep the clock network out of its antenna rounds. On its first
+run they put diodes on clock branch nets, and the reroute left three of them open
+(``runs/fld_top/eco_first.rst``).
+
 Timing views
 ~~~~~~~~~~~~
 
