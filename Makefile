@@ -114,7 +114,10 @@ $(OUT)/3_place.odb: $(OUT)/3_place.inputs
 # Clock tree and timing repair
 # The top, timed one corner a session, repairs hold at the fast corner in a second session
 FAST_HOLD := $(if $(filter fld_top,$(LEVEL)),flow/hold_fast.tcl)
-# and shift-mode hold on the hclk side in a session at each corner (flow/hold_shift.tcl)
+# and shift-mode balance and hold on the hclk side in a third, at the slow corner (flow/hold_shift.tcl).
+# Shift hold at the typical and fast corners is repaired on the extracted wires, in the ECO stage
+# (flow/eco_top.tcl): a fast session here, on the tree stage's estimated wires, still left the routed
+# top 0.043 ns short at fast.
 SHIFT_HOLD := $(if $(filter fld_top,$(LEVEL)),flow/hold_shift.tcl)
 
 $(OUT)/4_cts.inputs: $(OUT)/3_place.odb FORCE
@@ -124,7 +127,6 @@ $(OUT)/4_cts.odb: $(OUT)/4_cts.inputs
 	$(call TIME,cts) $(OPENROAD) -log $(OUT)/4_cts.log flow/cts.tcl
 	$(if $(FAST_HOLD),$(call TIME,hold_fast) env CORNERS=fast $(OPENROAD) -log $(OUT)/4_hold_fast.log $(FAST_HOLD))
 	$(if $(SHIFT_HOLD),$(call TIME,hold_shift) env CORNERS=slow $(OPENROAD) -log $(OUT)/4_hold_shift.log $(SHIFT_HOLD))
-	$(if $(SHIFT_HOLD),$(call TIME,hold_shift_fast) env CORNERS=fast $(OPENROAD) -log $(OUT)/4_hold_shift_fast.log $(SHIFT_HOLD))
 
 # Global and detailed routing
 $(OUT)/5_route.inputs: $(OUT)/4_cts.odb FORCE

@@ -195,6 +195,9 @@ registers' mean arrival is within one stage of the other registers'. Func desele
 the functional ``hclk`` latency, from which the AHB-Lite port budgets count, does not move. The
 session then repairs hold with ``shift_hold_margin`` (0.1 ns) on the paths that start or end at an
 ``hclk`` register only, so that no shift repair lands on the ``dclk`` family's functional paths.
+Shift hold at the typical and fast corners is repaired later, in the ECO stage, on the extracted
+wires: a fast-corner session here, on the tree stage's estimated wires, still left the routed top
+0.043 ns short of shift hold at fast.
 
 Note that the flow times
 on nominal RC and sign-off on max RC at the slow corner, which costs the worst paths about 0.19 ns
@@ -244,18 +247,26 @@ again incrementally before antenna repair and fill. ``global_route -start_increm
 before ``repair_timing`` on a routed database, which otherwise stops in the global router. The
 partition's sign-off configuration names ``7_eco.odb`` and ``7_eco.gds``.
 
-``eco_top.tcl`` does the same on the routed top, one corner a session. The first session
-(``CORNERS`` = slow, from ``6_final``) repairs slew and capacitance with margins of 20% and then
-setup with a 0.2 ns margin, with buffering capped at 1% of the cells, because the first top
-sign-off run found partition output wires at up to 1.565 ns of slew that repair had judged under
-1 ns on estimated wires. The second session (``CORNERS`` = fast, from ``7_eco``) repairs hold at zero
-margin. Each session reroutes the nets that it touched, fills, extracts and writes ``7_eco`` again,
-with ``7_eco_<corner>_slack.rpt``, ``_drv.rpt`` and ``_changes.rpt`` beside it. The top's sign-off
-configuration also names ``7_eco.odb`` and ``7_eco.gds``.
+``eco_top.tcl`` does the same on the routed top, one corner and one mode a session, in rounds.
+The first session (``CORNERS`` = slow, from ``6_final``) repairs slew and capacitance with margins
+of 20% and then setup with a 0.2 ns margin, with buffering capped at 1% of the cells, because the
+first top sign-off run found partition output wires at up to 1.565 ns of slew that repair had
+judged under 1 ns on estimated wires. It runs two rounds: the resizer has no parasitics for the
+nets that it creates (EST-0027), and the second round judges the first round's extracted wires.
+The second session (``CORNERS`` = fast, from ``7_eco``) repairs func hold at zero margin and then
+starts two sessions of its own with the shift constraints (``ECO_MODE`` = shift), at the typical
+and at the fast corner, which repair shift hold at zero margin. A round that changes nothing ends
+its session without writing.
 
-Note that the script does not yet keep the clock network out of its antenna rounds. On its first
-run they put diodes on clock branch nets, and the reroute left three of them open
-(``runs/fld_top/eco_first.rst``).
+Each round reroutes the nets whose pins changed and every net on a resized or added cell, fills,
+extracts and writes ``7_eco`` again, with ``7_eco_<corner>[_shift]_<round>_slack.rpt``, ``_drv.rpt``
+and ``_changes.rpt`` beside it. The clock network stays as routed: clock nets (those that the tree
+built) are dont-touch during repair, the register families on them are dont-use for the session,
+any cell on a clock net that repair resized is restored to its size, and the script stops if a
+clock net is still among the nets to reroute or has gained a pin after the antenna rounds. The
+first run of the stage had sized registers, rerouted their whole clock nets from nothing, and its
+antenna rounds then left three clock nets open (``runs/fld_top/eco_first.rst``). The top's
+sign-off configuration also names ``7_eco.odb`` and ``7_eco.gds``.
 
 Timing views
 ~~~~~~~~~~~~

@@ -1,11 +1,24 @@
-# ECO on the routed top, one corner a session
-# The top times one corner a session (see fld_top.cfg.tcl). The first session (CORNERS=slow, from
-# 6_final) repairs slew, capacitance and setup on the extracted wires; the second (CORNERS=fast, from
-# 7_eco) repairs hold. Each session reroutes only the nets that it touched and writes 7_eco again.
+# ECO on the routed top, one corner and one mode a session
+# The top times one corner a session (see fld_top.cfg.tcl). Make runs two sessions:
+#   CORNERS=slow ECO_SOURCE=6_final  slew, capacitance and setup in func, in rounds (eco_rounds)
+#   CORNERS=fast ECO_SOURCE=7_eco    hold in func; this session then starts two more of its own,
+#                                     ECO_MODE=shift at the typical and the fast corner, for shift hold
+# Each round reroutes only the nets whose pins it changed, extracts, and writes 7_eco again, so the
+# next round and the next session judge the extracted wires.
 #
 # The top's first sign-off run found 307 pins over the 1 ns slew limit, on partition output wires
 # that repair had judged on estimated wires, and the setup misses into the output bank that those
 # slews drive. Repair on the extracted wires sees them as sign-off does.
+#
+# The clock network is left as routed. In the first ECO run, sizing a register rerouted its whole
+# clock net from nothing; the antenna rounds then put diodes on clock branches, and their reroute
+# left three clock nets open. Every net that the tree built (sigType CLOCK) is
+# now marked dont-touch for the repair, the registers keep their sizes, and the script stops if a
+# clock net is still among the nets to reroute or gains a pin.
+#
+# The resizer has no parasitics for the nets that it creates (EST-0027), so a new buffer's wire is
+# judged without its length. The first run left 21 slew misses after extraction on such nets. The
+# slow session therefore repairs twice: the second round sees the first round's extracted wires.
 
 source flow/common.tcl
 set source $::env(ECO_SOURCE)
@@ -13,13 +26,35 @@ set corner [lindex $corners 0]
 if {[llength $corners] != 1} {
   error "The top's ECO times one corner a session, not $corners"
 }
+set mode func
+if {[info exists ::env(ECO_MODE)]} {
+  set mode $::env(ECO_MODE)
+}
+if {$mode ni {func shift}} {
+  error "Unknown ECO mode $mode"
+}
+set tag 7_eco_${corner}[expr {$mode eq "shift" ? "_shift" : ""}]
+
 read_checkpoint $source
 set ::clock_tree_built 1
-read_constraints
+if {$mode eq "func"} {
+  read_constraints
+} else {
+  # Shift as sign-off times it: both root muxes on scan_clk and scan_en held at 1
+  puts "Reading $sdc_shift"
+  read_sdc $sdc_shift
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set report_clocks {scan_clk}
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 set scratch $out/eco_top
 file mkdir $scratch
+
+# Rounds of repair, route and extraction in this session
+if {![info exists eco_rounds]} {
+  set eco_rounds [expr {$corner eq "slow" ? 2 : 1}]
+}
 
 # Read the SPEF with the sign-off RC scaling of this corner
 # Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast corner with
@@ -55,152 +90,296 @@ proc instance_signatures {} {
   return $signatures
 }
 
+# Pins of every net, to find the nets whose connections changed
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Mark the clock nets dont-touch, so that repair buffers none of them
+# Cells on a clock net stay free for the resizer, since a dont-touch cell's data pins cannot be
+# buffered either (RSZ-3006); the sizes of those cells are restored after repair instead.
+proc protect_clock_network {flag} {
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    $net setDoNotTouch $flag
+    incr nets
+  }
+  puts "Clock nets [expr {$flag ? "marked" : "released"}] dont-touch: $nets"
+  return $nets
+}
+
+# Cells with a pin on a clock net: tree buffers, gates, muxes, registers and the partitions
+proc clock_network_cells {} {
+  set cells [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      dict set cells [[$iterm getInst] getName] 1
+    }
+  }
+  return $cells
+}
+
+# Keep the resizer off the registers' sizes: each register family that a clock net reaches is
+# dont-use for this session, so that repair plans with the registers as they are
+proc register_families {cells} {
+  set block [ord::get_db_block]
+  set families [dict create]
+  foreach inst_name [dict keys $cells] {
+    set master [[[$block findInst $inst_name] getMaster] getName]
+    if {[regexp {^(sg13g2_(s?df[a-z]*|dl[a-z]*|s?lgcp))_[0-9]+$} $master -> family]} {
+      dict set families $family 1
+    }
+  }
+  return [dict keys $families]
+}
+
 proc report_state {name} {
   global out corner
   write_slack_summary $name
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${name}_drv.rpt
   puts [exec head -30 $out/${name}_drv.rpt]
-  set delay [expr {$corner eq "fast" ? "min" : "max"}]
+  set delay [expr {$corner eq "fast" || $corner eq "typ" ? "min" : "max"}]
   report_checks -path_delay $delay -group_path_count 3 -fields {slew cap fanout} -digits 3 > $out/${name}_timing.rpt
 }
 
+proc marker_count {block} {
+  set category [$block findMarkerCategory DRC]
+  if {$category eq "NULL" || $category eq ""} {
+    return 0
+  }
+  return [$category getMarkerCount]
+}
+
 # Time the routed top as sign-off does
-read_corner_parasitics $out/$source.spef
-report_state 7_eco_${corner}_before
-
-# Open the global routes for incremental repair
-# The resizer crashes in the router's callback on a freshly read routed database unless incremental
-# routing is started before the first edit.
-remove_fillers
-set before [instance_signatures]
-global_route -start_incremental
-
-if {$corner eq "slow"} {
-  # Slew and capacitance first, with room for the wires that rerouting changes
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
-  # Setup by sizing, pin swaps and a bounded number of buffers
-  repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent 1 -skip_gate_cloning -verbose
-} else {
-  # Hold only where it is missed, since the routed hold repair carried its own margin
-  repair_timing -hold -hold_margin 0.0 -verbose
-}
-
-# Collect the changed instances
 set block [ord::get_db_block]
-set after [instance_signatures]
-set resized {}
-set reconnected {}
-foreach name [dict keys $after] {
-  if {![dict exists $before $name]} {
-    lappend resized $name
-  } elseif {[lindex [dict get $before $name] 0] ne [lindex [dict get $after $name] 0]} {
-    lappend resized $name
-  } elseif {[dict get $before $name] ne [dict get $after $name]} {
-    lappend reconnected $name
-  }
+set clock_cells [clock_network_cells]
+set families [register_families $clock_cells]
+puts "Cells on clock nets: [dict size $clock_cells]; register families kept at their sizes: $families"
+foreach family $families {
+  set_dont_use [get_lib_cells */${family}_*]
 }
-set removed {}
-foreach name [dict keys $before] {
-  if {![dict exists $after $name]} {
-    lappend removed $name
-  }
-}
-puts "ECO ($corner): [llength $resized] resized or added, [llength $reconnected] reconnected, [llength $removed] removed"
+read_corner_parasitics $out/$source.spef
+report_state ${tag}_before
 
-set report $out/7_eco_${corner}_changes.rpt
-set file [open $report w]
-foreach name $resized {
-  set old [expr {[dict exists $before $name] ? [lindex [dict get $before $name] 0] : "new"}]
-  puts $file [format "%-50s %-20s %s" $name $old [lindex [dict get $after $name] 0]]
-}
-foreach name $reconnected {
-  puts $file [format "%-50s %-20s %s" $name pins [lindex [dict get $after $name] 0]]
-}
-foreach name $removed {
-  puts $file [format "%-50s %-20s %s" $name [lindex [dict get $before $name] 0] removed]
-}
-close $file
-puts "Writing $report"
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set name ${tag}_$round
+  puts "ECO ($corner, $mode): round $round of $eco_rounds"
 
-# Legalize only the changed cells
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $resized} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # Open the global routes for incremental repair
+  # The resizer crashes in the router's callback on a freshly read routed database unless incremental
+  # routing is started before the first edit.
+  remove_fillers
+  set before [instance_signatures]
+  set nets_before [net_signatures]
+  protect_clock_network 1
+  global_route -start_incremental
+
+  if {$mode eq "shift"} {
+    # Shift hold where it is missed
+    repair_timing -hold -hold_margin 0.0 -verbose
+  } elseif {$corner eq "slow"} {
+    # Slew and capacitance first, with room for the wires that rerouting changes
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+    # Setup by sizing, pin swaps and a bounded number of buffers
+    repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent 1 -skip_gate_cloning -verbose
+  } else {
+    # Hold only where it is missed, since the routed hold repair carried its own margin
+    repair_timing -hold -hold_margin 0.0 -verbose
   }
-}
-detailed_placement -max_displacement $max_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Drop the wires of every net on a changed cell
-set touched {}
-foreach name [concat $resized $reconnected] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend touched $net
+  # Restore the size of any cell on a clock net that repair changed, so that no clock net moves
+  set restored 0
+  foreach inst_name [dict keys $clock_cells] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ![dict exists $before $inst_name]} continue
+    set old_master [lindex [dict get $before $inst_name] 0]
+    if {[[$inst getMaster] getName] ne $old_master} {
+      puts "Restoring $inst_name to $old_master from [[$inst getMaster] getName]"
+      $inst swapMaster [[ord::get_db] findMaster $old_master]
+      incr restored
     }
   }
-}
-set touched [lsort -unique $touched]
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO ($corner): rerouting [llength $touched] nets"
+  puts "ECO ($corner, $mode, round $round): $restored cells on clock nets restored to their sizes"
 
-# Route the touched nets
-global_route -end_incremental -congestion_report_file $out/7_eco_${corner}_congestion.rpt
-set drc_report $out/7_eco_${corner}_drc.rpt
-set detail_args [list -output_drc $drc_report -or_seed 42 -verbose 1]
-if {[info exists detailed_route_iterations]} {
-  lappend detail_args -droute_end_iter $detailed_route_iterations
-}
-if {[llength $touched]} {
-  detailed_route {*}$detail_args
-  # Repair antennas on the new wires
-  for {set round 1} {$round <= $antenna_iterations && [check_antennas]} {incr round} {
-    puts "Antenna repair after the ECO route, round $round"
-    repair_antennas -iterations 1
+  # Collect the changed instances
+  set after [instance_signatures]
+  set resized {}
+  set reconnected {}
+  foreach inst_name [dict keys $after] {
+    if {![dict exists $before $inst_name]} {
+      lappend resized $inst_name
+    } elseif {[lindex [dict get $before $inst_name] 0] ne [lindex [dict get $after $inst_name] 0]} {
+      lappend resized $inst_name
+    } elseif {[dict get $before $inst_name] ne [dict get $after $inst_name]} {
+      lappend reconnected $inst_name
+    }
+  }
+  set removed {}
+  foreach inst_name [dict keys $before] {
+    if {![dict exists $after $inst_name]} {
+      lappend removed $inst_name
+    }
+  }
+  puts "ECO ($corner, $mode, round $round): [llength $resized] resized or added, [llength $reconnected] reconnected, [llength $removed] removed"
+
+  set report $out/${name}_changes.rpt
+  set file [open $report w]
+  foreach inst_name $resized {
+    set old [expr {[dict exists $before $inst_name] ? [lindex [dict get $before $inst_name] 0] : "new"}]
+    puts $file [format "%-50s %-20s %s" $inst_name $old [lindex [dict get $after $inst_name] 0]]
+  }
+  foreach inst_name $reconnected {
+    puts $file [format "%-50s %-20s %s" $inst_name pins [lindex [dict get $after $inst_name] 0]]
+  }
+  foreach inst_name $removed {
+    puts $file [format "%-50s %-20s %s" $inst_name [lindex [dict get $before $inst_name] 0] removed]
+  }
+  close $file
+  puts "Writing $report"
+
+  # A round that changed nothing ends the session. The first session writes 7_eco all the same, so
+  # that the stage always has its database.
+  set changed [expr {[llength $resized] + [llength $reconnected] + [llength $removed]}]
+  if {!$changed && ($round > 1 || $source eq "7_eco")} {
+    protect_clock_network 0
+    global_route -end_incremental
+    puts "ECO ($corner, $mode): round $round changed nothing, so the session ends"
+    break
+  }
+
+  # Legalize only the changed cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $resized} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement $max_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Reroute the nets whose pins changed, and every net on a resized or added cell, which may have
+  # moved. A net on a reconnected cell keeps its wires unless its own pins changed.
+  set nets_after [net_signatures]
+  set touched [dict create]
+  foreach net_name [dict keys $nets_after] {
+    if {![dict exists $nets_before $net_name] || [dict get $nets_before $net_name] ne [dict get $nets_after $net_name]} {
+      dict set touched $net_name 1
+    }
+  }
+  foreach inst_name $resized {
+    foreach iterm [[$block findInst $inst_name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  set reroute {}
+  foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      error "The ECO changed the clock net $net_name, which it was to leave as routed"
+    }
+    lappend reroute $net
+  }
+  protect_clock_network 0
+  foreach net $reroute {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO ($corner, $mode, round $round): rerouting [llength $reroute] nets"
+
+  # Route the touched nets
+  global_route -end_incremental -congestion_report_file $out/${name}_congestion.rpt
+  set drc_report $out/${name}_drc.rpt
+  set detail_args [list -output_drc $drc_report -or_seed 42 -verbose 1]
+  if {[info exists detailed_route_iterations]} {
+    lappend detail_args -droute_end_iter $detailed_route_iterations
+  }
+  if {[llength $reroute]} {
     detailed_route {*}$detail_args
+    # Repair antennas on the new wires
+    for {set antenna_round 1} {$antenna_round <= $antenna_iterations && [check_antennas]} {incr antenna_round} {
+      puts "Antenna repair after the ECO route, round $antenna_round"
+      repair_antennas -iterations 1
+      detailed_route {*}$detail_args
+    }
+  }
+  check_antennas -report_file $out/${name}_antennas.rpt
+
+  # The clock network must have kept its pins: a diode or a buffer on a clock net is a fault here
+  set nets_now [net_signatures]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set net_name [$net getName]
+    if {![dict exists $nets_before $net_name] || [dict get $nets_before $net_name] ne [dict get $nets_now $net_name]} {
+      error "The clock net $net_name changed its pins in the ECO"
+    }
+  }
+
+  # Fill the empty sites
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  report_design_area
+
+  set markers [marker_count $block]
+  puts "Router markers: $markers"
+
+  # Write the layout and the netlist ahead of extraction
+  write_checkpoint 7_eco
+  puts "Writing $out/7_eco.def"
+  write_def $out/7_eco.def
+  puts "Writing $out/7_eco.v"
+  write_verilog -remove_cells $fill_cells $out/7_eco.v
+
+  # Extract and time the patched top
+  if {![info exists extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set extraction_corner X
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  puts "Writing $out/7_eco.spef"
+  write_spef $out/7_eco.spef
+  read_corner_parasitics $out/7_eco.spef
+  report_state $name
+  set file [open $out/${name}_slack.rpt a]
+  puts $file "Router markers: $markers"
+  close $file
+
+  if {!$changed} {
+    puts "ECO ($corner, $mode): round $round changed nothing, so the session ends"
+    break
   }
 }
-check_antennas -report_file $out/7_eco_${corner}_antennas.rpt
 
-# Fill the empty sites
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-report_design_area
-
-# Count the router markers
-set markers 0
-set category [$block findMarkerCategory DRC]
-if {$category ne "NULL" && $category ne ""} {
-  set markers [$category getMarkerCount]
+# The fast func session hands shift hold to sessions of their own, at the typical and the fast corner,
+# since sign-off times shift at each corner and the hclk and dclk trees differ most in shift
+if {$mode eq "func" && $corner eq "fast"} {
+  foreach shift_corner {typ fast} {
+    puts "Starting the shift hold session at the $shift_corner corner"
+    exec env CORNERS=$shift_corner ECO_MODE=shift ECO_SOURCE=7_eco \
+      openroad -no_init -exit -threads $::env(NUM_THREADS) -log $out/7_eco_${shift_corner}_shift.log \
+      flow/eco_top.tcl >@ stdout 2>@ stderr
+  }
 }
-puts "Router markers: $markers"
-
-# Write the layout and the netlist ahead of extraction
-write_checkpoint 7_eco
-puts "Writing $out/7_eco.def"
-write_def $out/7_eco.def
-puts "Writing $out/7_eco.v"
-write_verilog -remove_cells $fill_cells $out/7_eco.v
-
-# Extract and time the patched top
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-puts "Writing $out/7_eco.spef"
-write_spef $out/7_eco.spef
-read_corner_parasitics $out/7_eco.spef
-report_state 7_eco_$corner
-set file [open $out/7_eco_${corner}_slack.rpt a]
-puts $file "Router markers: $markers"
-close $file

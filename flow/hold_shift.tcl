@@ -5,8 +5,6 @@
 # short of hold. This session times shift, pads the hclk mux's scan_clk input until both groups of
 # registers see scan_clk alike, and then repairs hold on paths that start or end at an hclk register.
 # The pads sit on the mux input that func deselects, so the functional hclk tree keeps its latency.
-# Make runs it at the slow corner and then at the fast one: after the slow session alone, the routed
-# top still missed shift hold by 0.043 ns at fast and 0.031 ns at typical.
 
 source flow/common.tcl
 read_checkpoint 4_cts
