@@ -251,8 +251,11 @@ partition's sign-off configuration names ``7_eco.odb`` and ``7_eco.gds``.
 The first session (``CORNERS`` = slow, from ``6_final``) repairs slew and capacitance with margins
 of 20% and then setup with a 0.2 ns margin, with buffering capped at 1% of the cells, because the
 first top sign-off run found partition output wires at up to 1.565 ns of slew that repair had
-judged under 1 ns on estimated wires. It runs two rounds: the resizer has no parasitics for the
-nets that it creates (EST-0027), and the second round judges the first round's extracted wires.
+judged under 1 ns on estimated wires. The resizer has no parasitics for the nets that it creates
+(EST-0027), and the first run's ``sg13g2_buf_1`` stages left 21 slew misses once extracted, so this
+session buffers with ``sg13g2_buf_4`` and up. ``eco_rounds`` (default 1) sets how many rounds of
+repair, route and extraction a session runs; a second slow round would judge the first round's
+extracted wires, at the cost of another detailed route (25 to 70 minutes at the top).
 The second session (``CORNERS`` = fast, from ``7_eco``) repairs func hold at zero margin and then
 starts two sessions of its own with the shift constraints (``ECO_MODE`` = shift), at the typical
 and at the fast corner, which repair shift hold at zero margin. A round that changes nothing ends

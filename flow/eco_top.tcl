@@ -1,6 +1,6 @@
 # ECO on the routed top, one corner and one mode a session
 # The top times one corner a session (see fld_top.cfg.tcl). Make runs two sessions:
-#   CORNERS=slow ECO_SOURCE=6_final  slew, capacitance and setup in func, in rounds (eco_rounds)
+#   CORNERS=slow ECO_SOURCE=6_final  slew, capacitance and setup in func
 #   CORNERS=fast ECO_SOURCE=7_eco    hold in func; this session then starts two more of its own,
 #                                     ECO_MODE=shift at the typical and the fast corner, for shift hold
 # Each round reroutes only the nets whose pins it changed, extracts, and writes 7_eco again, so the
@@ -14,11 +14,13 @@
 # clock net from nothing; the antenna rounds then put diodes on clock branches, and their reroute
 # left three clock nets open. Every net that the tree built (sigType CLOCK) is
 # now marked dont-touch for the repair, the registers keep their sizes, and the script stops if a
-# clock net is still among the nets to reroute or gains a pin.
+# clock net is still among the nets to reroute, or gains or loses a pin other than an antenna diode.
 #
 # The resizer has no parasitics for the nets that it creates (EST-0027), so a new buffer's wire is
-# judged without its length. The first run left 21 slew misses after extraction on such nets. The
-# slow session therefore repairs twice: the second round sees the first round's extracted wires.
+# judged without its length. The first run left 21 slew misses after extraction on such nets, all
+# behind sg13g2_buf_1 stages that it had added; the slow session now buffers with sg13g2_buf_4 and up.
+# Estimating parasitics before reading the SPEF was not used: on 6_final the placement estimate reads
+# -0.01 ns of setup where the SPEF gives -0.78 ns, and repair may estimate every net again from it.
 
 source flow/common.tcl
 set source $::env(ECO_SOURCE)
@@ -52,8 +54,11 @@ set scratch $out/eco_top
 file mkdir $scratch
 
 # Rounds of repair, route and extraction in this session
+# A second slow round would judge the first round's extracted wires, but each round costs a detailed
+# route of 25 to 70 minutes at the top, so one round is the default; the slow session keeps the
+# weakest buffers out of repair instead (below).
 if {![info exists eco_rounds]} {
-  set eco_rounds [expr {$corner eq "slow" ? 2 : 1}]
+  set eco_rounds 1
 }
 
 # Read the SPEF with the sign-off RC scaling of this corner
@@ -191,6 +196,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Shift hold where it is missed
     repair_timing -hold -hold_margin 0.0 -verbose
   } elseif {$corner eq "slow"} {
+    # The resizer has no parasitics for the nets that it creates (EST-0027), so it takes a new
+    # buffer's wire as empty. In the first run of this stage, the sg13g2_buf_1 stages it added left
+    # 21 pins over the slew limit, worst 2.145 ns, once extracted. Repair here uses sg13g2_buf_4 and up.
+    set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
     # Slew and capacitance first, with room for the wires that rerouting changes
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
     # Setup by sizing, pin swaps and a bounded number of buffers
@@ -327,15 +336,37 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   check_antennas -report_file $out/${name}_antennas.rpt
 
-  # The clock network must have kept its pins: a diode or a buffer on a clock net is a fault here
+  # The clock network must have kept its pins. The router may still rip up and mend a clock wire
+  # beside a rerouted net, and antenna repair may then give that wire a diode, which is allowed;
+  # any other new or lost pin on a clock net is a fault here.
   set nets_now [net_signatures]
+  set clock_diodes 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set net_name [$net getName]
-    if {![dict exists $nets_before $net_name] || [dict get $nets_before $net_name] ne [dict get $nets_now $net_name]} {
-      error "The clock net $net_name changed its pins in the ECO"
+    if {![dict exists $nets_before $net_name]} {
+      error "The clock net $net_name is new after the ECO"
+    }
+    set old_pins [dict get $nets_before $net_name]
+    set new_pins [dict get $nets_now $net_name]
+    if {$old_pins eq $new_pins} continue
+    foreach pin $new_pins {
+      if {$pin in $old_pins} continue
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst ne "NULL" && [string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+        puts "Antenna diode $pin added to the clock net $net_name"
+        incr clock_diodes
+      } else {
+        error "The clock net $net_name gained the pin $pin in the ECO"
+      }
+    }
+    foreach pin $old_pins {
+      if {$pin ni $new_pins} {
+        error "The clock net $net_name lost the pin $pin in the ECO"
+      }
     }
   }
+  puts "ECO ($corner, $mode, round $round): clock nets kept their pins, with $clock_diodes antenna diodes added"
 
   # Fill the empty sites
   filler_placement $fill_cells
