@@ -252,8 +252,10 @@ The first session (``CORNERS`` = slow, from ``6_final``) repairs slew and capaci
 of 20% and then setup with a 0.2 ns margin, with buffering capped at 1% of the cells, because the
 first top sign-off run found partition output wires at up to 1.565 ns of slew that repair had
 judged under 1 ns on estimated wires. The resizer has no parasitics for the nets that it creates
-(EST-0027), and the first run's ``sg13g2_buf_1`` stages left 21 slew misses once extracted, so this
-session buffers with ``sg13g2_buf_4`` and up. ``eco_rounds`` (default 1) sets how many rounds of
+(EST-0027), and the first run's ``sg13g2_buf_1`` stages left 21 slew misses once extracted.
+Keeping ``sg13g2_buf_1`` and ``_2`` out of repair was tried (commit ``325b177``) and made it worse:
+its ``sg13g2_buf_8`` and ``_16`` repeaters drove wires of up to 1.2 pF, slews reached 4.04 ns and a
+register-bus path missed setup by 1.094 ns, so repair keeps every buffer size. ``eco_rounds`` (default 1) sets how many rounds of
 repair, route and extraction a session runs; a second slow round would judge the first round's
 extracted wires, at the cost of another detailed route (25 to 70 minutes at the top).
 The second session (``CORNERS`` = fast, from ``7_eco``) repairs func hold at zero margin and then

@@ -17,8 +17,10 @@
 # clock net is still among the nets to reroute, or gains or loses a pin other than an antenna diode.
 #
 # The resizer has no parasitics for the nets that it creates (EST-0027), so a new buffer's wire is
-# judged without its length. The first run left 21 slew misses after extraction on such nets, all
-# behind sg13g2_buf_1 stages that it had added; the slow session now buffers with sg13g2_buf_4 and up.
+# judged without its length. The first run left 21 slew misses after extraction on such nets, behind
+# sg13g2_buf_1 stages that it had added. Keeping sg13g2_buf_1 and _2 out of repair made it worse: with
+# sg13g2_buf_8 and _16 repeaters, slews reached 4.04 ns and a register-bus path to u_sector3 missed
+# setup by 1.094 ns once extracted (run of 325b177), so repair keeps every buffer size.
 # Estimating parasitics before reading the SPEF was not used: on 6_final the placement estimate reads
 # -0.01 ns of setup where the SPEF gives -0.78 ns, and repair may estimate every net again from it.
 
@@ -55,8 +57,7 @@ file mkdir $scratch
 
 # Rounds of repair, route and extraction in this session
 # A second slow round would judge the first round's extracted wires, but each round costs a detailed
-# route of 25 to 70 minutes at the top, so one round is the default; the slow session keeps the
-# weakest buffers out of repair instead (below).
+# route of 25 to 70 minutes at the top, so one round is the default.
 if {![info exists eco_rounds]} {
   set eco_rounds 1
 }
@@ -196,10 +197,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Shift hold where it is missed
     repair_timing -hold -hold_margin 0.0 -verbose
   } elseif {$corner eq "slow"} {
-    # The resizer has no parasitics for the nets that it creates (EST-0027), so it takes a new
-    # buffer's wire as empty. In the first run of this stage, the sg13g2_buf_1 stages it added left
-    # 21 pins over the slew limit, worst 2.145 ns, once extracted. Repair here uses sg13g2_buf_4 and up.
-    set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
     # Slew and capacitance first, with room for the wires that rerouting changes
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
     # Setup by sizing, pin swaps and a bounded number of buffers
