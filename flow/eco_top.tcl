@@ -3,8 +3,8 @@
 #   CORNERS=slow ECO_SOURCE=6_final  slew, capacitance and setup in func
 #   CORNERS=fast ECO_SOURCE=7_eco    hold in func; this session then starts two more of its own,
 #                                     ECO_MODE=shift at the typical and the fast corner, for shift hold
-# Each round reroutes only the nets whose pins it changed, extracts, and writes 7_eco again, so the
-# next round and the next session judge the extracted wires.
+# Each round reroutes the nets on the cells that it changed (clock nets apart), extracts, and writes
+# 7_eco again, so that the next round and the next session judge the extracted wires.
 #
 # The top's first sign-off run found 307 pins over the 1 ns slew limit, on partition output wires
 # that repair had judged on estimated wires, and the setup misses into the output bank that those
@@ -13,8 +13,9 @@
 # The clock network is left as routed. In the first ECO run, sizing a register rerouted its whole
 # clock net from nothing; the antenna rounds then put diodes on clock branches, and their reroute
 # left three clock nets open. Every net that the tree built (sigType CLOCK) is
-# now marked dont-touch for the repair, the registers keep their sizes, and the script stops if a
-# clock net is still among the nets to reroute, or gains or loses a pin other than an antenna diode.
+# now marked dont-touch for the repair, the registers keep their sizes, the clock nets' wires are
+# FIXED for the router, and the script stops if a clock net's pins change other than by an antenna
+# diode, or its wire changes at all.
 #
 # The resizer has no parasitics for the nets that it creates (EST-0027), so a new buffer's wire is
 # judged without its length. The first run left 21 slew misses after extraction on such nets, behind
@@ -152,6 +153,93 @@ proc register_families {cells} {
   return [dict keys $families]
 }
 
+# Wires that the router keeps
+# DRT leaves a net as it is when its wire's first path is FIXED, and rips up any other net beside a
+# marker. The clock nets' wires gain a FIXED first path that repeats their own first segment (at the
+# default width, inside the wire), so no shape is added; the script checks that every other op of the
+# wire is unchanged.
+proc wire_ops {wire} {
+  set ops {}
+  set dec [odb::dbWireDecoder]
+  $dec begin $wire
+  while {1} {
+    set op [$dec next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    switch $op {
+      0 { lappend ops [list PATH [[$dec getLayer] getName] [$dec getWireType]] }
+      1 { lappend ops [list JUNCTION [[$dec getLayer] getName] [$dec getWireType]] }
+      2 { lappend ops [list SHORT [[$dec getLayer] getName] [$dec getWireType]] }
+      3 { lappend ops [list VWIRE [[$dec getLayer] getName] [$dec getWireType]] }
+      4 { lappend ops [list POINT {*}[$dec getPoint]] }
+      5 { lappend ops [list POINT_EXT {*}[$dec getPoint_ext]] }
+      6 { lappend ops [list VIA [[$dec getVia] getName]] }
+      7 { lappend ops [list TECH_VIA [[$dec getTechVia] getName]] }
+      8 { lappend ops [list RECT] }
+      9 { lappend ops [list ITERM [[[$dec getITerm] getInst] getName]/[[[$dec getITerm] getMTerm] getName]] }
+      10 { lappend ops [list BTERM [[$dec getBTerm] getName]] }
+      11 { lappend ops [list RULE [[$dec getRule] getName]] }
+      default { error "Unknown wire opcode $op" }
+    }
+  }
+  return $ops
+}
+
+proc fix_net_wire {net} {
+  set block [$net getBlock]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set dec [odb::dbWireDecoder]
+  $dec begin $wire
+  if {[$dec next] != 0} {
+    error "The wire of [$net getName] does not start with a path"
+  }
+  if {[$dec getWireType] eq "FIXED"} {
+    return 0
+  }
+  set layer [$dec getLayer]
+  set points {}
+  while {[llength $points] < 2} {
+    set op [$dec next]
+    if {$op == 11} continue
+    if {$op == 4} {
+      lappend points [$dec getPoint]
+    } elseif {$op == 5} {
+      lappend points [$dec getPoint_ext]
+    } else {
+      break
+    }
+  }
+  if {[llength $points] < 2} {
+    error "The first path of [$net getName] has no segment to repeat"
+  }
+  set before [wire_ops $wire]
+  set stub_net [odb::dbNet_create $block "eco_fixed_stub"]
+  set stub [odb::dbWire_create $stub_net]
+  set enc [odb::dbWireEncoder]
+  $enc begin $stub
+  $enc newPath $layer FIXED
+  foreach point $points {
+    $enc addPoint {*}$point
+  }
+  $enc end
+  $stub append $wire
+  odb::dbWire_destroy $wire
+  $stub detach
+  $stub attach $net
+  odb::dbNet_destroy $stub_net
+  set after [wire_ops [$net getWire]]
+  set head [expr {1 + [llength $points]}]
+  if {[lrange $after $head end] ne $before} {
+    error "The wire of [$net getName] changed when its first path was fixed"
+  }
+  if {[lindex $after 0 2] ne "FIXED"} {
+    error "The wire of [$net getName] does not start with a FIXED path"
+  }
+  return 1
+}
+
 proc report_state {name} {
   global out corner
   write_slack_summary $name
@@ -171,6 +259,20 @@ proc marker_count {block} {
 
 # Time the routed top as sign-off does
 set block [ord::get_db_block]
+
+# Fix the clock nets' wires for the router
+# In the run of ae93f8e the clock nets were dont-touch and never rerouted by the script, yet the
+# router ripped up clock_trunk_5_net and four clock branch nets beside the ECO's new wires and left
+# them open (sign-off parasitics), and in the typical shift session it stopped with DRT-0206
+# (checkConnectivity) on clock_branch_centre_2_net.
+set clock_wires [dict create]
+set fixed_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+  incr fixed_nets [fix_net_wire $net]
+  dict set clock_wires [$net getName] [wire_ops [$net getWire]]
+}
+puts "Clock nets with a FIXED wire: [dict size $clock_wires] ($fixed_nets fixed in this session)"
 set clock_cells [clock_network_cells]
 set families [register_families $clock_cells]
 puts "Cells on clock nets: [dict size $clock_cells]; register families kept at their sizes: $families"
@@ -280,16 +382,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   check_placement -verbose
 
-  # Reroute the nets whose pins changed, and every net on a resized or added cell, which may have
-  # moved. A net on a reconnected cell keeps its wires unless its own pins changed.
+  # Reroute the nets whose pins changed and every net on a changed cell, clock nets apart
+  # Rerouting only the nets whose own pins changed (ae93f8e) kept the other nets of reconnected cells
+  # in the south channel, and 49 new nets then went round a partition through the north channel
+  # (up to 5 mm for a 0.4 mm connection): slews up to 7.2 ns. With every net on a changed cell free
+  # to move, as in the first run, the incremental global route has the room that it needs.
   set nets_after [net_signatures]
   set touched [dict create]
+  set changed_pins [dict create]
   foreach net_name [dict keys $nets_after] {
     if {![dict exists $nets_before $net_name] || [dict get $nets_before $net_name] ne [dict get $nets_after $net_name]} {
       dict set touched $net_name 1
+      dict set changed_pins $net_name 1
     }
   }
-  foreach inst_name $resized {
+  foreach inst_name [concat $resized $reconnected] {
     foreach iterm [[$block findInst $inst_name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL"} {
@@ -298,14 +405,20 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
   set reroute {}
+  set kept_clock 0
   foreach net_name [dict keys $touched] {
     set net [$block findNet $net_name]
     if {[$net getSigType] in {POWER GROUND}} continue
     if {[$net getSigType] eq "CLOCK"} {
-      error "The ECO changed the clock net $net_name, which it was to leave as routed"
+      if {[dict exists $changed_pins $net_name]} {
+        error "The ECO changed the pins of the clock net $net_name, which it was to leave as routed"
+      }
+      incr kept_clock
+      continue
     }
     lappend reroute $net
   }
+  puts "ECO ($corner, $mode, round $round): $kept_clock clock nets on changed cells keep their wires"
   protect_clock_network 0
   foreach net $reroute {
     set wire [$net getWire]
@@ -364,6 +477,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
   puts "ECO ($corner, $mode, round $round): clock nets kept their pins, with $clock_diodes antenna diodes added"
+  set changed_wires 0
+  foreach net_name [dict keys $clock_wires] {
+    set net [$block findNet $net_name]
+    if {[wire_ops [$net getWire]] ne [dict get $clock_wires $net_name]} {
+      puts "The wire of the clock net $net_name changed in the ECO"
+      incr changed_wires
+    }
+  }
+  if {$changed_wires} {
+    error "$changed_wires clock nets' wires changed in the ECO, which was to keep them as routed"
+  }
+  puts "ECO ($corner, $mode, round $round): every clock net kept its wire"
 
   # Fill the empty sites
   filler_placement $fill_cells
