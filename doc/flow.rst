@@ -263,15 +263,23 @@ starts two sessions of its own with the shift constraints (``ECO_MODE`` = shift)
 and at the fast corner, which repair shift hold at zero margin. A round that changes nothing ends
 its session without writing.
 
-Each round reroutes the nets whose pins changed and every net on a resized or added cell, fills,
+Each round reroutes every net on a resized, added or reconnected cell, clock nets apart, fills,
 extracts and writes ``7_eco`` again, with ``7_eco_<corner>[_shift]_<round>_slack.rpt``, ``_drv.rpt``
-and ``_changes.rpt`` beside it. The clock network stays as routed: clock nets (those that the tree
-built) are dont-touch during repair, the register families on them are dont-use for the session,
-any cell on a clock net that repair resized is restored to its size, and the script stops if a
-clock net is still among the nets to reroute or has gained a pin after the antenna rounds. The
-first run of the stage had sized registers, rerouted their whole clock nets from nothing, and its
-antenna rounds then left three clock nets open (``runs/fld_top/eco_first.rst``). The top's
-sign-off configuration also names ``7_eco.odb`` and ``7_eco.gds``.
+and ``_changes.rpt`` beside it. Rerouting only the nets whose own pins had changed (commit
+``ae93f8e``) kept the other nets of those cells in the south channel, and 49 new nets then went round
+a partition through the north channel, up to 5 mm for a 0.4 mm connection, with slews up to 7.2 ns.
+
+The clock network stays as routed. Clock nets (those that the tree built) are dont-touch during
+repair, the register families on them are dont-use for the session, and any cell on a clock net
+that repair resized is restored to its size. The router rips up any net beside a marker, and in the
+runs of ``ae93f8e`` it left ``clock_trunk_5_net`` and four clock branch nets open although the script
+never rerouted them, so each clock net's wire is given a ``FIXED`` first path, a copy of its own
+first segment at the default width, which the router leaves alone: it treats a net whose wire
+starts with a ``FIXED`` path as fixed. The script checks that every other op of each wire is
+unchanged, and stops if a clock net's wire changes or its pins change other than by an antenna
+diode. The first run of the stage had sized registers and rerouted their whole clock nets, and its
+antenna rounds left three clock nets open (``runs/fld_top/eco_first.rst``). The top's sign-off
+configuration also names ``7_eco.odb`` and ``7_eco.gds``.
 
 Timing views
 ~~~~~~~~~~~~
