@@ -26,3 +26,7 @@ sector_clean_signoff_second,fld_sector,signoff,785a2ac,0.061,0.000,0.018,0,0,439
 top_route_second,fld_top,finish,785a2ac,-0.281,-2.291,0.337,0,0,,2026-12-22
 top_signoff_route,fld_top,signoff,785a2ac,-0.780,-19.07,-0.043,0,,186490,2026-12-22
 top_signoff_eco_first,fld_top,signoff,785a2ac,-0.167,-0.492,0.011,0,,189240,2026-12-22
+top_eco_325b177_slow,fld_top,eco,325b177,-1.094,,0.334,,,,2026-12-23
+top_eco_ae93f8e_slow,fld_top,eco,ae93f8e,-2.833,-5.705,0.334,,,,2026-12-23
+top_signoff_eco_ae93f8e,fld_top,signoff,ae93f8e,-2.8325,-5.704,0.001321,0,0,189220,2026-12-23
+sector_signoff_ae93f8e,fld_sector,signoff,ae93f8e,0.060803,,0.01815,0,0,439490,2026-12-23

@@ -14,16 +14,18 @@ The picture is the routed partition (1,479 x 1,060 um, `make pictures` on `7_eco
 south-west corner facing each other across their register channel, the 256x32 delay buffer at
 the north edge.
 
-**Status: the partition is signed off; the top is not.** `make signoff` ran from a clean checkout
-of commit `98a00fb`, brought to `785a2ac` before the top's route (`runs/signoff_clean/second_run.rst`).
-The partition was rebuilt from RTL to its views in 26 minutes and gave **SIGNOFF PASS** again. The
-top was rebuilt from synthesis, routed to 0 router markers and 0 antenna nets in 3 hours 10
-minutes, and taken through its ECO stage. On the routed top, sign-off's clocks, antenna, ir,
-crossings and structure checks now pass, which failed on the first top
-(`runs/fld_top/signoff_route.rst`). The ECO took func setup from -0.780 to -0.167 ns and met hold,
-but its antenna rounds left three clock nets open, and its new buffers 21 slew misses
-(`runs/fld_top/eco_first.rst`). The top's full sign-off run in `make signoff` had not ended when
-these figures were recorded. The misses, each with its figure, are in `signoff/pending`.
+**Status: the partition is signed off; the top is not.** The partition gave **SIGNOFF PASS** in
+the clean `make signoff` runs of `0d58349` and `785a2ac` (`runs/signoff_clean/second_run.rst`), and
+again in the `make signoff` run of `ae93f8e` (same clone, make rebuilding only changed stages). The
+top was routed from a clean checkout of `98a00fb` brought to `785a2ac` (0 router markers, 0 antenna
+nets, `runs/fld_top/signoff_route.rst`). Its ECO stage was reworked this far
+(`runs/fld_top/eco_second.rst`): the first full top sign-off run on an ECO database (slow session of
+`ae93f8e`, log `runs/fld_top/signoff_eco_ae93f8e.log`) passed 23 checks, drc with the kit's main rules
+among them, and failed routing, lvs and parasitics on five clock nets that the router ripped up
+beside the ECO's new wires, and slack (-2.833 ns) and electrical (45 slew pins) on new nets that
+went round a partition. Commit `e201630` keeps the clock wires `FIXED` for the router and frees every
+net on a changed cell again; it has not yet been judged by sign-off. The misses, each with its
+figure, are in `signoff/pending`.
 
 **RTL freeze.** The RTL under `rtl/` is frozen at commit `84cef06`, the last commit that changed it.
 The partition's sign-off (equivalence, gate simulation, bench, coverage, mutants) and the top's
@@ -34,17 +36,18 @@ review or a failing test, named in its commit message.
 
 Figures name their run (records under `runs/`). Partition figures come from the clean `make
 signoff` runs of commits `0d58349` and `785a2ac`, which gave the same figures; top figures from the
-clean run of `785a2ac`, on its ECO database unless a row names the routed database before the ECO
-(`6_final`) or an earlier run.
+clean run of `785a2ac` and the ECO runs of `runs/fld_top/eco_second.rst` on its routed database, as
+each row names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | partition setup, slow corner, max RC | >= 0 ns | +0.061 ns (sign-off, PASS) | `runs/signoff_clean/second_run.rst` |
 | partition hold, fast corner, min RC | >= 0 ns | +0.018 ns (sign-off, PASS) | `runs/signoff_clean/second_run.rst` |
-| top setup, slow corner | >= 0 ns | -0.167 ns (sign-off, func, dclk4, 4 endpoints); -0.780 ns on `6_final`: missed | `runs/fld_top/eco_first.rst` |
+| top setup, slow corner | >= 0 ns | -2.833 ns on the ECO slow session of `ae93f8e` (sign-off, func, 8 endpoints); -0.167 ns after the first ECO; -0.780 ns on `6_final`: missed | `runs/fld_top/eco_second.rst`, `runs/fld_top/eco_first.rst` |
 | top hold | >= 0 ns | +0.011 ns, every mode and corner (sign-off); shift -0.043 ns at fast on `6_final`: met | `runs/fld_top/eco_first.rst` |
-| top slew | <= 1 ns | 21 pins over, worst 2.145 ns (sign-off); 248 pins on `6_final`: missed | `runs/fld_top/eco_first.rst` |
-| top router markers, antennas, opens | 0 | 0 markers and 0 antenna nets; 3 clock nets open after the ECO (sign-off routing): missed | `runs/fld_top/eco_first.rst` |
+| top slew | <= 1 ns | 45 pins over, worst 7.219 ns, ECO slow session of `ae93f8e` (sign-off); 21 pins after the first ECO; 248 pins on `6_final`: missed | `runs/fld_top/eco_second.rst` |
+| top router markers, antennas, opens | 0 | 0 markers and 0 antenna nets; 5 clock nets open after the ECO of `ae93f8e` (sign-off routing): missed | `runs/fld_top/eco_second.rst` |
+| top DRC, kit's main rules | 0 | 0 (sign-off drc, ECO slow session of `ae93f8e`): met | `runs/fld_top/eco_second.rst` |
 | scan_clk port skew, shift | <= 1.2 ns | sign-off clocks: PASS (2.39 ns on the first top) | `runs/fld_top/signoff_route.rst` |
 | insertion delay, dclk port to any flop or SRAM | <= 5.1 ns | 3.055 to 4.013 ns, slow corner, flat, `6_final` (own check): met | `runs/own_checks_route/README.rst` |
 | skew at crossing register pairs | <= 0.8 ns | dclk4 to dclk pair -0.318 ns, `6_final` (own check): missed | `runs/own_checks_route/README.rst` |
@@ -75,21 +78,22 @@ Closed:
 - the partition: rebuilt from a clean checkout by `make signoff` and signed off (SIGNOFF PASS), twice;
 - the top routed to GDS from a clean checkout with no router markers and no antenna nets, on the
   signed-off partition's views; its scan_clk balance in shift, VSS rail, crossing entries and
-  unread-port entry pass their sign-off checks on that routed top.
+  unread-port entry pass their sign-off checks on that routed top;
+- the top's DRC with the kit's main rules, clean on an ECO database (sign-off drc);
+- CI (`.ci/run` with an empty HOME) installs pytest and NumPy from the distribution where apt is
+  there.
 
 Open:
-- the top's ECO (`flow/eco_top.tcl`): its antenna rounds must leave the clock network alone (three
-  clock nets open, Metal4 shorts at the partitions' clock pins), and its buffers must be judged
-  with wire estimates (21 slew misses); func setup -0.167 ns on dclk4 (`hysteresis` to
-  `serving_value`) remains;
-- the top's full sign-off run on a clean ECO database, with DRC and LVS, its recorded figures, and
-  `make signoff` to its end;
+- the top's ECO (`flow/eco_top.tcl`): the version of `e201630` (clock wires `FIXED`, every net on a
+  changed cell rerouted) has to be run to its end and judged; the last judged version left five
+  clock nets open, func setup -2.833 ns and 45 slew misses (`runs/fld_top/eco_second.rst`);
+- the top's verdict from `make signoff` to its end, and its recorded figures;
 - the own checks on the routed top before the ECO (`runs/own_checks_route/README.rst`): flat
   timing and the crossing report miss func setup at slow (dec_data, worst -0.897 ns) and flat
   timing shift hold at fast; the clock check misses skew within dclk (1.286 ns) and the dclk4 to
   dclk pair (-0.318 ns); floorplan figures, scan shift and four-state pass;
-- the top's detailed route takes about two hours and the antenna rounds another hour, which leaves
-  room for one top build in a session.
+- the top's detailed route takes about two hours and the antenna rounds another hour, and each ECO
+  route 25 to 70 minutes, which leaves room for one top build in a session.
 
 ## Tools
 
