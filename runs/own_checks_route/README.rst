@@ -50,5 +50,6 @@ simulation passed. Later passes gave the ``.txt`` files here:
      - -0.043 (35 endpoints)
 
 The setup misses are those that the top's ECO works on (``runs/fld_top/eco_first.rst``), and the
-shift hold miss at fast is the one that the tree stage's fast-corner shift session now repairs
-(commit ``12ebd06``).
+shift hold miss at fast is the one that the tree stage's fast-corner shift session of ``12ebd06``
+was added for; that session was later dropped, and the ECO stage's shift sessions at the typical
+and fast corners repair shift hold on the extracted wires instead (``605ddd8``).
