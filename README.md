@@ -23,8 +23,10 @@ nets, `runs/fld_top/signoff_route.rst`). Its ECO stage was reworked this far
 `ae93f8e`, log `runs/fld_top/signoff_eco_ae93f8e.log`) passed 23 checks, drc with the kit's main rules
 among them, and failed routing, lvs and parasitics on five clock nets that the router ripped up
 beside the ECO's new wires, and slack (-2.833 ns) and electrical (45 slew pins) on new nets that
-went round a partition. Commit `e201630` keeps the clock wires `FIXED` for the router and frees every
-net on a changed cell again; it has not yet been judged by sign-off. The misses, each with its
+went round a partition. Commit `e201630` gives the clock wires a `FIXED` first path for the router and frees every net on
+a changed cell again; its first run converged to 0 markers and 0 antenna nets, but two clock wires
+still changed and the session crashed (signal 11) in the script's clock-wire check, without writing
+`7_eco`. The misses, each with its
 figure, are in `signoff/pending`.
 
 **RTL freeze.** The RTL under `rtl/` is frozen at commit `84cef06`, the last commit that changed it.
@@ -84,8 +86,9 @@ Closed:
   there.
 
 Open:
-- the top's ECO (`flow/eco_top.tcl`): the version of `e201630` (clock wires `FIXED`, every net on a
-  changed cell rerouted) has to be run to its end and judged; the last judged version left five
+- the top's ECO (`flow/eco_top.tcl`): the version of `e201630` (clock wires with a `FIXED` first
+  path, every net on a changed cell rerouted) still changed two clock wires and crashed in its
+  clock-wire check; the router has to be kept off the clock network another way; the last judged version left five
   clock nets open, func setup -2.833 ns and 45 slew misses (`runs/fld_top/eco_second.rst`);
 - the top's verdict from `make signoff` to its end, and its recorded figures;
 - the own checks on the routed top before the ECO (`runs/own_checks_route/README.rst`): flat
