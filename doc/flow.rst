@@ -274,10 +274,11 @@ repair, the register families on them are dont-use for the session, and any cell
 that repair resized is restored to its size. The router rips up any net beside a marker, and in the
 runs of ``ae93f8e`` it left ``clock_trunk_5_net`` and four clock branch nets open although the script
 never rerouted them, so each clock net's wire is given a ``FIXED`` first path, a copy of its own
-first segment at the default width, which the router leaves alone: it treats a net whose wire
-starts with a ``FIXED`` path as fixed. The script checks that every other op of each wire is
-unchanged, and stops if a clock net's wire changes or its pins change other than by an antenna
-diode. The first run of the stage had sized registers and rerouted their whole clock nets, and its
+first segment at the default width, since the router treats a net whose wire starts with a
+``FIXED`` path as fixed. The script checks that every other op of each wire is unchanged, and stops
+if a clock net's wire changes or its pins change other than by an antenna diode. Note that in the
+first run of this version (``runs/fld_top/eco_second.rst``) two clock wires still changed, and the
+session crashed (signal 11) while the check read the wires back, so the stage does not yet end. The first run of the stage had sized registers and rerouted their whole clock nets, and its
 antenna rounds left three clock nets open (``runs/fld_top/eco_first.rst``). The top's sign-off
 configuration also names ``7_eco.odb`` and ``7_eco.gds``.
 
