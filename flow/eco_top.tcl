@@ -13,9 +13,9 @@
 # The clock network is left as routed. In the first ECO run, sizing a register rerouted its whole
 # clock net from nothing; the antenna rounds then put diodes on clock branches, and their reroute
 # left three clock nets open. Every net that the tree built (sigType CLOCK) is
-# now marked dont-touch for the repair, the registers keep their sizes, the clock nets' wires are
-# FIXED for the router, and the script stops if a clock net's pins change other than by an antenna
-# diode, or its wire changes at all.
+# now marked dont-touch for the repair, the registers keep their sizes, the clock nets are held as
+# special nets while the router runs (below), and the script stops if a clock net's pins change other
+# than by an antenna diode, or its wire changes at all.
 #
 # The resizer has no parasitics for the nets that it creates (EST-0027), so a new buffer's wire is
 # judged without its length. The first run left 21 slew misses after extraction on such nets, behind
@@ -153,91 +153,136 @@ proc register_families {cells} {
   return [dict keys $families]
 }
 
-# Wires that the router keeps
-# DRT leaves a net as it is when its wire's first path is FIXED, and rips up any other net beside a
-# marker. The clock nets' wires gain a FIXED first path that repeats their own first segment (at the
-# default width, inside the wire), so no shape is added; the script checks that every other op of the
-# wire is unchanged.
-proc wire_ops {wire} {
-  set ops {}
-  set dec [odb::dbWireDecoder]
-  $dec begin $wire
-  while {1} {
-    set op [$dec next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} break
-    switch $op {
-      0 { lappend ops [list PATH [[$dec getLayer] getName] [$dec getWireType]] }
-      1 { lappend ops [list JUNCTION [[$dec getLayer] getName] [$dec getWireType]] }
-      2 { lappend ops [list SHORT [[$dec getLayer] getName] [$dec getWireType]] }
-      3 { lappend ops [list VWIRE [[$dec getLayer] getName] [$dec getWireType]] }
-      4 { lappend ops [list POINT {*}[$dec getPoint]] }
-      5 { lappend ops [list POINT_EXT {*}[$dec getPoint_ext]] }
-      6 { lappend ops [list VIA [[$dec getVia] getName]] }
-      7 { lappend ops [list TECH_VIA [[$dec getTechVia] getName]] }
-      8 { lappend ops [list RECT] }
-      9 { lappend ops [list ITERM [[[$dec getITerm] getInst] getName]/[[[$dec getITerm] getMTerm] getName]] }
-      10 { lappend ops [list BTERM [[$dec getBTerm] getName]] }
-      11 { lappend ops [list RULE [[$dec getRule] getName]] }
-      default { error "Unknown wire opcode $op" }
+# Clock wires held for the router
+# The router rips up and reroutes any regular net beside a marker, clock nets included, and neither a
+# FIXED wire nor dont-touch stops it: the run of e201630 gave every clock wire a FIXED first path and
+# two clock wires still changed. A special net is never routed; the router reads only its special
+# wires, as fixed shapes. Around each detailed route, every clock net is therefore made special, with
+# a special wire that repeats each shape of its routed wire (segments as rectangles with truncated
+# ends, vias as vias); its routed wire is detached and kept aside. Afterwards the special wires are
+# removed, the nets are made regular again with their wires and guides, and the script checks that
+# every clock wire has its shapes as before.
+
+# Shapes of a routed wire: segments as rectangles, vias with their origin
+proc wire_shapes {wire} {
+  set shapes {}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        set via [$shape getTechVia]
+        set kind TECH_VIA
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+          set kind VIA
+        }
+        lappend shapes [list $kind [$via getName] [$point getX] [$point getY]]
+      } else {
+        lappend shapes [list RECT [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
     }
   }
-  return $ops
+  return $shapes
 }
 
-proc fix_net_wire {net} {
-  set block [$net getBlock]
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
+proc hold_clock_nets {clock_wires} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set boxes 0
+  foreach net_name [dict keys $clock_wires] {
+    set net [$block findNet $net_name]
+    if {[llength [$net getSWires]]} {
+      error "The clock net $net_name already has a special wire"
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [dict get $clock_wires $net_name] {
+      lassign $shape kind name
+      if {$kind eq "RECT"} {
+        lassign [lrange $shape 2 5] x1 y1 x2 y2
+        set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $odb::dbSBox_HORIZONTAL : $odb::dbSBox_VERTICAL}]
+        set box [odb::dbSBox_create $swire [$tech findLayer $name] $x1 $y1 $x2 $y2 COREWIRE $direction]
+      } elseif {$kind eq "TECH_VIA"} {
+        set box [odb::dbSBox_create $swire [$tech findVia $name] [lindex $shape 2] [lindex $shape 3] COREWIRE]
+      } else {
+        set box [odb::dbSBox_create $swire [$block findVia $name] [lindex $shape 2] [lindex $shape 3] COREWIRE]
+      }
+      if {$box eq "NULL"} {
+        error "No special shape for $shape of the clock net $net_name"
+      }
+      incr boxes
+    }
+    # The router would read the held nets' guides and stop (DRT-0218), since a special net's pins
+    # are not routed: the guides are kept aside and put back on release
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    set ::held_guides($net_name) $guides
+    $net clearGuides
+    # The router destroys a special net's routed wire when it writes its result, so the wire is
+    # detached from the net while the router runs and attached again on release
+    set wire [$net getWire]
+    $wire detach
+    set ::held_wires($net_name) $wire
+    $net setSpecial
   }
-  set dec [odb::dbWireDecoder]
-  $dec begin $wire
-  if {[$dec next] != 0} {
-    error "The wire of [$net getName] does not start with a path"
-  }
-  if {[$dec getWireType] eq "FIXED"} {
-    return 0
-  }
-  set layer [$dec getLayer]
-  set points {}
-  while {[llength $points] < 2} {
-    set op [$dec next]
-    if {$op == 11} continue
-    if {$op == 4} {
-      lappend points [$dec getPoint]
-    } elseif {$op == 5} {
-      lappend points [$dec getPoint_ext]
-    } else {
-      break
+  # With special nets among the instances' pins, the router crashed after routing while it wrote
+  # the access points back (dbITerm::setAccessPoint), on the access points stored by the route stage.
+  # They are cleared, and the router computes every instance's pin access again.
+  set max_index -1
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    set max_index [expr {max($max_index, [$inst getPinAccessIdx])}]
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    $inst setPinAccessIdx -1
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
     }
   }
-  if {[llength $points] < 2} {
-    error "The first path of [$net getName] has no segment to repeat"
+  foreach master [dict values $masters] {
+    for {set index 0} {$index <= $max_index} {incr index} {
+      $master clearPinAccess $index
+    }
   }
-  set before [wire_ops $wire]
-  set stub_net [odb::dbNet_create $block "eco_fixed_stub"]
-  set stub [odb::dbWire_create $stub_net]
-  set enc [odb::dbWireEncoder]
-  $enc begin $stub
-  $enc newPath $layer FIXED
-  foreach point $points {
-    $enc addPoint {*}$point
+  puts "Pin access cleared for the router ([dict size $masters] masters, indices up to $max_index)"
+  puts "Clock nets held as special nets for the router: [dict size $clock_wires] ($boxes shapes)"
+}
+
+proc release_clock_nets {clock_wires} {
+  set block [ord::get_db_block]
+  set changed 0
+  foreach net_name [dict keys $clock_wires] {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      error "The clock net $net_name has a new wire from the router"
+    }
+    $::held_wires($net_name) attach $net
+    foreach guide $::held_guides($net_name) {
+      lassign $guide layer via_layer box congested connected jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $guide setIsConnectedToTerm $connected
+      $guide setIsJumper $jumper
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [wire_shapes $wire] ne [dict get $clock_wires $net_name]} {
+      puts "The wire of the clock net $net_name changed"
+      incr changed
+    }
   }
-  $enc end
-  $stub append $wire
-  odb::dbWire_destroy $wire
-  $stub detach
-  $stub attach $net
-  odb::dbNet_destroy $stub_net
-  set after [wire_ops [$net getWire]]
-  set head [expr {1 + [llength $points]}]
-  if {[lrange $after $head end] ne $before} {
-    error "The wire of [$net getName] changed when its first path was fixed"
+  if {$changed} {
+    error "$changed clock nets' wires changed under the router, which was to keep them as routed"
   }
-  if {[lindex $after 0 2] ne "FIXED"} {
-    error "The wire of [$net getName] does not start with a FIXED path"
-  }
-  return 1
+  puts "Clock nets released: [dict size $clock_wires], every wire as before"
 }
 
 proc report_state {name} {
@@ -260,19 +305,17 @@ proc marker_count {block} {
 # Time the routed top as sign-off does
 set block [ord::get_db_block]
 
-# Fix the clock nets' wires for the router
+# Record the clock nets' wires
 # In the run of ae93f8e the clock nets were dont-touch and never rerouted by the script, yet the
 # router ripped up clock_trunk_5_net and four clock branch nets beside the ECO's new wires and left
 # them open (sign-off parasitics), and in the typical shift session it stopped with DRT-0206
 # (checkConnectivity) on clock_branch_centre_2_net.
 set clock_wires [dict create]
-set fixed_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
-  incr fixed_nets [fix_net_wire $net]
-  dict set clock_wires [$net getName] [wire_ops [$net getWire]]
+  dict set clock_wires [$net getName] [wire_shapes [$net getWire]]
 }
-puts "Clock nets with a FIXED wire: [dict size $clock_wires] ($fixed_nets fixed in this session)"
+puts "Clock nets with a routed wire: [dict size $clock_wires]"
 set clock_cells [clock_network_cells]
 set families [register_families $clock_cells]
 puts "Cells on clock nets: [dict size $clock_cells]; register families kept at their sizes: $families"
@@ -436,19 +479,20 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     lappend detail_args -droute_end_iter $detailed_route_iterations
   }
   if {[llength $reroute]} {
+    hold_clock_nets $clock_wires
     detailed_route {*}$detail_args
-    # Repair antennas on the new wires
+    # Repair antennas on the new wires; the held clock nets are special, so they get no diode
     for {set antenna_round 1} {$antenna_round <= $antenna_iterations && [check_antennas]} {incr antenna_round} {
       puts "Antenna repair after the ECO route, round $antenna_round"
       repair_antennas -iterations 1
       detailed_route {*}$detail_args
     }
+    release_clock_nets $clock_wires
   }
   check_antennas -report_file $out/${name}_antennas.rpt
 
-  # The clock network must have kept its pins. The router may still rip up and mend a clock wire
-  # beside a rerouted net, and antenna repair may then give that wire a diode, which is allowed;
-  # any other new or lost pin on a clock net is a fault here.
+  # The clock network must have kept its pins. An antenna diode on a clock net is allowed (the held
+  # clock nets should get none); any other new or lost pin on a clock net is a fault here.
   set nets_now [net_signatures]
   set clock_diodes 0
   foreach net [$block getNets] {
@@ -477,18 +521,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
   puts "ECO ($corner, $mode, round $round): clock nets kept their pins, with $clock_diodes antenna diodes added"
-  set changed_wires 0
-  foreach net_name [dict keys $clock_wires] {
-    set net [$block findNet $net_name]
-    if {[wire_ops [$net getWire]] ne [dict get $clock_wires $net_name]} {
-      puts "The wire of the clock net $net_name changed in the ECO"
-      incr changed_wires
-    }
-  }
-  if {$changed_wires} {
-    error "$changed_wires clock nets' wires changed in the ECO, which was to keep them as routed"
-  }
-  puts "ECO ($corner, $mode, round $round): every clock net kept its wire"
 
   # Fill the empty sites
   filler_placement $fill_cells
