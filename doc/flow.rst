@@ -271,14 +271,20 @@ a partition through the north channel, up to 5 mm for a 0.4 mm connection, with 
 
 The clock network stays as routed. Clock nets (those that the tree built) are dont-touch during
 repair, the register families on them are dont-use for the session, and any cell on a clock net
-that repair resized is restored to its size. The router rips up any net beside a marker, and in the
-runs of ``ae93f8e`` it left ``clock_trunk_5_net`` and four clock branch nets open although the script
-never rerouted them, so each clock net's wire is given a ``FIXED`` first path, a copy of its own
-first segment at the default width, since the router treats a net whose wire starts with a
-``FIXED`` path as fixed. The script checks that every other op of each wire is unchanged, and stops
-if a clock net's wire changes or its pins change other than by an antenna diode. Note that in the
-first run of this version (``runs/fld_top/eco_second.rst``) two clock wires still changed, and the
-session crashed (signal 11) while the check read the wires back, so the stage does not yet end. The first run of the stage had sized registers and rerouted their whole clock nets, and its
+that repair resized is restored to its size. The router rips up any regular net beside a marker,
+clock nets included: in the runs of ``ae93f8e`` it left ``clock_trunk_5_net`` and four clock branch
+nets open although the script never rerouted them, and a ``FIXED`` first path on each clock wire
+(``e201630``) did not stop it. Around each detailed route the script therefore holds every clock
+net as a special net, which the router never routes and reads only as fixed shapes: each clock net
+gets a special wire that repeats every shape of its routed wire (segments as rectangles with
+truncated ends, vias as vias), its routed wire is detached and kept aside, and its guides are kept
+aside too, since the router stops on a special net's guides (DRT-0218) and destroys a special
+net's wire when it writes its result. The pin access stored by the route stage is cleared first,
+since the router crashed in ``dbITerm::setAccessPoint`` while writing it back with special nets
+among the pins; the router then computes every instance's pin access again. After the route and
+the antenna rounds the special wires are removed, each wire and its guides return to its net, and
+the script stops if any clock wire differs in a single shape from the routed top, or if a clock
+net's pins change other than by an antenna diode. The first run of the stage had sized registers and rerouted their whole clock nets, and its
 antenna rounds left three clock nets open (``runs/fld_top/eco_first.rst``). The top's sign-off
 configuration also names ``7_eco.odb`` and ``7_eco.gds``.
 

@@ -159,8 +159,8 @@ proc register_families {cells} {
 # two clock wires still changed. A special net is never routed; the router reads only its special
 # wires, as fixed shapes. Around each detailed route, every clock net is therefore made special, with
 # a special wire that repeats each shape of its routed wire (segments as rectangles with truncated
-# ends, vias as vias); its routed wire is detached and kept aside. Afterwards the special wires are
-# removed, the nets are made regular again with their wires and guides, and the script checks that
+# ends, vias as vias), while its routed wire is detached (below). Afterwards the special wires are
+# removed, the nets are made regular again with their guides and wires, and the script checks that
 # every clock wire has its shapes as before.
 
 # Shapes of a routed wire: segments as rectangles, vias with their origin
@@ -225,11 +225,9 @@ proc hold_clock_nets {clock_wires} {
     }
     set ::held_guides($net_name) $guides
     $net clearGuides
-    # The router destroys a special net's routed wire when it writes its result, so the wire is
-    # detached from the net while the router runs and attached again on release
-    set wire [$net getWire]
-    $wire detach
-    set ::held_wires($net_name) $wire
+    if {[$net getWire] ne "NULL"} {
+      error "The clock net $net_name still has its wire while the router runs"
+    }
     $net setSpecial
   }
   # With special nets among the instances' pins, the router crashed after routing while it wrote
@@ -256,23 +254,52 @@ proc hold_clock_nets {clock_wires} {
 
 proc release_clock_nets {clock_wires} {
   set block [ord::get_db_block]
-  set changed 0
   foreach net_name [dict keys $clock_wires] {
     set net [$block findNet $net_name]
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-      error "The clock net $net_name has a new wire from the router"
-    }
-    $::held_wires($net_name) attach $net
     foreach guide $::held_guides($net_name) {
       lassign $guide layer via_layer box congested connected jumper
       set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
       $guide setIsConnectedToTerm $connected
       $guide setIsJumper $jumper
     }
+  }
+  puts "Clock nets made regular again: [dict size $clock_wires]"
+}
+
+# The clock nets' wires are detached while the global and detailed routers run
+# The incremental global route destroys the wire of every net that repair touched: in the run of
+# aabe004 it destroyed five clock wires (clock_trunk_5_net, clock_branch_u_sector2_0_net and three
+# dclk2 leaf nets) whose cells repair had resized and the script had restored, which is how the run
+# of ae93f8e lost clock_trunk_5_net. The router also destroys a special net's wire when it writes
+# its result. Each wire is therefore detached from its net ahead of the global route and attached
+# again after the detailed route.
+proc park_clock_wires {clock_wires} {
+  set block [ord::get_db_block]
+  foreach net_name [dict keys $clock_wires] {
+    set net [$block findNet $net_name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      error "The clock net $net_name lost its wire before the route"
+    }
+    $wire detach
+    set ::parked_wires($net_name) $wire
+  }
+  puts "Clock wires detached for the routers: [dict size $clock_wires]"
+}
+
+proc attach_clock_wires {clock_wires} {
+  set block [ord::get_db_block]
+  set changed 0
+  foreach net_name [dict keys $clock_wires] {
+    set net [$block findNet $net_name]
+    if {[$net getWire] ne "NULL"} {
+      error "The clock net $net_name has a new wire from the routers"
+    }
+    $::parked_wires($net_name) attach $net
     set wire [$net getWire]
     if {$wire eq "NULL" || [wire_shapes $wire] ne [dict get $clock_wires $net_name]} {
       puts "The wire of the clock net $net_name changed"
@@ -280,9 +307,9 @@ proc release_clock_nets {clock_wires} {
     }
   }
   if {$changed} {
-    error "$changed clock nets' wires changed under the router, which was to keep them as routed"
+    error "$changed clock nets' wires changed under the routers, which were to keep them as routed"
   }
-  puts "Clock nets released: [dict size $clock_wires], every wire as before"
+  puts "Clock wires attached again: [dict size $clock_wires], every wire as before"
 }
 
 proc report_state {name} {
@@ -406,7 +433,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set changed [expr {[llength $resized] + [llength $reconnected] + [llength $removed]}]
   if {!$changed && ($round > 1 || $source eq "7_eco")} {
     protect_clock_network 0
+    park_clock_wires $clock_wires
     global_route -end_incremental
+    attach_clock_wires $clock_wires
     puts "ECO ($corner, $mode): round $round changed nothing, so the session ends"
     break
   }
@@ -472,6 +501,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts "ECO ($corner, $mode, round $round): rerouting [llength $reroute] nets"
 
   # Route the touched nets
+  park_clock_wires $clock_wires
   global_route -end_incremental -congestion_report_file $out/${name}_congestion.rpt
   set drc_report $out/${name}_drc.rpt
   set detail_args [list -output_drc $drc_report -or_seed 42 -verbose 1]
@@ -489,6 +519,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     release_clock_nets $clock_wires
   }
+  attach_clock_wires $clock_wires
   check_antennas -report_file $out/${name}_antennas.rpt
 
   # The clock network must have kept its pins. An antenna diode on a clock net is allowed (the held
