@@ -30,3 +30,6 @@ top_eco_325b177_slow,fld_top,eco,325b177,-1.094,,0.334,,,,2026-12-23
 top_eco_ae93f8e_slow,fld_top,eco,ae93f8e,-2.833,-5.705,0.334,,,,2026-12-23
 top_signoff_eco_ae93f8e,fld_top,signoff,ae93f8e,-2.8325,-5.704,0.001321,0,0,189220,2026-12-23
 sector_signoff_ae93f8e,fld_sector,signoff,ae93f8e,0.060803,,0.01815,0,0,439490,2026-12-23
+top_eco_103c4d7_slow,fld_top,eco,103c4d7,-5.490,-358.534,0.333,,15,,2026-12-23
+sector_signoff_103c4d7,fld_sector,signoff,103c4d7,0.060803,,0.01815,0,0,439490,2026-12-23
+top_signoff_eco_103c4d7,fld_top,signoff,103c4d7,-5.49013,-371.5,0.023055,0,13,190830,2026-12-23

@@ -16,18 +16,18 @@ the north edge.
 
 **Status: the partition is signed off; the top is not.** The partition gave **SIGNOFF PASS** in
 the clean `make signoff` runs of `0d58349` and `785a2ac` (`runs/signoff_clean/second_run.rst`), and
-again in the `make signoff` run of `ae93f8e` (same clone, make rebuilding only changed stages). The
-top was routed from a clean checkout of `98a00fb` brought to `785a2ac` (0 router markers, 0 antenna
-nets, `runs/fld_top/signoff_route.rst`). Its ECO stage was reworked this far
-(`runs/fld_top/eco_second.rst`): the first full top sign-off run on an ECO database (slow session of
-`ae93f8e`, log `runs/fld_top/signoff_eco_ae93f8e.log`) passed 23 checks, drc with the kit's main rules
-among them, and failed routing, lvs and parasitics on five clock nets that the router ripped up
-beside the ECO's new wires, and slack (-2.833 ns) and electrical (45 slew pins) on new nets that
-went round a partition. Commit `e201630` gives the clock wires a `FIXED` first path for the router and frees every net on
-a changed cell again; its first run converged to 0 markers and 0 antenna nets, but two clock wires
-still changed and the session crashed (signal 11) in the script's clock-wire check, without writing
-`7_eco`. The misses, each with its
-figure, are in `signoff/pending`.
+again in the `make signoff` runs of `ae93f8e` and `103c4d7` (same clone, make rebuilding only
+changed stages). The top was routed from a clean checkout of `98a00fb` brought to `785a2ac` (0
+router markers, 0 antenna nets, `runs/fld_top/signoff_route.rst`). The `make signoff
+SIGNOFF_ARGS=--record` run of `103c4d7` ran to its end on that routed top, with the ECO stage
+holding every clock net as a special net while the routers run
+(`runs/fld_top/eco_second.rst`, log `runs/fld_top/signoff_eco_103c4d7.log`): **SIGNOFF FAIL
+fld_top, 23 passed**; no clock net open and every net annotated, but 7 Metal2 shorts and 5 spacing
+markers between held clock leaf nets and rerouted signal nets (routing, lvs, drc), and func setup
+-5.490 ns and 122 slew pins (worst 10.07 ns) on new nets that the ECO's incremental global route
+sent round the partitions. Commit `12e0b6b` releases a held clock net that the router's markers
+name and routes again; it has not run in a route yet. The misses, each with its figure, are in
+`signoff/pending`.
 
 **RTL freeze.** The RTL under `rtl/` is frozen at commit `84cef06`, the last commit that changed it.
 The partition's sign-off (equivalence, gate simulation, bench, coverage, mutants) and the top's
@@ -38,22 +38,22 @@ review or a failing test, named in its commit message.
 
 Figures name their run (records under `runs/`). Partition figures come from the clean `make
 signoff` runs of commits `0d58349` and `785a2ac`, which gave the same figures; top figures from the
-clean run of `785a2ac` and the ECO runs of `runs/fld_top/eco_second.rst` on its routed database, as
-each row names.
+`make signoff` run of `103c4d7` on the routed top of the clean run of `785a2ac`, and from earlier
+ECO runs on that routed top, as each row names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | partition setup, slow corner, max RC | >= 0 ns | +0.061 ns (sign-off, PASS) | `runs/signoff_clean/second_run.rst` |
 | partition hold, fast corner, min RC | >= 0 ns | +0.018 ns (sign-off, PASS) | `runs/signoff_clean/second_run.rst` |
-| top setup, slow corner | >= 0 ns | -2.833 ns on the ECO slow session of `ae93f8e` (sign-off, func, 8 endpoints); -0.167 ns after the first ECO; -0.780 ns on `6_final`: missed | `runs/fld_top/eco_second.rst`, `runs/fld_top/eco_first.rst` |
-| top hold | >= 0 ns | +0.011 ns, every mode and corner (sign-off); shift -0.043 ns at fast on `6_final`: met | `runs/fld_top/eco_first.rst` |
-| top slew | <= 1 ns | 45 pins over, worst 7.219 ns, ECO slow session of `ae93f8e` (sign-off); 21 pins after the first ECO; 248 pins on `6_final`: missed | `runs/fld_top/eco_second.rst` |
-| top router markers, antennas, opens | 0 | 0 markers and 0 antenna nets; 5 clock nets open after the ECO of `ae93f8e` (sign-off routing): missed | `runs/fld_top/eco_second.rst` |
-| top DRC, kit's main rules | 0 | 0 (sign-off drc, ECO slow session of `ae93f8e`): met | `runs/fld_top/eco_second.rst` |
+| top setup, slow corner | >= 0 ns | -5.490 ns in the `make signoff` run of `103c4d7` (sign-off, func, 87 endpoints); -2.833 ns on the ECO slow session of `ae93f8e`; -0.167 ns after the first ECO; -0.780 ns on `6_final`: missed | `runs/fld_top/eco_second.rst`, `runs/fld_top/eco_first.rst` |
+| top hold | >= 0 ns | +0.023 ns, every mode and corner (sign-off, `make signoff` run of `103c4d7`); flat shift hold +0.018 ns at fast (own check, same run; -0.043 ns on `6_final`): met | `runs/fld_top/eco_second.rst` |
+| top slew | <= 1 ns | 122 pins over at slow, worst 10.07 ns (sign-off, `make signoff` run of `103c4d7`); 21 pins after the first ECO; 248 pins on `6_final`: missed | `runs/fld_top/eco_second.rst` |
+| top router markers, antennas, opens | 0 | 0 antenna nets and no open net; 7 Metal2 shorts and 5 spacing markers at held clock wires (sign-off routing, `make signoff` run of `103c4d7`): missed | `runs/fld_top/eco_second.rst` |
+| top DRC, kit's main rules | 0 | 5 M2.b at the same held clock wires (sign-off drc, `make signoff` run of `103c4d7`); 0 on the ECO slow session of `ae93f8e`: missed | `runs/fld_top/eco_second.rst` |
 | scan_clk port skew, shift | <= 1.2 ns | sign-off clocks: PASS (2.39 ns on the first top) | `runs/fld_top/signoff_route.rst` |
-| insertion delay, dclk port to any flop or SRAM | <= 5.1 ns | 3.055 to 4.013 ns, slow corner, flat, `6_final` (own check): met | `runs/own_checks_route/README.rst` |
-| skew at crossing register pairs | <= 0.8 ns | dclk4 to dclk pair -0.318 ns, `6_final` (own check): missed | `runs/own_checks_route/README.rst` |
-| skew within a clock | <= 0.8 ns | partition 0.34 ns (sign-off); flat dclk 1.286 ns, dclk4 0.751 ns, `6_final` (own check): missed | `runs/fld_sector/signoff_eco.rst`, `runs/own_checks_route/README.rst` |
+| insertion delay, dclk port to any flop or SRAM | <= 5.1 ns | 3.074 to 4.013 ns, slow corner, flat, `7_eco` of the `make signoff` run of `103c4d7` (own check): met | `runs/fld_top/eco_second.rst` |
+| skew at crossing register pairs | <= 0.8 ns | worst dclk to dclk4 pair 0.776 ns and dclk4 to dclk pair -0.316 ns at slow, `7_eco` of `103c4d7` (own check): met | `runs/fld_top/eco_second.rst` |
+| skew within a clock | <= 0.8 ns | partition 0.34 ns (sign-off); flat dclk 1.262 ns (setup) and -0.979 ns (hold), dclk4 -1.032 ns (hold), `7_eco` of `103c4d7` (own check): missed | `runs/fld_sector/signoff_eco.rst`, `runs/fld_top/eco_second.rst` |
 | partition utilization | 52% | 52.25% routed | `runs/signoff_clean/README.rst` |
 | channel between partitions | <= 40 um | 40 um | `flow/fld_top.cfg.tcl` |
 | static IR drop, partition + top | <= 3% (2.0% + 1.0%) | 0.190% (partition 0.097%, top 0.093%, own check on sign-off's figures; 1.34% VSS on the first top) | `runs/own_checks_route/README.rst`, `runs/fld_top/ir_rail.rst` |
@@ -77,26 +77,32 @@ Closed:
   bit-exact against the model); RTL freeze at `84cef06`;
 - bench, coverage and mutants at both levels, and `--early` at both levels, in CI;
 - Murphi models of the handover sequencer (`make model`), the finger-range script (`make fingers`);
-- the partition: rebuilt from a clean checkout by `make signoff` and signed off (SIGNOFF PASS), twice;
+- the partition: rebuilt from a clean checkout by `make signoff` and signed off (SIGNOFF PASS), twice,
+  and again in the `make signoff` runs of `ae93f8e` and `103c4d7`;
 - the top routed to GDS from a clean checkout with no router markers and no antenna nets, on the
   signed-off partition's views; its scan_clk balance in shift, VSS rail, crossing entries and
   unread-port entry pass their sign-off checks on that routed top;
-- the top's DRC with the kit's main rules, clean on an ECO database (sign-off drc);
+- `make signoff SIGNOFF_ARGS=--record` run to its end at both levels (`103c4d7`), verdicts and
+  misses recorded (`runs/fld_top/eco_second.rst`, `signoff/pending`), the top's figures in
+  `runs/signoff.csv`; every own check ran and reported;
+- the top's ECO keeps the clock network whole: every clock wire came back shape for shape through
+  the ECO's routes in that run, with no clock net open and every net annotated;
+- flat shift hold at both corners after the ECO's shift sessions (+0.018 ns at fast, own check);
 - CI (`.ci/run` with an empty HOME) installs pytest and NumPy from the distribution where apt is
   there.
 
 Open:
-- the top's ECO (`flow/eco_top.tcl`): the version of `e201630` (clock wires with a `FIXED` first
-  path, every net on a changed cell rerouted) still changed two clock wires and crashed in its
-  clock-wire check; the router has to be kept off the clock network another way; the last judged version left five
-  clock nets open, func setup -2.833 ns and 45 slew misses (`runs/fld_top/eco_second.rst`);
-- the top's verdict from `make signoff` to its end, and its recorded figures;
-- the own checks on the routed top before the ECO (`runs/own_checks_route/README.rst`): flat
-  timing and the crossing report miss func setup at slow (dec_data, worst -0.897 ns) and flat
-  timing shift hold at fast; the clock check misses skew within dclk (1.286 ns) and the dclk4 to
-  dclk pair (-0.318 ns); floorplan figures, scan shift and four-state pass;
+- the top's routing, lvs and drc: 7 Metal2 shorts and 5 spacing markers where a rerouted signal
+  net meets a held clock leaf wire; `12e0b6b` releases such clock nets and routes again, not yet
+  run in a route;
+- the top's func setup (-5.490 ns at slow) and slews (122 pins, worst 10.07 ns): the ECO's
+  incremental global route sends new south-channel nets round the partitions through the north
+  channel (up to 8.2 mm for 0.5 mm); its cause was not found (`runs/fld_top/eco_second.rst`);
+- the own checks on `7_eco` of that run: flat timing and the crossing report miss func setup at
+  slow (dclk2 -5.609 ns); the clock check misses skew within dclk (1.262 ns setup, -0.979 ns hold)
+  and within dclk4 (-1.032 ns hold); floorplan figures, scan shift and four-state pass;
 - the top's detailed route takes about two hours and the antenna rounds another hour, and each ECO
-  route 25 to 70 minutes, which leaves room for one top build in a session.
+  session with a large reroute 90 minutes, which leaves room for one top build in a session.
 
 ## Tools
 
