@@ -26,6 +26,7 @@ Worst setup endpoints (``6_final_timing.rpt``): ``u_output/dec_data[29]_reg`` -0
 ``slot_data`` ports), then ``u_predictor/serving_value[10]_reg`` -0.115 and ``[9]`` -0.092 (dclk4,
 from the dclk register ``hysteresis``). Neither has been repaired: the top has no ECO stage yet.
 
-``layout.png`` here is this database (``make pictures``): the four partitions in a row, the
+``layout.png`` here was this database (``make pictures``); it now shows later databases, and the
+routed top of the clean run of ``785a2ac`` is ``layout_route_785a2ac.png``: the four partitions in a row, the
 west region with the AHB-Lite, register and sequencer logic, and the south channel that carries
 the output bus to the ``dec_`` pins.
