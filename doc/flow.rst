@@ -287,10 +287,10 @@ the script stops if any clock wire differs in a single shape from the routed top
 net's pins change other than by an antenna diode. The wires are detached ahead of the incremental
 global route already, since that route destroys the wire of every net that repair touched, clock
 nets whose cells were resized and restored among them. A held wire can stand over the pin of a
-changed cell, where the router cannot clear its short: after each detailed route the script reads
-the marker report, releases the held clock nets that it names (regular again, with their wires and
-guides) and routes again, at most twice, and names those nets instead of comparing their wires
-(commit ``12e0b6b``; not yet run in a route). The first run of the stage had sized registers and rerouted their whole clock nets, and its
+changed cell, where the router cannot clear its short (``runs/fld_top/eco_second.rst``). Releasing
+the clock nets that the router's markers name and routing again was tried and taken out again: with
+their guides of the routed top the router stopped (DRT-0218, pins not covered by a guide), and
+marked for a new incremental global route they lost their wires and got no guides. The first run of the stage had sized registers and rerouted their whole clock nets, and its
 antenna rounds left three clock nets open (``runs/fld_top/eco_first.rst``). The top's sign-off
 configuration also names ``7_eco.odb`` and ``7_eco.gds``.
 

@@ -252,77 +252,22 @@ proc hold_clock_nets {clock_wires} {
   puts "Clock nets held as special nets for the router: [dict size $clock_wires] ($boxes shapes)"
 }
 
-proc release_clock_net {net_name} {
-  set net [[ord::get_db_block] findNet $net_name]
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-  foreach guide $::held_guides($net_name) {
-    lassign $guide layer via_layer box congested connected jumper
-    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $guide setIsConnectedToTerm $connected
-    $guide setIsJumper $jumper
-  }
-}
-
 proc release_clock_nets {clock_wires} {
-  set released 0
+  set block [ord::get_db_block]
   foreach net_name [dict keys $clock_wires] {
-    if {$net_name in $::mended_clock_nets} continue
-    release_clock_net $net_name
-    incr released
-  }
-  puts "Clock nets made regular again: $released"
-}
-
-# Held clock nets in the router's markers
-# A cell that the ECO resized or placed can bring a pin under a held clock wire, where the router
-# can reach it only through the wire: the first run of 103c4d7 ended with two Metal2 shorts, each
-# between a signal net and a held dclk4 leaf net. Such a clock net is released (made regular, with
-# its wire and guides) and the router runs again, free to move both nets there. Its wire is then no
-# longer compared with the routed top; the script names it.
-proc marker_clock_nets {report clock_wires} {
-  set names {}
-  if {![file exists $report]} {
-    return $names
-  }
-  set plain [dict create]
-  foreach net_name [dict keys $clock_wires] {
-    dict set plain [string map {\\ {}} $net_name] $net_name
-  }
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    foreach source [regexp -all -inline {net:\S+} $sources] {
-      set key [string map {\\ {}} [string range $source 4 end]]
-      if {[dict exists $plain $key]} {
-        set net_name [dict get $plain $key]
-        if {$net_name ni $names && $net_name ni $::mended_clock_nets} {
-          lappend names $net_name
-        }
-      }
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    foreach guide $::held_guides($net_name) {
+      lassign $guide layer via_layer box congested connected jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $guide setIsConnectedToTerm $connected
+      $guide setIsJumper $jumper
     }
   }
-  close $file
-  return $names
-}
-
-proc detailed_route_held {report clock_wires detail_args} {
-  detailed_route {*}$detail_args
-  for {set mend 1} {$mend <= 2} {incr mend} {
-    set names [marker_clock_nets $report $clock_wires]
-    if {![llength $names]} {
-      return
-    }
-    puts "Router markers touch [llength $names] held clock nets, released and routed again: $names"
-    foreach net_name $names {
-      release_clock_net $net_name
-      attach_clock_wire $net_name
-      lappend ::mended_clock_nets $net_name
-    }
-    detailed_route {*}$detail_args
-  }
+  puts "Clock nets made regular again: [dict size $clock_wires]"
 }
 
 # The clock nets' wires are detached while the global and detailed routers run
@@ -346,40 +291,25 @@ proc park_clock_wires {clock_wires} {
   puts "Clock wires detached for the routers: [dict size $clock_wires]"
 }
 
-proc attach_clock_wire {net_name} {
-  set net [[ord::get_db_block] findNet $net_name]
-  if {[$net getWire] ne "NULL"} {
-    error "The clock net $net_name has a new wire from the routers"
-  }
-  $::parked_wires($net_name) attach $net
-}
-
 proc attach_clock_wires {clock_wires} {
   set block [ord::get_db_block]
   set changed 0
-  set kept 0
   foreach net_name [dict keys $clock_wires] {
     set net [$block findNet $net_name]
-    if {$net_name in $::mended_clock_nets} {
-      if {[$net getWire] eq "NULL"} {
-        error "The clock net $net_name, routed again to clear a marker, has no wire"
-      }
-      puts "The clock net $net_name was routed again to clear a marker"
-      continue
+    if {[$net getWire] ne "NULL"} {
+      error "The clock net $net_name has a new wire from the routers"
     }
-    attach_clock_wire $net_name
+    $::parked_wires($net_name) attach $net
     set wire [$net getWire]
     if {$wire eq "NULL" || [wire_shapes $wire] ne [dict get $clock_wires $net_name]} {
       puts "The wire of the clock net $net_name changed"
       incr changed
-    } else {
-      incr kept
     }
   }
   if {$changed} {
     error "$changed clock nets' wires changed under the routers, which were to keep them as routed"
   }
-  puts "Clock wires attached again: $kept as before, [llength $::mended_clock_nets] routed again to clear markers"
+  puts "Clock wires attached again: [dict size $clock_wires], every wire as before"
 }
 
 proc report_state {name} {
@@ -505,7 +435,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     protect_clock_network 0
     park_clock_wires $clock_wires
     global_route -end_incremental
-    set ::mended_clock_nets {}
     attach_clock_wires $clock_wires
     puts "ECO ($corner, $mode): round $round changed nothing, so the session ends"
     break
@@ -579,15 +508,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {[info exists detailed_route_iterations]} {
     lappend detail_args -droute_end_iter $detailed_route_iterations
   }
-  set ::mended_clock_nets {}
   if {[llength $reroute]} {
     hold_clock_nets $clock_wires
-    detailed_route_held $drc_report $clock_wires $detail_args
+    detailed_route {*}$detail_args
     # Repair antennas on the new wires; the held clock nets are special, so they get no diode
     for {set antenna_round 1} {$antenna_round <= $antenna_iterations && [check_antennas]} {incr antenna_round} {
       puts "Antenna repair after the ECO route, round $antenna_round"
       repair_antennas -iterations 1
-      detailed_route_held $drc_report $clock_wires $detail_args
+      detailed_route {*}$detail_args
     }
     release_clock_nets $clock_wires
   }

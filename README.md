@@ -25,9 +25,9 @@ holding every clock net as a special net while the routers run
 fld_top, 23 passed**; no clock net open and every net annotated, but 7 Metal2 shorts and 5 spacing
 markers between held clock leaf nets and rerouted signal nets (routing, lvs, drc), and func setup
 -5.490 ns and 122 slew pins (worst 10.07 ns) on new nets that the ECO's incremental global route
-sent round the partitions. Commit `12e0b6b` releases a held clock net that the router's markers
-name and routes again; it has not run in a route yet. The misses, each with its figure, are in
-`signoff/pending`.
+sent round the partitions. Releasing the clock nets that the router's markers name, and routing
+again, was tried (`12e0b6b`) and taken out; the ECO stage is `103c4d7`'s again. The misses, each with
+its figure, are in `signoff/pending`.
 
 **RTL freeze.** The RTL under `rtl/` is frozen at commit `84cef06`, the last commit that changed it.
 The partition's sign-off (equivalence, gate simulation, bench, coverage, mutants) and the top's
@@ -93,8 +93,8 @@ Closed:
 
 Open:
 - the top's routing, lvs and drc: 7 Metal2 shorts and 5 spacing markers where a rerouted signal
-  net meets a held clock leaf wire; `12e0b6b` releases such clock nets and routes again, not yet
-  run in a route;
+  net meets a held clock leaf wire; releasing such clock nets for a second route did not work yet
+  (`runs/fld_top/eco_second.rst`);
 - the top's func setup (-5.490 ns at slow) and slews (122 pins, worst 10.07 ns): the ECO's
   incremental global route sends new south-channel nets round the partitions through the north
   channel (up to 8.2 mm for 0.5 mm); its cause was not found (`runs/fld_top/eco_second.rst`);
