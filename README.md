@@ -89,7 +89,8 @@ Closed:
   the ECO's routes in that run, with no clock net open and every net annotated;
 - flat shift hold at both corners after the ECO's shift sessions (+0.018 ns at fast, own check);
 - CI (`.ci/run` with an empty HOME) installs pytest and NumPy from the distribution where apt is
-  there.
+  there; it passed on a clean clone of `c4c3e00` (24 minutes; later commits change the ECO script,
+  records and docs only).
 
 Open:
 - the top's routing, lvs and drc: 7 Metal2 shorts and 5 spacing markers where a rerouted signal
