@@ -503,6 +503,24 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Route the touched nets
   park_clock_wires $clock_wires
   global_route -end_incremental -congestion_report_file $out/${name}_congestion.rpt
+
+  # Route the nets without wires globally again, from the wires that stand now
+  # The incremental global route counts the routed top's wires as taken, its rerouted nets' own old
+  # wires among them, since they stood when it started. In the make signoff run of 103c4d7 it sent
+  # 66 of 1,292 nets round the partitions through the north channel (u_output/net2589: 8.2 mm for
+  # 0.5 mm), with slews up to 10 ns and setup -5.490 ns. A probe on 6_final that cleared the guides
+  # of the nets without wires and ran global_route again, with the clock wires attached, left no
+  # such net: guides of 427,579 um in all against 591,825 um, no overflow, 13 seconds.
+  attach_clock_wires $clock_wires
+  set regrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    $net clearGuides
+    incr regrouted
+  }
+  puts "ECO ($corner, $mode, round $round): global route again for $regrouted nets without wires"
+  global_route -congestion_iterations 50 -congestion_report_file $out/${name}_congestion_again.rpt -verbose
+  park_clock_wires $clock_wires
   set drc_report $out/${name}_drc.rpt
   set detail_args [list -output_drc $drc_report -or_seed 42 -verbose 1]
   if {[info exists detailed_route_iterations]} {
