@@ -269,6 +269,12 @@ and ``_changes.rpt`` beside it. Rerouting only the nets whose own pins had chang
 ``ae93f8e``) kept the other nets of those cells in the south channel, and 49 new nets then went round
 a partition through the north channel, up to 5 mm for a 0.4 mm connection, with slews up to 7.2 ns.
 
+After the incremental global route the clock wires are attached, the guides of every net without
+a wire are cleared and ``global_route`` runs again. The incremental route starts while every wire
+of the routed top stands, and the global router counts a net's wire as taken, so the old wires of
+the rerouted nets still filled the south channel and 66 new nets went round the partitions (run of
+``103c4d7``); routed again from the wires that stand, none did (``runs/fld_top/eco_second.rst``).
+
 The clock network stays as routed. Clock nets (those that the tree built) are dont-touch during
 repair, the register families on them are dont-use for the session, and any cell on a clock net
 that repair resized is restored to its size. The router rips up any regular net beside a marker,

@@ -26,8 +26,11 @@ fld_top, 23 passed**; no clock net open and every net annotated, but 7 Metal2 sh
 markers between held clock leaf nets and rerouted signal nets (routing, lvs, drc), and func setup
 -5.490 ns and 122 slew pins (worst 10.07 ns) on new nets that the ECO's incremental global route
 sent round the partitions. Releasing the clock nets that the router's markers name, and routing
-again, was tried (`12e0b6b`) and taken out; the ECO stage is `103c4d7`'s again. The misses, each with
-its figure, are in `signoff/pending`.
+again, was tried (`12e0b6b`) and taken out. The detours come from the incremental global route,
+which counts the rerouted nets' own old wires as taken; `7c1bf83` routes the nets without wires
+globally again before the detailed route (a probe left no detour), and its `make signoff` run had
+started when this was written: no figure of it is in this README. The misses, each with its
+figure, are in `signoff/pending`.
 
 **RTL freeze.** The RTL under `rtl/` is frozen at commit `84cef06`, the last commit that changed it.
 The partition's sign-off (equivalence, gate simulation, bench, coverage, mutants) and the top's
@@ -97,8 +100,9 @@ Open:
   net meets a held clock leaf wire; releasing such clock nets for a second route did not work yet
   (`runs/fld_top/eco_second.rst`);
 - the top's func setup (-5.490 ns at slow) and slews (122 pins, worst 10.07 ns): the ECO's
-  incremental global route sends new south-channel nets round the partitions through the north
-  channel (up to 8.2 mm for 0.5 mm); its cause was not found (`runs/fld_top/eco_second.rst`);
+  incremental global route sent new south-channel nets round the partitions through the north
+  channel (up to 8.2 mm for 0.5 mm), because it counted the rerouted nets' old wires as taken;
+  the second global route of `7c1bf83` is not yet judged by a run (`runs/fld_top/eco_second.rst`);
 - the own checks on `7_eco` of that run: flat timing and the crossing report miss func setup at
   slow (dclk2 -5.609 ns); the clock check misses skew within dclk (1.262 ns setup, -0.979 ns hold)
   and within dclk4 (-1.032 ns hold); floorplan figures, scan shift and four-state pass;
