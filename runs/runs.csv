@@ -34,3 +34,5 @@ top_eco_103c4d7_slow,fld_top,eco,103c4d7,-5.490,-358.534,0.333,,15,,2026-12-23
 sector_signoff_103c4d7,fld_sector,signoff,103c4d7,0.060803,,0.01815,0,0,439490,2026-12-23
 top_signoff_eco_103c4d7,fld_top,signoff,103c4d7,-5.49013,-371.5,0.023055,0,13,190830,2026-12-23
 top_eco_7c1bf83_slow,fld_top,eco,7c1bf83,-0.141,-0.259,,,15,,2026-12-23
+top_signoff_eco_7c1bf83,fld_top,signoff,7c1bf83,-0.14474,-0.2749,0.012958,0,15,,2026-12-23
+sector_signoff_7c1bf83,fld_sector,signoff,7c1bf83,0.060803,,0.01815,0,0,439490,2026-12-23

@@ -28,8 +28,10 @@ markers between held clock leaf nets and rerouted signal nets (routing, lvs, drc
 sent round the partitions. Releasing the clock nets that the router's markers name, and routing
 again, was tried (`12e0b6b`) and taken out. The detours come from the incremental global route,
 which counts the rerouted nets' own old wires as taken; `7c1bf83` routes the nets without wires
-globally again before the detailed route (a probe left no detour), and its `make signoff` run had
-started when this was written: no figure of it is in this README. The misses, each with its
+globally again before the detailed route. Its `make signoff SIGNOFF_ARGS=--record` run (log
+`runs/fld_top/signoff_eco_7c1bf83.log`): partition SIGNOFF PASS; top **SIGNOFF OPEN, 24 passed**,
+open only under pending rows: func setup -0.145 ns (4 endpoints), 19 slew pins (worst 1.518 ns),
+and the shorts at held clock leaf wires (routing, lvs, drc). The misses, each with its
 figure, are in `signoff/pending`.
 
 **RTL freeze.** The RTL under `rtl/` is frozen at commit `84cef06`, the last commit that changed it.
@@ -48,11 +50,11 @@ ECO runs on that routed top, as each row names.
 |---|---|---|---|
 | partition setup, slow corner, max RC | >= 0 ns | +0.061 ns (sign-off, PASS) | `runs/signoff_clean/second_run.rst` |
 | partition hold, fast corner, min RC | >= 0 ns | +0.018 ns (sign-off, PASS) | `runs/signoff_clean/second_run.rst` |
-| top setup, slow corner | >= 0 ns | -5.490 ns in the `make signoff` run of `103c4d7` (sign-off, func, 87 endpoints); -2.833 ns on the ECO slow session of `ae93f8e`; -0.167 ns after the first ECO; -0.780 ns on `6_final`: missed | `runs/fld_top/eco_second.rst`, `runs/fld_top/eco_first.rst` |
-| top hold | >= 0 ns | +0.023 ns, every mode and corner (sign-off, `make signoff` run of `103c4d7`); flat shift hold +0.018 ns at fast (own check, same run; -0.043 ns on `6_final`): met | `runs/fld_top/eco_second.rst` |
-| top slew | <= 1 ns | 122 pins over at slow, worst 10.07 ns (sign-off, `make signoff` run of `103c4d7`); 21 pins after the first ECO; 248 pins on `6_final`: missed | `runs/fld_top/eco_second.rst` |
-| top router markers, antennas, opens | 0 | 0 antenna nets and no open net; 7 Metal2 shorts and 5 spacing markers at held clock wires (sign-off routing, `make signoff` run of `103c4d7`): missed | `runs/fld_top/eco_second.rst` |
-| top DRC, kit's main rules | 0 | 5 M2.b at the same held clock wires (sign-off drc, `make signoff` run of `103c4d7`); 0 on the ECO slow session of `ae93f8e`: missed | `runs/fld_top/eco_second.rst` |
+| top setup, slow corner | >= 0 ns | -0.145 ns in the `make signoff` run of `7c1bf83` (sign-off, func, 4 endpoints); -5.490 ns in that of `103c4d7`; -0.780 ns on `6_final`: missed | `runs/fld_top/eco_second.rst` |
+| top hold | >= 0 ns | +0.013 ns, every mode and corner (sign-off, `make signoff` run of `7c1bf83`); flat shift hold +0.018 ns at fast (own check, run of `103c4d7`): met | `runs/fld_top/eco_second.rst` |
+| top slew | <= 1 ns | 19 pins over at slow, worst 1.518 ns (sign-off, `make signoff` run of `7c1bf83`); 122 pins in that of `103c4d7`; 248 pins on `6_final`: missed | `runs/fld_top/eco_second.rst` |
+| top router markers, antennas, opens | 0 | 0 antenna nets and no open net; 7 Metal2 shorts and 6 spacing markers at held clock wires (sign-off routing, `make signoff` run of `7c1bf83`): missed | `runs/fld_top/eco_second.rst` |
+| top DRC, kit's main rules | 0 | 6 M2.b at the same held clock wires (sign-off drc, `make signoff` run of `7c1bf83`): missed | `runs/fld_top/eco_second.rst` |
 | scan_clk port skew, shift | <= 1.2 ns | sign-off clocks: PASS (2.39 ns on the first top) | `runs/fld_top/signoff_route.rst` |
 | insertion delay, dclk port to any flop or SRAM | <= 5.1 ns | 3.074 to 4.013 ns, slow corner, flat, `7_eco` of the `make signoff` run of `103c4d7` (own check): met | `runs/fld_top/eco_second.rst` |
 | skew at crossing register pairs | <= 0.8 ns | worst dclk to dclk4 pair 0.776 ns and dclk4 to dclk pair -0.316 ns at slow, `7_eco` of `103c4d7` (own check): met | `runs/fld_top/eco_second.rst` |
@@ -99,11 +101,10 @@ Open:
 - the top's routing, lvs and drc: 7 Metal2 shorts and 5 spacing markers where a rerouted signal
   net meets a held clock leaf wire; releasing such clock nets for a second route did not work yet
   (`runs/fld_top/eco_second.rst`);
-- the top's func setup (-5.490 ns at slow) and slews (122 pins, worst 10.07 ns): the ECO's
-  incremental global route sent new south-channel nets round the partitions through the north
-  channel (up to 8.2 mm for 0.5 mm), because it counted the rerouted nets' old wires as taken;
-  the second global route of `7c1bf83` is not yet judged by a run (`runs/fld_top/eco_second.rst`);
-- the own checks on `7_eco` of that run: flat timing and the crossing report miss func setup at
+- the top's func setup (-0.145 ns at slow, 4 endpoints) and slews (19 pins, worst 1.518 ns) in the
+  run of `7c1bf83`, whose second global route removed the detours of `103c4d7`
+  (-5.490 ns, 122 pins) (`runs/fld_top/eco_second.rst`);
+- the own checks on `7_eco` of the run of `103c4d7` (those of `7c1bf83` not recorded): flat timing and the crossing report miss func setup at
   slow (dclk2 -5.609 ns); the clock check misses skew within dclk (1.262 ns setup, -0.979 ns hold)
   and within dclk4 (-1.032 ns hold); floorplan figures, scan shift and four-state pass;
 - the top's detailed route takes about two hours and the antenna rounds another hour, and each ECO
