@@ -56,9 +56,9 @@ ECO runs on that routed top, as each row names.
 | top router markers, antennas, opens | 0 | 0 antenna nets and no open net; 7 Metal2 shorts and 6 spacing markers at held clock wires (sign-off routing, `make signoff` run of `7c1bf83`): missed | `runs/fld_top/eco_second.rst` |
 | top DRC, kit's main rules | 0 | 6 M2.b at the same held clock wires (sign-off drc, `make signoff` run of `7c1bf83`): missed | `runs/fld_top/eco_second.rst` |
 | scan_clk port skew, shift | <= 1.2 ns | sign-off clocks: PASS (2.39 ns on the first top) | `runs/fld_top/signoff_route.rst` |
-| insertion delay, dclk port to any flop or SRAM | <= 5.1 ns | 3.074 to 4.013 ns, slow corner, flat, `7_eco` of the `make signoff` run of `103c4d7` (own check): met | `runs/fld_top/eco_second.rst` |
-| skew at crossing register pairs | <= 0.8 ns | worst dclk to dclk4 pair 0.776 ns and dclk4 to dclk pair -0.316 ns at slow, `7_eco` of `103c4d7` (own check): met | `runs/fld_top/eco_second.rst` |
-| skew within a clock | <= 0.8 ns | partition 0.34 ns (sign-off); flat dclk 1.262 ns (setup) and -0.979 ns (hold), dclk4 -1.032 ns (hold), `7_eco` of `103c4d7` (own check): missed | `runs/fld_sector/signoff_eco.rst`, `runs/fld_top/eco_second.rst` |
+| insertion delay, dclk port to any flop or SRAM | <= 5.1 ns | 3.058 to 4.028 ns, slow corner, flat, `7_eco` of the `make signoff` run of `7c1bf83` (own check): met | `runs/fld_top/eco_second.rst` |
+| skew at crossing register pairs | <= 0.8 ns | dclk to dclk4 pairs 0.812 ns at slow, `7_eco` of `7c1bf83` (own check): missed | `runs/fld_top/eco_second.rst` |
+| skew within a clock | <= 0.8 ns | partition 0.34 ns (sign-off); flat dclk 1.298 ns (setup) and -0.976 ns (hold), dclk4 -1.077 ns (hold), `7_eco` of `7c1bf83` (own check): missed | `runs/fld_sector/signoff_eco.rst`, `runs/fld_top/eco_second.rst` |
 | partition utilization | 52% | 52.25% routed | `runs/signoff_clean/README.rst` |
 | channel between partitions | <= 40 um | 40 um | `flow/fld_top.cfg.tcl` |
 | static IR drop, partition + top | <= 3% (2.0% + 1.0%) | 0.190% (partition 0.097%, top 0.093%, own check on sign-off's figures; 1.34% VSS on the first top) | `runs/own_checks_route/README.rst`, `runs/fld_top/ir_rail.rst` |
@@ -104,9 +104,10 @@ Open:
 - the top's func setup (-0.145 ns at slow, 4 endpoints) and slews (19 pins, worst 1.518 ns) in the
   run of `7c1bf83`, whose second global route removed the detours of `103c4d7`
   (-5.490 ns, 122 pins) (`runs/fld_top/eco_second.rst`);
-- the own checks on `7_eco` of the run of `103c4d7` (those of `7c1bf83` not recorded): flat timing and the crossing report miss func setup at
-  slow (dclk2 -5.609 ns); the clock check misses skew within dclk (1.262 ns setup, -0.979 ns hold)
-  and within dclk4 (-1.032 ns hold); floorplan figures, scan shift and four-state pass;
+- the own checks on `7_eco` of the run of `7c1bf83`: flat timing and the crossing report miss func
+  setup at slow (dclk -0.171 ns, dclk4 -0.145 ns, dclk2 -0.028 ns); the clock check misses skew
+  within dclk (1.298 ns setup, -0.976 ns hold), within dclk4 (-1.077 ns hold) and at the dclk to
+  dclk4 pairs (0.812 ns); floorplan figures, scan shift and four-state pass;
 - the top's detailed route takes about two hours and the antenna rounds another hour, and each ECO
   session with a large reroute 90 minutes, which leaves room for one top build in a session.
 
