@@ -1,98 +1,543 @@
 Integration notes
 =================
 
-Triglavit-FLD is delivered as one hard block, ``fld_top``, that holds four placed copies of the
-hardened partition ``fld_sector``. You integrate it between the RF front end to the north, the
-turbo decoder to the south and the reverse-link MAC and fabric to the west.
+Triglavit-FLD is delivered as one hard block, ``fld_top``, which holds four placed copies of the
+hardened partition ``fld_sector``. You place it between the RF front end to the north and the
+turbo decoder to the south, with the reverse-link MAC and the fabric to the west. Everything that
+you need is built from this repository by ``make`` (see `Hand-off views`_).
 
-Views
------
+The partition is signed off. The top is not: it is delivered from its best routed database, and
+the items that are still open are listed in `Open items`_. Figures below name the run that made
+them. "The 7c1bf83 run" is the ``make signoff SIGNOFF_ARGS=--record`` run of commit ``7c1bf83``
+(``runs/fld_top/eco_second.rst``), whose partition and top databases are the current final ones.
 
-``make`` builds every view from a clean checkout and the installed tools. Nothing in the list is
-committed, since each is rebuilt.
+Outline and pins
+----------------
+
+The outline of the routed top in the 7c1bf83 run is 6,434.88 x 1,239.5 um (7.976 mm2). Its
+derivation is in :doc:`plan`. Standard cells sit at least 10 um inside the outline (the core
+margin).
+
+Pins are placed by ``flow/floorplan_top.tcl`` inside fixed spans of each edge, with the settings
+in ``flow/fld_top.cfg.tcl``. The spans are the contract. The positions inside them can move
+between runs, so take the exact positions from the LEF abstract of the run that you integrate.
+Coordinates count from the south-west corner of the outline.
+
+.. list-table:: Signal pins of the routed top, 7c1bf83 run
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span allowed
+     - Span used
+   * - north
+     - ``smp_data[31:0]``, ``smp_valid`` (33)
+     - Metal4
+     - x = 3,017.44 to 3,417.44 um (400 um at the centre)
+     - x = 3,194.40 to 3,225.12 um
+   * - south
+     - every ``dec_`` pin (75)
+     - Metal4
+     - x = 2,917.44 to 3,517.44 um (600 um at the centre)
+     - x = 3,181.92 to 3,252.96 um
+   * - west
+     - ``dclk``, ``hclk``, ``scan_clk``
+     - Metal3
+     - y = 30 to 90 um
+     - y = 87.78, 88.62 and 89.46 um
+   * - west
+     - ``rst_n``, ``hresetn``, every ``mac_`` and ``scan_`` pin (45)
+     - Metal3
+     - y = 150 to 500 um
+     - y = 150.78 to 499.38 um
+   * - west
+     - every ``ahb_`` pin (86)
+     - Metal3
+     - y = 520 to 900 um
+     - y = 584.22 to 654.78 um, and ``ahb_htrans[0]`` at 899.22 um
+
+Each signal pin is a 0.2 x 0.72 um rectangle that reaches 0.72 um into the outline.
+``ahb_htrans[0]`` is not read, because the slave answers SEQ as it answers NONSEQ, so you may
+leave it unconnected.
+
+The supply pins are ``VDD`` and ``VSS``, each 16 horizontal TopMetal2 straps 5.0 um wide that run
+over the core from x = 10.08 to 6,424.80 um at a pitch of 75.6 um. The ``VDD`` straps are centred
+at y = 86.94 + 75.6 k um and the ``VSS`` straps at y = 49.14 + 75.6 k um, for k = 0 to 15.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Partition
-     - Top
-   * - netlist
-     - ``build/fld_sector/7_eco.v``
-     - ``build/fld_top/7_eco.v``
-   * - database
-     - ``build/fld_sector/7_eco.odb``
-     - ``build/fld_top/7_eco.odb``
-   * - GDS
-     - ``build/fld_sector/7_eco.gds``
-     - ``build/fld_top/7_eco.gds``
-   * - LEF abstract
-     - ``build/fld_sector/fld_sector.lef``
-     - ``build/fld_top/fld_top.lef``
-   * - Liberty (slow, typical, fast)
-     - ``build/fld_sector/fld_sector_{slow,typ,fast}.lib``
-     - ``build/fld_top/fld_top_{slow,typ,fast}.lib``
-   * - SPEF
-     - the sign-off run's ``parasitics/`` folder
-     - the sign-off run's ``parasitics/`` folder
-   * - SDC
-     - ``constraints/fld_sector.func.sdc``, ``constraints/fld_sector.shift.sdc``
-     - ``constraints/fld_top.func.sdc``, ``constraints/fld_top.shift.sdc``
+   * - Port
+     - Frequency
+     - Source
+     - Drives
+   * - ``dclk``
+     - 117.9648 MHz (8.477 ns)
+     - modem PLL
+     - the partitions, their SRAMs and the top's ``dclk`` registers, and through the divider
+       ``dclk2`` and ``dclk4``
+   * - ``hclk``
+     - 80 MHz (12.5 ns)
+     - fabric, asynchronous to ``dclk``
+     - the AHB-Lite slave
+   * - ``scan_clk``
+     - 25 MHz (40 ns)
+     - tester
+     - every register in scan shift
 
-Clocks and resets
------------------
+``dclk2`` (58.98 MHz) and ``dclk4`` (29.49 MHz) are made inside the block by clock gates on the
+``dclk`` tree, so you route neither of them. Their rising edges fall on ``dclk`` rising edges. The
+decoder and the MAC find these edges from ``dec_phase`` and ``mac_phase`` (see `Phase outputs`_).
 
-``dclk`` (117.9648 MHz) comes from the modem PLL, ``hclk`` (80 MHz) from the fabric, and
-``scan_clk`` (25 MHz) from the tester. All three enter on the west edge. ``dclk2`` and ``dclk4`` are
-made on the block, so you do not route them. The decoder and the MAC find the divided clocks'
-edges from ``dec_phase`` and ``mac_phase``, which toggle on every ``dclk2`` and ``dclk4`` edge.
+What the dclk source must give
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` resets the ``dclk`` family and may be asserted at any time. ``hresetn`` must be released
-on an ``hclk`` edge, as AHB-Lite requires. Either reset may be pulsed alone.
+The constraints take ``dclk`` as an ideal clock of 8.477 ns with a 50% duty cycle at the port,
+driven like every input by an ``sg13g2_buf_4``. The setup uncertainty of 0.255 ns (3% of the
+period) and the hold uncertainty of 50 ps are all that they allow for the jitter of the source. A
+source with a shorter high or low phase, more jitter or a slower edge at the pin has not been
+timed.
 
-Modes
------
+The clock must run while ``rst_n`` is released, since the release passes a synchronizer and the
+divider (see `Resets`_). The root clock muxes are plain multiplexers (``sg13g2_mux2_2``), not
+glitch-free ones. Change ``scan_mode`` only while ``dclk``, ``hclk`` and ``scan_clk`` are stopped
+low, to avoid a runt pulse on the trees.
 
-In functional mode you hold ``scan_mode`` and ``scan_en`` at 0. For scan shift you set both to 1
-and clock ``scan_clk``. The ten chains are listed in :doc:`interface`. The divider counter is off
-the chains and is held at 0 in shift, so the phase outputs are static then.
+Clock latency
+~~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the block's own port registers. Your
+clock tree must therefore bring the edge to the neighbours' port registers at the same time as
+the block brings it to its own. A difference comes out of the budgets in `Port budgets`_. The
+Liberty views are written with the propagated tree, so their arcs include this latency.
+
+.. list-table:: Mean clock arrival at the port registers, from the clock port (sign-off figures ``clock_arrival_*``, 7c1bf83 run)
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``dclk``
+     - 3.774 ns
+     - 2.362 ns
+     - 1.579 ns
+   * - ``dclk2``
+     - 3.644 ns
+     - 2.249 ns
+     - 1.477 ns
+   * - ``dclk4``
+     - 3.639 ns
+     - 2.281 ns
+     - 1.515 ns
+   * - ``hclk``
+     - 0.834 ns
+     - 0.518 ns
+     - 0.340 ns
+   * - ``scan_clk`` (shift)
+     - 3.807 ns
+     - 2.377 ns
+     - 1.583 ns
+
+The insertion delay from the ``dclk`` port to any flop or SRAM of the block, divided clocks
+included, is 3.058 to 4.028 ns at the slow corner and 1.275 to 1.765 ns at the fast corner
+(``make clock-check`` on the final databases of the 7c1bf83 run). The specification allows
+5.1 ns.
 
 Port budgets
 ------------
+
+"Outside" is the part of the clock period that the neighbour's register and wire may take. For an
+input it is the latest (max) and earliest (min) arrival at the pin after the clock edge. For an
+output it is the time that the neighbour needs after the pin before its capturing edge (max), and
+the hold that it needs (min). Both count from the mean arrival in `Clock latency`_. Every input
+is timed as driven by ``sg13g2_buf_4`` and every output as loading 20 fF.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Outside the block
-   * - ``smp_*`` inputs
+     - Outside, min and max
+   * - ``smp_data``, ``smp_valid``
      - ``dclk``
-     - 3.4 ns
-   * - ``dec_*`` inputs and outputs
+     - 0 and 3.4 ns
+   * - ``dec_ready``, and every ``dec_`` output
      - ``dclk2``
-     - 7.6 ns
-   * - ``ahb_*`` inputs and outputs, ``hresetn``
-     - ``hclk``
-     - 6.2 ns
-   * - ``mac_*`` outputs
-     - ``dclk4``
-     - 17 ns
+     - 0 and 7.6 ns
    * - ``dec_phase`` and ``mac_phase``, in addition
      - ``dclk``
-     - at most 4.2 ns, at least 0 ns
-   * - every port in shift
+     - 0 and 4.2 ns
+   * - every ``ahb_`` input and output, and ``hresetn``
+     - ``hclk``
+     - 0 and 6.2 ns
+   * - every ``mac_`` output
+     - ``dclk4``
+     - 0 and 17 ns
+   * - ``rst_n``
+     - ``dclk``
+     - 0, and at most 8.477 ns from the pin to the reset synchronizers
+   * - every port, in scan shift
      - ``scan_clk``
-     - 10 ns
+     - 0 and 10 ns
 
-The second window of the phase outputs lets you sample them with ``dclk``: each arrives within the
-``dclk`` cycle after its divided-clock edge at both corners. Budgets count from the mean clock
-arrival at the block's port registers. Every input is timed as
-driven by ``sg13g2_buf_4`` and every output as loading 20 fF.
+In the functional mode ``scan_clk`` is given 10 ns like a shift input, and the scan ports are
+given no outside time but a 30 ns bound on their wires (see `Timing exceptions`_).
+
+Phase outputs
+~~~~~~~~~~~~~
+
+``dec_phase`` toggles on every ``dclk2`` edge and ``mac_phase`` on every ``dclk4`` edge. Besides
+their divided-clock budgets, both are held to a ``dclk`` window at both corners. Each changes at
+the pin between 0 and 4.277 ns (the period less 4.2 ns) after the ``dclk`` edge on which its
+divided clock rises, counted from the mean ``dclk`` arrival. A ``dclk`` register of yours that
+samples it therefore has 4.2 ns for its wire and setup, and it never sees the new value on the
+launching edge itself.
+
+If you sample a phase output with ``dclk``, it differs between two consecutive samples exactly
+when the earlier edge was an edge of its divided clock. The next ``dclk2`` edge then follows one
+``dclk`` edge after the later sample, and the next ``dclk4`` edge three ``dclk`` edges after it.
+
+Resets
+------
+
+``rst_n`` resets the ``dclk`` family and ``hresetn`` the AHB-Lite slave. Each can be asserted at
+any time, even with the clocks stopped, and each can be pulsed alone. The outcome of every access
+that meets a reset is given in :doc:`interface`.
+
+``dclk`` family (``rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. Asserting ``rst_n`` resets at once every ``dclk``, ``dclk2`` and ``dclk4`` register, the
+   partitions included, and both ends of the register handshake. Every ``dclk``-side output goes
+   to 0. The slave answers every access to the ``dclk`` side with ERROR, and only the ``ID``
+   register answers normally.
+#. After ``rst_n`` rises, a two-stage synchronizer releases on the second ``dclk`` edge. The divider,
+   held at 0 until then, counts 1 and 2 on the next two edges, and the edge after them releases
+   the ``dclk`` family in divider phase 3.
+#. The next edge, the sixth after ``rst_n`` rises (or the seventh when ``rst_n`` rises close to an
+   edge), is a common ``dclk``, ``dclk2`` and ``dclk4`` edge. It is the first edge out of reset.
+   ``dec_phase`` and ``mac_phase`` toggle on it for the first time, and the sample port can take
+   its first pair on it.
+#. On the ``hclk`` side, ``rst_n`` is released by its own synchronizer after two or three ``hclk``
+   edges. From then on an access to the ``dclk`` side waits in the handshake until the ``dclk``
+   family runs, and it is then performed.
+
+After the release every sector is held (``CTRL.hold`` = 1) and the sequencer is off
+(``OUT_CTRL.enable`` = 0). You configure the sectors, enable the sequencer and release each sector.
+
+AHB-Lite slave (``hresetn``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. Asserting ``hresetn`` resets at once the slave, which then drives ``ahb_hreadyout`` = 1 and
+   ``ahb_hresp`` = 0, and the ``hclk`` end of the handshake. The ``dclk`` end follows through a
+   reset synchronizer. No register, partition or other output changes.
+#. ``hresetn`` must rise on an ``hclk`` edge, as AHB-Lite requires, within the 6.2 ns budget of
+   the bus inputs. The slave takes an address phase in the first ``hclk`` cycle after that. The
+   ``dclk`` end leaves reset two ``dclk`` edges later, and an access to the ``dclk`` side waits
+   for it.
+
+The two resets can be released in either order. While ``rst_n`` has not been released on the
+``hclk`` side, accesses to the ``dclk`` side end with ERROR.
+
+Scan shift
+----------
+
+The block has full scan and two modes only. In the functional mode you hold ``scan_mode`` and
+``scan_en`` at 0. For scan shift you set both to 1 and run ``scan_clk``. This changes the
+following:
+
+* Both root muxes pass ``scan_clk``, so ``dclk`` and ``hclk`` are ignored.
+* ``scan_en`` opens the ``dclk2`` and ``dclk4`` clock gates, so every register on a chain shifts
+  on every ``scan_clk`` edge.
+* ``scan_mode`` blocks ``rst_n``, ``hresetn`` and the reset synchronizers' outputs, so no register
+  is reset.
+* The divider counter is held at 0 by a synchronous clear and is left off the chains.
+* Every output that comes from a scan flop carries chain data, ``dec_valid``, ``mac_valid``,
+  ``dec_phase`` and ``mac_phase`` included. The decoder and the MAC must ignore the block while
+  ``scan_mode`` is 1.
+* Every port is timed against ``scan_clk`` with 10 ns outside.
+
+A capture cycle (``scan_mode`` = 1 with ``scan_en`` = 0) is not one of the two modes, and the
+constraints do not time it.
+
+.. list-table:: Scan chains of the 7c1bf83 run (``make scan-shift``)
+   :header-rows: 1
+
+   * - Chains
+     - Through
+     - Length
+   * - 0 to 7
+     - the partitions, two each (sector ``s`` has chains ``2s`` and ``2s + 1``)
+     - 1,555 flops on even chains, 1,554 on odd chains
+   * - 8
+     - the top's ``dclk``, ``dclk2`` and ``dclk4`` registers
+     - 741 flops
+   * - 9
+     - the top's ``hclk`` registers
+     - 104 flops
+
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The scan shift simulation shifts a
+pattern through every chain at its traced length on the final netlists, with the registers off the
+chains static (:doc:`checks`).
 
 Power
 -----
 
-The top carries its grid on TopMetal2, joined to each partition's TopMetal1 supply pins. You
-connect ``VDD`` and ``VSS`` to the TopMetal2 straps. The static IR-drop budget is 1.0% in the top
-and 2.0% in each partition.
+You connect ``VDD`` and ``VSS`` to the top's TopMetal2 straps. The top's own grid runs from them
+to TopMetal1 and to the partitions' TopMetal1 supply pins, and the partitions carry their grid on
+Metal5 and TopMetal1. Signals use no layer above TopMetal1.
+
+The specification limits the static IR drop to 3% per rail. The drops of the levels add, so the
+partition takes 2.0% and the top 1.0%. The partition's share counts from its own supply pins and
+the top's from its TopMetal2 straps, so the sum counts from the top's pins. The drop in your grid
+up to those pins is outside it.
+
+.. list-table:: Static IR drop, 7c1bf83 run (sign-off ``ir`` of each level, summed by ``make floorplan-figures``)
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+   * - ``fld_sector``
+     - 2.0%
+     - 0.097%
+   * - ``fld_top``
+     - 1.0%
+     - 0.093%
+   * - sum
+     - 3%
+     - 0.190%
+
+Sign-off takes every point of the 16 strap shapes of each net as an ideal supply. A strap fed only
+at its ends drops more along its 6.4 mm than these figures show, and that case was not analysed.
+The sign-off power of the 7c1bf83 run is 63.5 mW on the bench's workload, 56.7 mW of it in the four
+partitions (14.18 mW each, from the partition's own sign-off).
+
+Keep-outs and blockages
+-----------------------
+
+The block uses every layer from Metal1 to TopMetal2 over its whole outline. The partitions and
+the top's signals take Metal1 to TopMetal1, and TopMetal2 carries the top's supply straps across
+the whole width. Treat the outline as a placement and routing blockage on every layer, whatever
+the abstract leaves open.
+
+No space is reserved inside the outline for the RF front end or the turbo decoder, and no
+keep-out is required of them beyond the kit's spacing rules at the shared boundary. Sign-off ran
+DRC on the block alone, so the boundary must be checked in the chip's DRC. Note what runs close to
+each long edge:
+
+* South edge, beside the decoder: the ``dclk`` trunk on Metal5 at y = 25 um from the west edge to
+  the middle of the strip, its branches at y = 55 um, the ``dclk4`` sector interfaces, the
+  ``dclk2`` output register bank at the centre, and the slot data buses in the south channel.
+* North edge, beside the RF front end: the sample registers at the centre of the north channel
+  and the sample fan-out along it.
+
+No coupling or substrate-noise analysis between the block and its neighbours has been run.
+
+Timing exceptions
+-----------------
+
+Each exception is written next to its reason in the constraint files. The sign-off ``exceptions``
+check passed on both levels in the 7c1bf83 run (12 exceptions at the top, 196 endpoints under them,
+and 4 in the partition).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 34 34
+
+   * - Exception
+     - Mode
+     - Reason
+     - Support
+   * - ``set_case_analysis 0`` on ``scan_mode`` and ``scan_en`` (both levels)
+     - func
+     - The functional mode. The root muxes pass ``dclk`` and ``hclk``, and every flop takes its
+       functional input.
+     - The bench runs with both at 0. Equivalence is checked with both at 0.
+   * - ``set_case_analysis 1`` on ``scan_mode`` and ``scan_en`` (both levels)
+     - shift
+     - The shift mode. The root muxes pass ``scan_clk``, the clock gates are open and the resets
+       are blocked.
+     - The scan shift simulation passes through all 10 chains of the top and both of the
+       partition with both at 1.
+   * - generated clocks ``dclk2`` and ``dclk4`` on the clock gates' ``GCLK`` pins (top)
+     - func
+     - The divided clocks are gated ``dclk`` pulses (edges 1, 2, 5 and 1, 2, 9). The gate's
+       ``GCLK`` has an arc from ``CLK`` alone, so their latency is traced through the tree.
+     - The bench checks that ``dec_phase`` toggles every 2 and ``mac_phase`` every 4 ``dclk``
+       cycles, on common edges, and that the decoder and MAC ports change only on their own edges.
+   * - ``set_max_delay 8.477 -ignore_clock_latency`` from ``rst_n``, with ``set_false_path -hold``
+       (top)
+     - func
+     - ``rst_n`` is asynchronous and enters only the two reset synchronizers. The bound makes an
+       assertion reach both within a ``dclk`` period. The release is synchronized, so removal
+       against the pin has no meaning.
+     - The sign-off ``crossings`` check passes with ``rst_n`` listed as a reset crossing into the
+       two synchronizers. The bench run ``rst_dclk`` asserts ``rst_n`` in mid-traffic
+       and during a ``mac_pcb_valid`` pulse and checks every ``dclk``-side output at 0. The
+       four-state simulation finds no control output unknown after reset.
+   * - ``set_max_delay 8.477 -ignore_clock_latency`` from ``hclk`` to the ``dclk`` family and back,
+       with ``set_false_path -hold`` both ways (top)
+     - func
+     - The register handshake passes its request and acknowledge through two-stage synchronizers
+       and holds the address, data and direction, and the read data, while its flag is up. Each
+       wire must settle within a ``dclk`` period, well inside the two cycles before it is read.
+     - The sign-off ``crossings`` check passes with the two flags listed as synchronized and the
+       held registers as qualified by them. The bench reads back every register write of its setup,
+       and its
+       ``ahb``, ``rst_dclk`` and ``rst_hclk`` runs cover wait states, back-to-back transfers and
+       an access cut by either reset.
+   * - ``set_max_delay 30.0`` from ``scan_in[*]`` and to ``scan_out[*]`` (top)
+     - func
+     - The chains carry no function in this mode, but their wires run the length of the strip.
+       They are held to the shift budget, 40 ns less 10 ns outside.
+     - The sign-off ``crossings`` check lists ``scan_in`` as static into the partitions. The
+       shift mode times the same ports with 10 ns outside, and the scan shift simulation passes.
+
+Apart from the hold false paths above there is no false path, and there is no multicycle path or
+clock group. Every crossing between ``dclk``, ``dclk2`` and ``dclk4`` is timed as synchronous.
+
+Crossing report
+---------------
+
+``make crossing-report`` (``scripts/checks.mk``) lists every endpoint launched by one of
+``dclk``, ``dclk2`` and ``dclk4`` and captured by another, with its setup and hold slack at the slow
+and fast corners. It reads the final netlists of both levels flat with the sign-off parasitics,
+and writes ``build/reports/crossings.csv`` (one row an endpoint) and ``build/reports/crossings.txt``
+(worst slack per direction and every negative or missing figure). The method is in
+:doc:`checks`.
+
+.. list-table:: Crossing report of the 7c1bf83 run, worst slack (ns)
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Endpoints
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``dclk``
+     - ``dclk2``
+     - 178
+     - -0.028
+     - 1.667
+     - 4.606
+     - 0.631
+   * - ``dclk``
+     - ``dclk4``
+     - 556
+     - -0.145
+     - 0.418
+     - 4.489
+     - 0.132
+   * - ``dclk2``
+     - ``dclk``
+     - 5
+     - 1.462
+     - 1.363
+     - 3.028
+     - 0.417
+   * - ``dclk2``
+     - ``dclk4``
+     - 41
+     - 8.167
+     - 0.987
+     - 13.026
+     - 0.309
+   * - ``dclk4``
+     - ``dclk``
+     - 67
+     - 3.192
+     - 0.345
+     - 3.698
+     - 0.054
+   * - ``dclk4``
+     - ``dclk2``
+     - 81
+     - 9.220
+     - 0.457
+     - 13.566
+     - 0.125
+
+All 928 endpoints are timed at both corners. Five setup slacks at the slow corner are negative,
+four at ``u_predictor/serving_value`` (worst -0.145 ns) and one at ``u_output/dec_data[22]``
+(-0.028 ns). ``runs/own_checks_route/crossings.txt`` is an excerpt of the report on the routed top
+of commit ``785a2ac`` before its ECO (73 negative slacks, worst -0.897 ns).
+
+Spare cells
+-----------
+
+Spare cells are listed by ``make handoff`` in ``build/handoff/<level>/spares.txt``.
+
+Hand-off views
+--------------
+
+``make handoff`` builds, for each level from its final database (``7_eco``), the views below
+under ``build/handoff/<level>/``, with ``<level>`` being ``fld_top`` or ``fld_sector``. You
+integrate ``fld_top``. The ``fld_sector`` views are those that the top is built and timed with.
+Nothing here is committed, since each view is rebuilt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents and use
+   * - ``<level>.gds``
+     - The layout. The top's contains the four partitions and the kit's cells and SRAMs. You
+       stream it into the chip for DRC, LVS and tape-out.
+   * - ``<level>.odb``
+     - The OpenROAD database of the final stage. You read it with ``read_db`` for reports or an
+       ECO.
+   * - ``<level>.lef``
+     - The abstract: outline, pins and obstructions. You place and route the chip with it.
+   * - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
+     - Timing views at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+       corners. Each is written in a session with its corner alone, from an SDC without a driving
+       cell on the clock port, so that no arc includes a driver of the block's own. You time the
+       chip with them.
+   * - ``<level>.v``
+     - The final netlist without physical-only cells. You use it for simulation, equivalence and
+       timing.
+   * - ``<level>_phys.v``
+     - The final netlist with the physical-only cells. You use it for the chip's LVS.
+   * - ``<level>_<corner>.spef``
+     - Parasitics at each extraction corner (slow with maximum RC, typical, fast with minimum
+       RC). With ``<level>.v`` they time the block flat inside the chip (``read_spef -path``).
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - The constraints of the two modes with every reference resolved, so that they read without
+       the sign-off scripts. You time the block's ports and exceptions with them.
+   * - ``spares.txt``
+     - The spare cells (see `Spare cells`_).
+
+The crossing report of `Crossing report`_ is handed over with these views.
+
+Open items
+----------
+
+The top is not signed off. Its last sign-off (7c1bf83 run, ``signoff/pending``) gave ``SIGNOFF
+OPEN fld_top``, with every miss below on the pending list:
+
+* Routing, LVS and DRC: 7 Metal2 shorts and 6 spacing markers between held clock leaf wires and
+  signal nets that the ECO rerouted (6 shorts in LVS, 6 M2.b markers in DRC). The top's GDS is not
+  clean, and you should not take it to tape-out.
+* Setup in the functional mode at the slow corner: -0.145 ns on 4 endpoints
+  (``u_registers/hysteresis[1]`` to ``u_predictor/serving_value[11]``).
+* Slew: 19 pins over the 1 ns limit at the slow corner, the worst 1.518 ns.
+
+The project's own checks on the same databases miss:
+
+* Flat timing, functional mode at the slow corner: ``dclk`` -0.171 ns, ``dclk4`` -0.145 ns and
+  ``dclk2`` -0.028 ns. The scan shift mode meets timing at both corners.
+* The crossing report: the five setup slacks above.
+* Skew against 0.8 ns at the slow corner: within ``dclk`` 1.298 ns (setup) and -0.976 ns (hold),
+  within ``dclk4`` -1.077 ns (hold), and 0.812 ns at the ``dclk`` to ``dclk4`` register pairs.
+
+Insertion delay, the floorplan figures, the scan shift simulation and the four-state simulation
+pass. ``README.md`` gives the status of the whole project.

@@ -36,8 +36,9 @@ edge on which the counter returns to 0, and a ``dclk2`` edge with those on which
 The partition input ``div_phase`` is 0 in the ``dclk`` cycle that begins with a ``dclk4`` edge and
 counts 1, 2, 3 in the cycles after it. ``dec_phase`` is a ``dclk2`` register that toggles on every
 ``dclk2`` edge, and ``mac_phase`` a ``dclk4`` register that toggles on every ``dclk4`` edge.
-In shift mode the counter is held at 0 by a synchronous clear from ``scan_mode``, so both phase
-outputs are static.
+In shift mode the counter is held at 0 by a synchronous clear from ``scan_mode`` and is left off
+the scan chains. ``dec_phase`` and ``mac_phase`` are scan flops on chain 8, so in shift they carry
+chain data like every other output.
 
 Resets
 ------
@@ -62,18 +63,23 @@ Resets
 
 Assertion is asynchronous in every case. While the ``dclk`` family is in reset:
 
-* ``dec_valid``, ``mac_valid`` and ``mac_pcb_valid`` are 0;
+* every ``dec_`` and ``mac_`` output is 0, ``dec_phase`` and ``mac_phase`` included;
 * ``smp_valid`` is ignored, and system time stays at slot 0, sample 0;
 * an AHB access to any ``dclk``-side register, the ID register excepted, completes with an ERROR
   response, and an access pending on the handshake when ``rst_n`` is asserted ends with ERROR.
 
+The ``dclk`` synchronizer of ``rst_n`` releases on the second ``dclk`` edge after ``rst_n`` rises,
+or on the third when ``rst_n`` rises close to an edge. The divider counter is held at 0 until then.
+It counts 1 and 2 on the next two edges, and the edge after them releases the ``dclk`` family with
+``div_phase`` at 3. The following edge, the sixth or seventh after ``rst_n`` rises, is the first
+edge out of reset. It is a common ``dclk``, ``dclk2`` and ``dclk4`` edge, and ``dec_phase`` and
+``mac_phase`` toggle on it for the first time. The ``hclk`` synchronizer of ``rst_n`` releases on
+the second or third ``hclk`` edge after ``rst_n`` rises.
+
 An ``hresetn`` pulse alone leaves configuration, the partitions and every output but the AHB
-outputs unchanged. An access that the ``dclk`` end had already performed stays performed; one
-that it had not started is dropped. The first access after either reset ends is performed
-normally, in the first ``hclk`` cycle after ``hresetn`` rises. After ``rst_n`` rises, an access whose
-address phase comes before the ``hclk`` synchronizer of ``rst_n`` has released (two ``hclk`` edges)
-ends with ERROR, and a later one waits in the handshake until the ``dclk`` family leaves reset and
-is then performed. The divider counter is held at 0 while the synchronized ``rst_n`` is low.
+outputs unchanged. The slave leaves reset with ``hresetn`` itself, and the ``dclk`` end of the
+handshake two ``dclk`` edges later through its synchronizer. The outcome of an access that meets
+either reset is given in `Requests that meet`_.
 
 Top-level ports
 ---------------
@@ -130,7 +136,8 @@ Top-level ports
      - in/out
      - hclk
      - AHB-Lite slave: ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
-       ``hwdata[31:0]``, ``hready`` in; ``hrdata[31:0]``, ``hreadyout``, ``hresp`` out
+       ``hwdata[31:0]``, ``hready`` in; ``hrdata[31:0]``, ``hreadyout``, ``hresp`` out.
+       ``htrans[0]`` is not read, so SEQ is answered as NONSEQ and BUSY as IDLE.
    * - ``mac_drc[3:0]``, ``mac_drc_cover[2:0]``
      - out
      - dclk4
@@ -271,27 +278,35 @@ Slot buffers
   buffer, the read wins: the slot is dropped and counted.
 
 Slot reads
-  ``rd_start`` and ``rd_next`` are toggles. A change of ``rd_start`` reads buffer ``rd_buf``: if it
-  is full, the buffer is locked and word 0 is presented; if not, an empty answer is presented
-  (``slot_empty`` = 1, ``slot_last`` = 1, ``slot_data`` = 0). A change of ``rd_next`` presents the
-  next word, or, after the word with ``slot_last``, unlocks the buffer, clears its ``slot_full`` and
-  presents nothing. If a change of ``rd_next`` and a change of ``rd_start`` are sampled on the same
-  edge, a closing ``rd_next`` is handled first, and any other ``rd_next`` is dropped. A change of
-  ``rd_start`` while a slot is being read unlocks that buffer without clearing its ``slot_full``. A
-  change of ``rd_next`` while no buffer is locked by a read is ignored and presents nothing. Every presented word changes ``slot_data``, ``slot_last`` and ``slot_empty``
-  together with a toggle of ``slot_toggle``, within 6 ``dclk`` cycles of the command.
-  The partition samples ``rd_start`` and ``rd_buf`` only on the ``dclk`` edge that ends a cycle with
-  ``div_phase`` 0, and ``rd_next`` only on edges that end a cycle with ``div_phase`` 0 or 2, that is
-  one ``dclk`` after the divided-clock edge that launched them, so each command is seen once.
+  ``rd_start`` and ``rd_next`` are toggles. The partition samples ``rd_start`` and ``rd_buf`` only
+  on the ``dclk`` edge that ends a cycle with ``div_phase`` 0, and ``rd_next`` only on edges that end
+  a cycle with ``div_phase`` 0 or 2, that is one ``dclk`` after the divided-clock edge that launched
+  them, so each command is seen once. A command acts in the cycle after the edge that samples it.
+
+  A change of ``rd_start`` reads buffer ``rd_buf``. If that buffer is full, it is locked and word 0
+  is presented. If not, an empty answer is presented (``slot_empty`` = 1, ``slot_last`` = 1,
+  ``slot_data`` = 0) and nothing is locked. A change of ``rd_next`` presents the next word. After
+  the word with ``slot_last`` it is a closing ``rd_next``, which unlocks the buffer, clears its
+  ``slot_full`` and presents nothing. A change of ``rd_start`` while a slot is being read first ends
+  that read, which unlocks its buffer without clearing its ``slot_full``. A change of ``rd_next``
+  while no buffer is locked by a read is ignored and presents nothing.
+
+  Each presented word changes ``slot_data``, ``slot_last`` and ``slot_empty`` together with a
+  toggle of ``slot_toggle``, on the third ``dclk`` edge after the edge that sampled its command, so
+  four ``dclk`` edges after the divided-clock edge that launched the command.
 
 Sector hold
-  While ``CTRL.hold`` is 1, or the sector is in reset, ``sec_active`` is 0. The hold clears the
-  datapath synchronously: processing stops, estimates, accumulators, slot-buffer states (full,
-  lock, tags) and the drop count. The sector registers and every port register (``sinr_value``,
-  the ``pcb_`` bits, ``slot_data``, ``slot_last``, ``slot_empty`` and the three port toggles) keep
-  their values, and register writes during the hold take effect. While ``CTRL.hold`` is 1 the
-  partition copies ``rd_start`` and ``rd_next`` every cycle, so no command from before or during
-  the hold acts after it.
+  While ``CTRL.hold`` is 1, or the sector is in reset, ``sec_active`` is 0. ``sec_active`` follows
+  ``CTRL.hold`` one ``dclk`` cycle later. The hold clears the datapath synchronously. Processing
+  stops, and the estimates, accumulators, slot-buffer states (full, lock, tags), the drop count and
+  ``STATUS.processing slot`` are cleared. The sector registers, ``STATUS.bad_finger`` and
+  ``STATUS.drop seen`` among them, and every port register (``sinr_value``, the ``pcb_`` bits,
+  ``slot_data``, ``slot_last``, ``slot_empty`` and the three port toggles) keep their values, and
+  register writes during the hold take effect.
+
+  A read command is dropped if ``CTRL.hold`` is 1 in the cycle in which it would act. A command
+  sampled on the edge that writes ``CTRL.hold`` to 0 therefore acts. A word is presented only if
+  ``CTRL.hold`` is 0 both in the cycle in which its command acts and in the cycle after it.
 
 Partition ports
 ---------------
@@ -346,8 +361,9 @@ Register map
 
 AHB-Lite accesses are 32-bit (``hsize`` = 2) and word-aligned. Any other size, an unaligned address,
 an unmapped address or a ``dclk``-side register during ``rst_n`` gives the two-cycle ERROR
-response. Accesses to ``dclk``-side registers take wait states while the handshake runs; the
-order of AHB accesses is kept. An IDLE or BUSY transfer gets a zero-wait OKAY.
+response. The slave decodes a registered address phase, so every transfer has at least one wait
+state, and an access to a ``dclk``-side register has more while the handshake runs. The order of
+AHB accesses is kept. An IDLE or BUSY transfer gets a zero-wait OKAY.
 
 .. list-table:: Top registers (``haddr`` 0x000 to 0x0FF)
    :header-rows: 1
@@ -421,10 +437,9 @@ order of AHB accesses is kept. An IDLE or BUSY transfer gets a zero-wait OKAY.
      - RO
      - ``[11:0]`` latest ``sinr``
 
-Unused bits read 0. A write to a read-only top register is ignored with OKAY. Offsets not in the table read 0 and ignore writes (no ERROR, since the top
-does not decode sector offsets). A W1C bit that the sector sets in the same cycle as a write of
-1 clears it stays set. A write to ``FINGER[f]`` in the same cycle as a half-slot copy is copied with
-its new value.
+Unused bits read 0. A write to a read-only top register is ignored with OKAY. Sector offsets not
+in the table read 0 and ignore writes, with no ERROR, since the top does not decode sector
+offsets. A top register takes ``hwdata[15:0]`` only, which holds every field.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
@@ -460,17 +475,19 @@ From the ``dclk4`` register that captures a new SINR to the DRC output register 
 A new ``pcb_toggle`` of an active sector copies its ``pcb_rpc`` and ``pcb_drclock`` to
 ``mac_rpc[s]`` and ``mac_drclock[s]`` and pulses ``mac_pcb_valid[s]`` for one ``dclk4`` cycle.
 
-While a sector is inactive the top copies its three toggles every cycle, so no event is seen when
-it becomes active.
+While a sector is inactive the top copies its ``sinr_toggle`` and ``pcb_toggle`` every ``dclk4``
+cycle, so a change captured while it is inactive is never an event.
 
 Handover sequencer and output
 -----------------------------
 
-A slot belongs to the sector that was serving when the slot began: when the sample input
-accepts the first pair of slot ``n`` (slot 0 after reset included) the sequencer records
-``source[n]``, the predictor's registered serving sector, or none. After reset no sector is
-serving before the first pilot burst, so slot 0 is never streamed. The sequencer streams slots in
-increasing order from ``next`` (0 after reset), one at a time. For slot ``n = next``, with
+A slot belongs to the sector that was serving when the slot began. When the sample input
+accepts the first pair of slot ``n`` (slot 0 after reset included), the sequencer records
+``source[n]``, the predictor's registered serving sector, or none. It takes the serving sector as
+the predictor holds it after the first ``dclk4`` edge that follows the ``dclk`` edge accepting the
+pair. After reset no sector is serving before the first pilot burst, so slot 0 is never streamed.
+The sequencer streams slots in increasing order from ``next`` (0 after reset), one at a time, and
+decides on slot ``n = next`` only while no slot is being streamed. With
 ``d = (system slot - n) % 16``:
 
 #. If ``d`` is 0, the slot has not ended: wait.
@@ -484,9 +501,9 @@ increasing order from ``next`` (0 after reset), one at a time. For slot ``n = ne
    pairs into that slot.
 #. Otherwise wait.
 
-``next`` never passes the system slot, so ``d`` stays small while the decoder keeps up. A decoder
-stall of more than 13 slots makes ``d`` wrap, and the sequencer then takes up the slot of that
-number in the next PN period.
+``next`` never passes the system slot, so ``d`` stays small while the decoder keeps up. ``d`` is
+counted modulo 16, so a decoder stall that lets system time run 16 or more slots past ``next``
+makes ``d`` wrap, and the sequencer then takes up the slot of that number in the next PN period.
 
 The output mux (``dclk2``) then presents each word that the sector presents, with ``dec_slot`` = ``n``
 and ``dec_sector`` the source, and after each accepted word toggles ``rd_next``. After the word with
@@ -499,37 +516,152 @@ stays until it is accepted; then one closing word with ``dec_data`` = 0, ``dec_l
 ``dec_abort`` = 1 ends the slot. The slot counts as streamed. The mux decides on the abort in
 the first ``dclk2`` cycle in which it sees the source inactive, and a later rise of ``sec_active``
 does not cancel it. From then on it toggles ``rd_next`` no more for that slot. If the word on
-``dec_data`` already carries ``dec_last``, the slot ends normally and no closing word follows. A source found inactive on the ``dclk2`` edge that launched ``rd_start`` also aborts,
-with the closing word only.
+``dec_data`` already carries ``dec_last``, the slot ends normally and no closing word follows. A
+source found inactive on the ``dclk4`` edge that launched ``rd_start``, or on the ``dclk2`` edge
+after it, also aborts, with the closing word only.
+
+Each word stays on ``dec_data`` with ``dec_valid`` high until it is accepted. ``dec_valid`` is then
+low for at least three ``dclk2`` cycles, while the ``rd_next`` for the next word crosses to the
+partition and the word comes back. With ``dec_ready`` held high a slot therefore streams one word
+every four ``dclk2`` cycles (320 words in 1,280 cycles).
 
 So, around a handover from sector A to sector B that is decided during slot ``n``: slots up to ``n``
 come from A, and slots from ``n + 1`` from B, in order, while B has already begun to buffer them.
-A change of the serving sector and a slot completing in the same cycle are ordered by the rule
-above alone: the slot's source is fixed when the slot begins.
 
 Requests that meet
 ------------------
 
+The table gives the outcome wherever two requests can meet on one register or resource. "Edge"
+means a ``dclk`` edge unless a clock is named.
+
 .. list-table::
    :header-rows: 1
+   :widths: 20 36 44
 
-   * - Case
+   * - Resource
+     - Requests
      - Outcome
-   * - AHB write and the sector's own set of the same W1C status bit
-     - the bit stays set
-   * - AHB write to ``FINGER[f]`` at a half-slot copy
-     - the new value is copied
-   * - Read of a slot buffer while the combiner writes
-     - never the same buffer: a locked buffer makes the writer drop its slot
-   * - ``rd_start`` on a buffer that the writer has just begun to overwrite
-     - the empty answer; the slot is skipped
-   * - Handover decided in the cycle in which a slot begins
-     - the source is the serving sector recorded with the new slot number, whichever came first in
-       that ``dclk4`` cycle (the recording reads the predictor's registered choice)
-   * - ``rst_n`` released with an AHB access waiting
-     - the access waits for the synchronized release and is then performed
-   * - ``hresetn`` asserted during a ``dclk``-side access
-     - the access is dropped if the ``dclk`` end had not yet acted on it, else it stays performed;
-       the master sees no response, as AHB reset requires
-   * - ``smp_valid`` in the first ``dclk`` cycle after ``rst_n`` release
-     - the pair is accepted as slot 0 sample 0
+   * - sector ``STATUS`` W1C bit
+     - an AHB write of 1 and the sector's own set on the same edge
+     - The bit stays set.
+   * - ``FINGER[f]``
+     - an AHB write on the edge on which a half-slot copy or a start takes the finger set
+     - The new value is copied.
+   * - ``TIMING``, ``PN_INIT``
+     - an AHB write on the edge on which the sector starts
+     - The start uses the old value. The new one takes effect at the next start.
+   * - sector ``STATUS``, ``SINR``
+     - an AHB read and the sector's own update
+     - The read returns the register as it stands after the edge on which the partition takes
+       the read strobe. An update on that edge is seen, a later one is not.
+   * - top ``STATUS``, ``SLOT_COUNT``, ``FILTERED``
+     - an AHB read and the update of the fields
+     - Every field is sampled on the same edge, so the word is consistent. Which update it shows
+       is free, since ``hclk`` is asynchronous.
+   * - ``PRED_CFG``, ``THRESH[i]``, ``OUT_CTRL``
+     - an AHB write and a ``dclk4`` evaluation
+     - The new value counts for every ``dclk4`` edge after the edge that writes it.
+   * - ``OUT_CTRL.enable``
+     - a write of 0 while a slot is streamed
+     - The slot ends normally. The sequencer reads ``enable`` only when it decides on the next
+       slot.
+   * - register handshake
+     - two AHB transfers, the second address phase in the last cycle of the first data phase
+     - Both are performed, in order. Every transfer to the ``dclk`` side has wait states while
+       the handshake runs, and a transfer to ``ID`` has one.
+   * - register handshake
+     - ``rst_n`` asserted during an access to the ``dclk`` side
+     - The access ends with ERROR. The register that it addressed is reset with the rest.
+   * - register handshake
+     - an access whose data phase begins while the ``hclk`` synchronizer of ``rst_n`` is low
+       (during ``rst_n`` and for two or three ``hclk`` edges after it rises)
+     - ``ID`` answers OKAY. Every other access ends with ERROR.
+   * - register handshake
+     - an access to the ``dclk`` side after the ``hclk`` synchronizer of ``rst_n`` has released,
+       while the ``dclk`` family is still in reset
+     - The access waits in the handshake until the ``dclk`` family leaves reset, and it is then
+       performed.
+   * - register handshake
+     - ``hresetn`` asserted during an access to the ``dclk`` side
+     - The master sees no response, as AHB reset requires. The access stays performed if the
+       ``dclk`` end had issued its strobe, and is dropped otherwise.
+   * - register handshake
+     - an access in the first ``hclk`` cycle after ``hresetn`` rises
+     - The slave takes it. ``ID`` answers after one wait state. An access to the ``dclk`` side
+       waits until the ``dclk`` end leaves reset, two ``dclk`` edges after ``hresetn`` rises, and it
+       is then performed.
+   * - sample input
+     - ``smp_valid`` in a cycle that ends before the first edge out of reset
+     - The pair is ignored.
+   * - sample input
+     - ``smp_valid`` in the cycle that ends with the first edge out of reset (the first toggle of
+       ``dec_phase`` and ``mac_phase``)
+     - The pair is accepted as slot 0, sample 0.
+   * - ``mac_pcb_valid``, ``mac_valid``
+     - ``rst_n`` asserted during a pulse
+     - The pulse ends at once.
+   * - slot buffer
+     - the first word of a slot and a ``rd_start`` that locks the same buffer, acting in the same
+       cycle
+     - The read wins. The slot is dropped and counted, and the other buffer is left alone.
+   * - slot buffer
+     - the first word of a slot and a command that unlocks its buffer (a closing ``rd_next``, or a
+       ``rd_start`` that ends a read of it), acting in the same cycle
+     - The lock is judged after the command, so the slot is written.
+   * - slot buffer
+     - a ``rd_start`` on a buffer that the writer has begun to fill, acting before or in the cycle
+       in which word 319 is written
+     - The empty answer, since ``slot_full`` is still 0. The top skips the slot.
+   * - slot buffer
+     - a ``rd_start`` while a slot is being read
+     - The read ends (unlocked, ``slot_full`` kept) and the new read starts. A start on the same
+       buffer reads it again from word 0.
+   * - slot buffer
+     - a closing ``rd_next`` and a ``rd_start`` acting in the same cycle
+     - The closing command acts first and clears ``slot_full``. The start is judged against
+       ``slot_full`` as it stood before, so a start on the same buffer reads it again and locks it
+       with ``slot_full`` at 0.
+   * - slot buffer
+     - any other ``rd_next`` and a ``rd_start`` acting in the same cycle
+     - The ``rd_next`` is dropped.
+   * - slot buffer
+     - a ``rd_next`` while no buffer is locked by a read
+     - Ignored.
+   * - sector hold
+     - ``CTRL.hold`` and a read command
+     - The command is dropped if ``hold`` is 1 in the cycle in which it would act, and a word is
+       presented only if ``hold`` is 0 in that cycle and the next (see `Sector processing`_).
+   * - sector hold
+     - ``CTRL.hold`` set while the top streams a slot of that sector
+     - A word on ``dec_data`` stays until it is accepted, then the closing word with
+       ``dec_abort`` ends the slot, unless the accepted word carried ``dec_last``. The slot counts
+       as streamed. No ``rd_next`` follows, since the hold has cleared the lock.
+   * - sector hold
+     - ``CTRL.hold`` set while the slot's ``rd_start`` is launched
+     - The closing word alone ends the slot if the source is inactive on the launching ``dclk4``
+       edge or the ``dclk2`` edge after it. Set later, it acts as in the row above.
+   * - sector hold
+     - ``CTRL.hold`` set before the sequencer reaches a slot of that sector
+     - The slot is skipped, since its source is inactive, or after release its buffer is no
+       longer full.
+   * - sector hold
+     - ``CTRL.hold`` set on the serving sector
+     - Its ``F`` loses its valid bit, and the next evaluation picks the best other sector, or the
+       null cover if none is valid.
+   * - sector interface
+     - a change of a sector's toggle captured on the same ``dclk4`` edge that first captures its
+       ``sec_active`` as 1
+     - The change counts as an event. A change captured while the sector is inactive never does.
+   * - predictor
+     - new SINRs of several sectors in one ``dclk4`` cycle
+     - They are handled together in one evaluation.
+   * - sequencer
+     - a change of the serving sector and the first pair of slot ``n``
+     - A change that the predictor makes on or before the first ``dclk4`` edge after the pair is
+       accepted belongs to slot ``n``, and a later one to slot ``n + 1``.
+   * - sequencer
+     - a change of the serving sector and the end of a slot
+     - No interaction. The slot's source was fixed when the slot began.
+   * - output mux
+     - the acceptance of a word and the loss of its source on the same ``dclk2`` edge
+     - The word is accepted, then the closing word follows unless the word carried ``dec_last``.

@@ -7,8 +7,7 @@ which buffers the two-antenna samples, runs the rake fingers, estimates the pilo
 6-bit soft symbols into ping-pong slot buffers. The top level ``fld_top`` chooses the serving
 sector and the DRC value, sequences handovers, streams the serving sector's slots to the turbo
 decoder, and holds the clocks, resets and the AHB-Lite register port. The ports, registers and
-behaviour are specified in :doc:`interface`. This document gives the structure, the clocking
-and the floorplan, and derives their sizes.
+behaviour are specified in :doc:`interface`, and the block's hand-over in :doc:`integration`.
 
 Units
 -----
@@ -168,29 +167,116 @@ SRAM's clock pin and its output registers hang from one branch.
 Floorplan
 ---------
 
-The die is a strip of about 6,280 x 1,240 um between the RF front end to the north and the turbo
-decoder to the south. The top's own logic fills a west region 380 um wide beside the west-edge
-pins and the clock root. The four partitions stand in a row east of it, 40 um apart, between a
-south channel of 110 um and a north channel of 70 um.
+The die is a strip between the RF front end to the north and the turbo decoder to the south. The
+top's own logic fills a west region beside the west-edge pins and the clock root. The four
+partitions stand in a row east of it, 40 um apart, between a south channel and a north channel.
+The partition abstract obstructs Metal1 to TopMetal1, so every east-west wire of the top runs in
+one of the two channels, and north-south wires use the gaps between the partitions.
+
+.. figure:: ../runs/fld_top/layout.png
+   :width: 100%
+
+   The routed top after its ECO (``7_eco`` of the ``make signoff`` run of ``103c4d7``,
+   ``scripts/layout_picture.tcl``). The west region is at the left, the partitions ``u_sector0``
+   to ``u_sector3`` follow to the east, and the south channel runs below them.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition's height is set by the strip and its width by the target utilization of 52%
+(standard cells and macros over the core), with the growth from synthesis to the routed
+partition. ``flow/floorplan_sector.tcl`` derives it from the synthesized netlist, and
+:doc:`flow` gives the method.
 
 .. list-table::
    :header-rows: 1
 
-   * - Dimension
+   * - Quantity
      - Derivation
      - Value
+   * - core height
+     - whole rows of 3.78 um in ``die_height`` (1,060 um) less two 10 um margins
+     - 1,039.5 um
+   * - partition height ``Hp``
+     - 1,039.5 + 2 x 10
+     - 1,059.5 um
+   * - macro area
+     - 2 x 784.48 x 191.34 + 416.64 x 118.78
+     - 349,693 um2
+   * - core area
+     - (1.34 x 327,276 um2 of synthesized cells + 349,693) / 0.52
+     - 1,515,852 um2
+   * - core width
+     - 1,515,852 / 1,039.5, rounded up to the 0.48 um site
+     - 1,458.72 um
+   * - partition width ``Wp``
+     - 1,458.72 + 2 x 10
+     - 1,478.72 um
+
+The routed partition reaches 52.25% (``make floorplan-figures``, ``make signoff`` run of
+``7c1bf83``).
+
+Strip
+~~~~~
+
+The strip is sized around the partition by ``flow/floorplan_top.tcl`` from the settings in
+``flow/fld_top.cfg.tcl``. The south channel's height ``S`` (``south_channel``) is the setting
+most likely to change, so every size that depends on it is written in terms of ``S``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Setting or derivation
+     - Value
+   * - west region
+     - ``west_region``
+     - 380 um
+   * - gap between partitions
+     - ``partition_gap``, the specification's channel limit
+     - 40 um
+   * - east margin
+     - ``east_margin``
+     - 20 um
+   * - south channel
+     - ``south_channel``
+     - ``S`` = 110 um
+   * - north channel
+     - ``north_channel``
+     - 70 um
    * - strip width
-     - 380 + 4 x 1,440 + 3 x 40 + 20 of margin
-     - 6,280 um
+     - 380 + 4 ``Wp`` + 3 x 40 + 20
+     - 6,434.88 um
    * - strip height
-     - 110 + 1,060 + 70
-     - 1,240 um
-   * - partition macros
-     - 2 x 784.5 x 191.3 + 416.6 x 118.8
-     - 0.350 mm2
-   * - partition core
-     - outline sized so that standard cells and macros fill 52% after routing
-     - see :doc:`flow`
+     - ``S`` + ``Hp`` + 70
+     - ``S`` + 1,129.5 um
+   * - strip area
+     - width x height
+     - 6,434.88 (``S`` + 1,129.5) um2
+   * - partition origins
+     - x = 380 + k (``Wp`` + 40) for k = 0 to 3, y = ``S``
+     - x = 380, 1,898.72, 3,417.44 and 4,936.16 um
+   * - north edge, with the sample pins
+     - the strip height
+     - y = ``S`` + 1,129.5 um
+
+The specification allows an outline of 8.3 mm2. It holds up to ``S`` = 8,300,000 / 6,434.88 -
+1,129.5 = 160 um, where the strip is still 5.0:1. The routed top of the ``make signoff`` run of
+``7c1bf83`` measures 6,434.88 x 1,239.5 um (7.976 mm2, 5.19:1), with the partitions 40 um apart
+(``make floorplan-figures``).
+
+Cells stay 10 um inside the outline (``core_margin``), and no row is left within the partitions'
+5 um halos. Rows in the 30 um between two halos are removed (``row_min_width``), since repair
+buffers placed there pulled wires straight across the partitions. The first row above the
+partitions is removed as well, because its VSS rail got no strap via (``runs/fld_top/ir_rail.rst``).
+
+The south channel holds, from the bottom up, the ``dclk`` trunk at y = 25 um, its branches at
+y = 55 um and the partitions' clock taps at y = ``S`` - 10 um. The regions of the sector interfaces
+(240 um wide, centred on each partition's clock pin) and of the output register bank (600 um wide,
+at the centre beside the decoder pins) fill the channel from y = 11 um to ``S`` - 5 um. The
+channel also carries every slot bus to the output bank and the register bus, so ``S`` sets the
+top's routing capacity between the partitions and the middle. The sample registers are kept in a
+400 um span at the centre of the north channel, beside the sample pins.
 
 Inside a partition the two slot buffers are stacked at the south-west corner with their pin
 edges facing a 70 um channel between them (the lower one mirrored in X), which holds the write
@@ -198,28 +284,46 @@ and read registers. The delay buffer sits at the north edge with its pins facing
 fingers. The south edge carries the partition pins east of the lower slot buffer, and the
 north edge the sample pins.
 
+Power grid
+~~~~~~~~~~
+
 Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 straps (which
 also cross the SRAMs' Metal4 supply pins) and TopMetal1 straps, with the supply pins on
 TopMetal1. The top routes signals up to TopMetal1 and carries its grid on TopMetal2, joined to
 each partition's TopMetal1 pins. Of the 3% static IR-drop limit a partition takes 2.0% and the
-top 1.0%, since the drops add.
+top 1.0%, since the drops add. The ``make signoff`` run of ``7c1bf83`` measured 0.097% in the
+partition and 0.093% in the top.
 
 Clock tree
 ----------
 
-The root muxes sit at the west edge. A trunk on Metal5 (double width and spacing, a buffer every
-400 to 600 um) runs unloaded along the south channel to the middle of the strip. From there,
-branches of matched delay run east and west to a tap at each partition's clock pin, to the tap
-of the output register bank and the sample register, and to the tap of the west region, which is
-padded to the partitions' pin latency plus their internal latency from the Liberty view. The
-``dclk4`` gate of each sector interface sits on that partition's branch, the ``dclk4`` gate of the
-predictor and sequencer at the west tap, and the ``dclk2`` gate at the output bank's tap.
+The root muxes sit at the west edge, fixed beside the clock pins. The ``dclk`` trunk runs
+unloaded along the south channel at y = 25 um to the middle of the strip, 3.2 mm from the root,
+with a buffer every 550 um or less (``sg13g2_buf_8``, and an ``sg13g2_buf_16`` hub at the
+middle). Its wires and those of the branches have double width and spacing on Metal2 to Metal5.
 
-.. list-table:: Insertion delay budget
+From the hub, branches at y = 55 um (``sg13g2_buf_8`` every 1,100 um or less) run east and west to
+the taps:
+
+* each partition's clock pin;
+* each ``dclk4`` gate of a sector interface, in its region below that partition's clock pin;
+* the ``dclk2`` gate of the output register bank at the middle;
+* the sample registers, up the gap between ``u_sector1`` and ``u_sector2``;
+* the west registers and the ``dclk4`` gate of the predictor and sequencer.
+
+``flow/clock_top.tcl`` lays the trunk, the branches and the taps from the netlist before the
+tree builder runs, and afterwards pads each tap with ``sg13g2_buf_2`` stages. The partition pins
+are padded to the latest of them, and every other tap to that arrival plus the partitions' mean
+internal latency from their slow view. The tree builder makes the trees below the taps only, at a
+fanout of 8. ``hclk`` has an ordinary tree in the west region. In shift its root mux's
+``scan_clk`` input is padded to the arrival of the ``dclk`` family's registers
+(``flow/hold_shift.tcl``).
+
+.. list-table:: Insertion delay, dclk port to any flop or SRAM
    :header-rows: 1
 
    * - Segment
-     - Delay
+     - Plan
    * - root mux
      - 0.3 ns
    * - unloaded trunk, 3.3 mm
@@ -231,7 +335,42 @@ predictor and sequencer at the west tap, and the ``dclk2`` gate at the output ba
    * - total (limit 5.1 ns)
      - 3.8 ns
 
+As built, the insertion delay is 3.058 to 4.028 ns at the slow corner and 1.275 to 1.765 ns at
+the fast corner (``make clock-check`` on the final databases of the ``make signoff`` run of
+``7c1bf83``).
+
 The planned skew is 0.4 ns nominal against the 0.8 ns limit, which leaves 0.25 ns for 5% OCV on
 the unshared clock paths. Skew is measured as the difference of two registers' derated clock
 arrivals, net of common-path pessimism and without uncertainty, within each clock and at every
-crossing register pair between ``dclk`` and a divided clock.
+crossing register pair between ``dclk`` and a divided clock. The built tree misses the limit.
+
+.. list-table:: Skew at the slow corner, ``make clock-check``, ``make signoff`` run of ``7c1bf83`` (limit 0.8 ns)
+   :header-rows: 1
+
+   * - Figure
+     - Setup
+     - Hold
+   * - within ``dclk``
+     - 1.298 ns
+     - -0.976 ns
+   * - within ``dclk2``
+     - 0.044 ns
+     - -0.733 ns
+   * - within ``dclk4``
+     - 0.769 ns
+     - -1.077 ns
+   * - ``dclk`` to ``dclk2`` pairs
+     - 0.403 ns
+     - 0.324 ns
+   * - ``dclk`` to ``dclk4`` pairs
+     - 0.812 ns
+     - 0.487 ns
+   * - ``dclk2`` to ``dclk`` pairs
+     - 0.305 ns
+     - 0.228 ns
+   * - ``dclk4`` to ``dclk`` pairs
+     - -0.319 ns
+     - 0.565 ns
+
+The within-clock hold figures can be overstated by up to twice the common-path pessimism
+(:doc:`checks`). At the fast corner every figure is within the limit.
