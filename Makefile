@@ -56,12 +56,13 @@ define inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(@F) changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route finish gds eco views abstract check check-faults ci-flow clean FORCE
+.PHONY: synth floorplan place cts global-route route finish gds eco views abstract check check-faults ci-flow clean FORCE
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 place: $(OUT)/3_place.odb
 cts: $(OUT)/4_cts.odb
+global-route: $(OUT)/5_1_global.odb
 route: $(OUT)/5_route.odb
 finish: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
@@ -128,8 +129,15 @@ $(OUT)/4_cts.odb: $(OUT)/4_cts.inputs
 	$(if $(FAST_HOLD),$(call TIME,hold_fast) env CORNERS=fast $(OPENROAD) -log $(OUT)/4_hold_fast.log $(FAST_HOLD))
 	$(if $(SHIFT_HOLD),$(call TIME,hold_shift) env CORNERS=slow $(OPENROAD) -log $(OUT)/4_hold_shift.log $(SHIFT_HOLD))
 
-# Global and detailed routing
-$(OUT)/5_route.inputs: $(OUT)/4_cts.odb FORCE
+# Global routing, with repair on its parasitics
+$(OUT)/5_1_global.inputs: $(OUT)/4_cts.odb FORCE
+	$(call inputs,$< flow/common.tcl flow/global_route.tcl $(CFG) $(SDC) $(HOOKS))
+
+$(OUT)/5_1_global.odb: $(OUT)/5_1_global.inputs
+	$(call TIME,global_route) $(OPENROAD) -log $(OUT)/5_1_global.log flow/global_route.tcl
+
+# Detailed routing
+$(OUT)/5_route.inputs: $(OUT)/5_1_global.odb FORCE
 	$(call inputs,$< flow/common.tcl flow/route.tcl $(CFG) $(SDC) $(HOOKS))
 
 $(OUT)/5_route.odb: $(OUT)/5_route.inputs

@@ -26,7 +26,7 @@ set core_margin 10.0
 set west_region 380.0
 set partition_gap 40.0
 set east_margin 20.0
-set south_channel 110.0
+set south_channel 155.0
 set north_channel 70.0
 set macro_halo 5.0
 # Leave no rows in the 30 um between two partition halos. Repair buffers legalized there pulled
@@ -117,9 +117,10 @@ set fast_hold_margin 0.05
 set shift_hold_margin 0.1
 
 # Routing
-# Leave Metal3 to Metal5 whole, since every horizontal top-level wire runs in the south or north channel.
-# With the kit defaults the middle of the south channel still overflowed after 50 rounds.
-set route_layer_adjustments {{Metal2 0.3} {Metal3 0.0} {Metal4 0.0} {Metal5 0.0}}
+# Repair on the global routes with room for the gap to the extracted wires
+set global_slew_margin 20
+set global_cap_margin 20
+set global_setup_margin 0.0
 
 # Detailed routing
 # Stop after 24 rounds. The south channel's middle kept one marker from round 14 to round 32

@@ -59,8 +59,17 @@ foreach row [$block getRows] {
 $block setMinRoutingLayer [[$tech findLayer $min_routing_layer] getRoutingLevel]
 $block setMaxRoutingLayer [[$tech findLayer $max_routing_layer] getRoutingLevel]
 
+# Centre the decoder output on the partitions' ports
+# Every slot bus meets in the output mux, so the output bank and its pins sit at the mean of the
+# partitions' clock pins, east of the strip's centre by half the west region.
+set centre 0.0
+foreach inst $partitions {
+  set centre [expr {$centre + [in_microns [lindex [[$inst findITerm $partition_clock] getAvgXY] 1]]}]
+}
+set centre [expr {$centre / [llength $partitions]}]
+puts [format "Output bank centred at %.1f um" $centre]
+
 # Constrain the pins by edge
-set centre [expr {$width / 2.0}]
 set edges [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -154,6 +163,7 @@ proc make_region {name box insts} {
 set channel_top [expr {$south_channel - $macro_halo}]
 set core_bottom [expr {$core_margin + 1.0}]
 set west_cells {}
+set output_cells {}
 set gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $clock_gate_master} {
@@ -189,12 +199,22 @@ foreach gate $gates {
     set box [list [expr {$pin_x - $interface_width / 2}] $core_bottom [expr {$pin_x + $interface_width / 2}] $channel_top]
     make_region [$partition getName]_interface $box [concat $gate $sinks]
   } elseif {$output} {
-    set box [list [expr {$centre - $output_width / 2}] $core_bottom [expr {$centre + $output_width / 2}] $channel_top]
-    make_region output_bank $box [concat $gate $sinks]
+    lappend output_cells $gate {*}$sinks
   } else {
     lappend west_cells $gate {*}$sinks
   }
 }
+
+# Keep the output mux with the output bank
+# Left free, the mux settled between the bank and the east partitions, and the west partitions'
+# slot buses crossed the bank twice.
+foreach inst [$block getInsts] {
+  if {[string match u_output/* [$inst getName]] && [$inst getGroup] eq "NULL" && ![$inst isFixed]} {
+    lappend output_cells $inst
+  }
+}
+set box [list [expr {$centre - $output_width / 2}] $core_bottom [expr {$centre + $output_width / 2}] $channel_top]
+make_region output_bank $box [lsort -unique $output_cells]
 
 # Fix the clock root muxes at the west edge beside the clock pins
 set row_height 3.78

@@ -1,44 +1,15 @@
-# Global and detailed routing
+# Detailed routing
 
 source flow/common.tcl
-read_checkpoint 4_cts
+read_checkpoint 5_1_global
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
-
-# Set the layer range and the capacity left to global routing
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach adjustment $route_layer_adjustments {
   lassign $adjustment layer fraction
   set_global_routing_layer_adjustment $layer $fraction
 }
-
-# Route globally
-if {[info exists route_pre_script]} {
-  source $route_pre_script
-}
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $out/5_route_congestion.rpt -verbose
-
-# Repair antennas on the guides
-repair_antennas -iterations $antenna_iterations
-check_placement -verbose
-
-# Repair design rules and hold on the global routes
-# Routing moves the SRAM clock pins against their input registers by up to 0.15 ns, and the SRAMs'
-# 0.9 ns hold times leave no room for it.
-estimate_parasitics -global_routing
-repair_design
-repair_timing -hold -hold_margin $hold_margin -verbose
-global_route -start_incremental
-detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -congestion_report_file $out/5_route_congestion_repair.rpt
-
-# Report timing on the global routes
-estimate_parasitics -global_routing
-write_slack_summary 5_1_global
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/5_1_global_drv.rpt
-puts [exec head -20 $out/5_1_global_drv.rpt]
 
 # Route in detail
 set drc_report $out/5_route_drc.rpt
