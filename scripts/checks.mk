@@ -140,3 +140,19 @@ fault-four-state:
 	-@RTL_DIR=$(FAULT_WORK)/rtl WORK_DIR=$(FAULT_WORK)/four_state \
 	  $(RUN_CHECK) $(FAULT_WORK)/four-state.log $(SIM_TIMEOUT) scripts/four_state.sh
 	$(call expect_failure,four-state)
+
+# Strict antenna deck on the top's GDS, which counts no diode that only a higher metal joins
+# It takes about 20 minutes on one core, so it stands apart from own-checks.
+.PHONY: strict-antenna fault-strict-antenna
+strict-antenna:
+	sh scripts/strict_antenna.sh build/fld_top/7_eco.gds fld_top $(CHECK_REPORTS)/strict_antenna
+
+# Show that the judgement fails on a ratio over 220 and on a missing GDS
+fault-strict-antenna:
+	@mkdir -p $(FAULT_WORK)
+	@printf '<report-database><items><item><category>Ant.b_Metal4</category><values><value>polygon: (0,0;0,1;1,1;1,0)</value><value>[#sum_m1_m4] float: 250.0</value></values></item></items></report-database>\n' > $(FAULT_WORK)/antenna_over.lyrdb
+	@if python3 scripts/antenna_summary.py $(FAULT_WORK)/antenna_over.lyrdb --limit 220; then \
+	  echo "FAIL: the summary passed a ratio of 250"; exit 1; else echo "PASS: the summary rejected a ratio of 250"; fi
+	@if sh scripts/strict_antenna.sh $(FAULT_WORK)/missing.gds fld_top $(FAULT_WORK)/antenna; then \
+	  echo "FAIL: the check passed a missing GDS"; exit 1; else echo "PASS: the check rejected a missing GDS"; fi
+
