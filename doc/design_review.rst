@@ -135,3 +135,111 @@ Second review
      - The waiting word stays until accepted, then a closing word with ``dec_last`` and
        ``dec_abort`` ends the slot before any other slot starts.
      - bench run ``hold``
+
+Review of the 155 um channel and the hysteresis register
+---------------------------------------------------------
+
+The top floorplan and routing change of ``306916a`` and the predictor change of ``dd16ed1`` were
+reviewed against the requirements, the plan, :doc:`interface` and :doc:`integration` before the
+release run. Nothing was built, simulated or timed for it. The following hold:
+
+* The outline is 6,434.88 x 1,284.5 um, or 8.266 mm2 against the 8.3 mm2 goal (5.01:1). Only
+  5 um of ``S`` remain under the goal.
+* Every signal pin stays on the edge that the requirements give.
+* The output mux still has no register between the partition port registers and the ``dclk2``
+  decoder output register, and no stage of the flow adds one.
+* The ``dec_`` pins move with the output bank, so no ``dec_`` path from register to pin grows, and
+  the bank's ``dclk2`` tap is padded to the same target as before. No port budget or ``dec_phase``
+  window can be shown to break.
+* ``hysteresis_held`` resets to 32, the reset value of ``PRED_CFG``, and joins chain 8 with the
+  top's other ``dclk``-family registers.
+* The detailed stage reads the global routes from the database, where the global stage stores
+  them. No detailed route has yet started from ``5_1_global.odb``, at either level.
+
+The fixes below are still to be made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A hysteresis write counts one ``dclk4`` edge later than :doc:`interface` states. Sector 0
+       serves with F = 2,400, sector 1's new SINR makes its F 2,420, and a hysteresis of 8 (was
+       32) is written between that update and the evaluating ``dclk4`` edge. The interface has
+       sector 1 serve on that edge (2,420 > 2,408) with cover 2. The RTL still compares against 32,
+       keeps sector 0 with cover 1 and holds it until the next update, up to a half-slot later.
+       The bench cannot see this, because every write in mid-run is placed at least three pairs
+       away from any SINR event.
+     - serious
+     - State in the ``PRED_CFG`` row of :doc:`interface` that the hysteresis counts from the second
+       ``dclk4`` edge after the edge that writes it. The model applies writes between pairs and
+       needs no change.
+     - a bench check that writes ``PRED_CFG`` in the ``dclk4`` cycle before an evaluation and
+       checks ``mac_drc_cover`` (not yet written)
+   * - C2
+     - One ``PRED_CFG`` write now takes effect on two edges. The filter shift reaches ``filtered``
+       on the first ``dclk4`` edge after the write, the hysteresis on the second. The filter shift
+       and ``THRESH[i]`` still cross from ``dclk`` to ``dclk4`` through logic (shifter and adder
+       into ``filtered``, 14 comparators and their count into ``mac_drc``) on the same 7.459 ns
+       as the path that failed.
+     - minor
+     - Register ``filter_shift`` beside ``hysteresis_held`` so that the whole register counts on
+       one edge, and give that edge once. ``THRESH[i]`` can take the same stage (168 flops) or keep
+       its rule.
+     - the check of C1 with a filter-shift write, and the crossing report rows at
+       ``u_predictor/filtered`` and ``u_predictor/mac_drc`` in the release run
+   * - C3
+     - The sample pins and the sample register region moved too, since
+       ``flow/floorplan_top.tcl`` uses one centre for both edges. The sample pins now lie at
+       x = 3,432.96 to 3,832.96 um, clear of the 3,017.44 to 3,417.44 um span that
+       :doc:`integration` gives as the contract. The longest sample run, to the ``smp_`` pins of
+       ``u_sector0``, grows from about 2,680 to 2,900 um. The slot-bus reason for the move does not
+       apply to the samples.
+     - serious
+     - Keep the strip's centre for the north span and the sample region, in a second variable.
+     - north pin positions in the LEF abstract of the release run against the span, and the
+       ``smp_`` budget in its sign-off
+   * - C4
+     - The ``dec_`` pins now lie at x = 3,332.96 to 3,932.96 um, centred at
+       380 + 1.5 (``Wp`` + 40) + 974.88 = 3,632.96 um. :doc:`integration` still gives
+       2,917.44 to 3,517.44 um as the contract and places the output bank at the centre, so a
+       decoder floorplanned from it misses 416 um of the 600 um span. The plan also puts the
+       output mux and the decoder pins in the middle of the strip.
+     - serious
+     - Give the new span and its derivation in :doc:`integration` and :doc:`plan`, and agree the
+       move with the decoder's integration, since it changes the plan's port placement.
+     - ``dec_`` pin positions in the LEF abstract of the release run against the new span
+   * - C5
+     - The strip derivation in :doc:`plan` still sets ``S`` = 110 um. :doc:`flow` still gives
+       110 um, both spans at the centre, and ``route.tcl`` as the global router, with no
+       ``global-route`` stage.
+     - minor
+     - Set ``S`` = 155 um in the plan (strip 6,434.88 x 1,284.5 um, 8.266 mm2), add
+       ``global_route.tcl`` and ``5_1_global.odb`` to the flow's stages and routing text, and take
+       the outline and the supply straps into :doc:`integration` from the release run. A
+       seventeenth ``VSS`` strap (y = 1,258.74 um) now fits inside the core, so the strap count
+       is expected to change.
+     - ``make floorplan-figures`` and the LEF abstract of the release run
+   * - C6
+     - The comment above the centre in ``flow/floorplan_top.tcl`` puts the bank east of the strip's
+       centre by half the west region (190 um). It lies 415.5 um east, which is 180 um (the west
+       region less the east margin, halved) plus 235.5 um (the clock pin at 974.88 um against the
+       partition's half-width of 739.36 um).
+     - minor
+     - Give the two terms, or no figure.
+     - the ``Output bank centred at`` line of the floorplan log
+   * - C7
+     - Setup repair on the global routes runs with ``global_setup_margin`` 0.0, although the
+       comment above it promises room for the gap to the extracted wires. The flow times on
+       nominal RC and sign-off on max RC, which costs the worst paths about 0.19 ns, and the ECO
+       uses 0.2 ns for the same gap. The trial of the change still read -0.010 ns on one ``dclk4``
+       endpoint at global route.
+     - minor
+     - Set ``global_setup_margin`` to 0.2 ns with that reason, or correct the comment and leave the
+       gap to the ECO.
+     - ``5_1_global_slack.rpt`` against the top's sign-off slack in the release run

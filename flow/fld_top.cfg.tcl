@@ -117,7 +117,9 @@ set fast_hold_margin 0.05
 set shift_hold_margin 0.1
 
 # Routing
-# Repair on the global routes with room for the gap to the extracted wires
+# Repair on the global routes
+# Slew and capacitance keep 20% for the gap to the extracted wires. Setup takes no margin, because
+# the global routes read setup pessimistic: 0.26 ns worse than the extracted top at 785a2ac.
 set global_slew_margin 20
 set global_cap_margin 20
 set global_setup_margin 0.0

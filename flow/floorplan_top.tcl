@@ -60,14 +60,15 @@ $block setMinRoutingLayer [[$tech findLayer $min_routing_layer] getRoutingLevel]
 $block setMaxRoutingLayer [[$tech findLayer $max_routing_layer] getRoutingLevel]
 
 # Centre the decoder output on the partitions' ports
-# Every slot bus meets in the output mux, so the output bank and its pins sit at the mean of the
-# partitions' clock pins, east of the strip's centre by half the west region.
-set centre 0.0
+# Every slot bus meets in the output mux, so the output bank and the south pins sit at the mean of
+# the partitions' clock pins, which lie east of the strip's centre. The sample pins stay at the centre.
+set centre [expr {$width / 2.0}]
+set output_centre 0.0
 foreach inst $partitions {
-  set centre [expr {$centre + [in_microns [lindex [[$inst findITerm $partition_clock] getAvgXY] 1]]}]
+  set output_centre [expr {$output_centre + [in_microns [lindex [[$inst findITerm $partition_clock] getAvgXY] 1]]}]
 }
-set centre [expr {$centre / [llength $partitions]}]
-puts [format "Output bank centred at %.1f um" $centre]
+set output_centre [expr {$output_centre / [llength $partitions]}]
+puts [format "Output bank centred at %.1f um, strip centre %.1f um" $output_centre $centre]
 
 # Constrain the pins by edge
 set edges [dict create]
@@ -87,7 +88,7 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names [dict get $edges north] \
   -region top:[expr {$centre - $north_span / 2}]-[expr {$centre + $north_span / 2}]
 set_io_pin_constraint -pin_names [dict get $edges south] \
-  -region bottom:[expr {$centre - $south_span / 2}]-[expr {$centre + $south_span / 2}]
+  -region bottom:[expr {$output_centre - $south_span / 2}]-[expr {$output_centre + $south_span / 2}]
 # Keep the AHB-Lite pins together so that the slave's address decode stays short,
 # and the clock pins low on the edge where the trunk starts along the south channel
 set ahb_names {}
@@ -213,7 +214,7 @@ foreach inst [$block getInsts] {
     lappend output_cells $inst
   }
 }
-set box [list [expr {$centre - $output_width / 2}] $core_bottom [expr {$centre + $output_width / 2}] $channel_top]
+set box [list [expr {$output_centre - $output_width / 2}] $core_bottom [expr {$output_centre + $output_width / 2}] $channel_top]
 make_region output_bank $box [lsort -unique $output_cells]
 
 # Fix the clock root muxes at the west edge beside the clock pins
