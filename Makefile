@@ -287,3 +287,4 @@ FORCE:
 include ci.mk
 -include scripts/checks.mk
 -include model/model.mk
+-include scripts/handoff.mk

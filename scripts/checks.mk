@@ -36,19 +36,28 @@ flat-timing:
 	grep -h '^PASS:\|^FAIL:' $(CHECK_REPORTS)/flat_timing_*.log; \
 	if [ $$status -ne 0 ]; then echo "FAIL: flat timing"; exit 1; fi; echo "PASS: flat timing"
 
-# Crossing report for the integrator
+# Crossing report for the integrator, with an excerpt for the run records
+# CROSSING_COMMIT names the commit whose run built the databases, HEAD unless given.
+CROSSING_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
+CROSSING_FILES := crossings_slow.csv crossings_fast.csv crossings.csv crossings.txt crossings_excerpt.txt
+
 crossing-report:
 	@echo "Crossing endpoints at slow and fast, logs in $(CHECK_REPORTS)"
+	@rm -f $(addprefix $(CHECK_REPORTS)/,$(CROSSING_FILES))
 	@pids=""; \
 	for corner in slow fast; do \
-	  CORNER=$$corner REPORT_DIR=$(CHECK_REPORTS) $(RUN_CHECK) $(CHECK_REPORTS)/crossings_$$corner.log \
-	    $(STA_TIMEOUT) $(STA_RUN) scripts/crossing_report.tcl > /dev/null & pids="$$pids $$!"; \
+	  MODE=func CORNER=$$corner REPORT_DIR=$(CHECK_REPORTS) WORK_DIR=$(CHECK_WORK)/crossings \
+	    $(RUN_CHECK) $(CHECK_REPORTS)/crossings_$$corner.log $(STA_TIMEOUT) $(STA_RUN) scripts/crossing_report.tcl > /dev/null & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -h '^FAIL:' $(CHECK_REPORTS)/crossings_slow.log $(CHECK_REPORTS)/crossings_fast.log; \
 	if [ $$status -ne 0 ]; then echo "FAIL: crossing report could not be collected"; exit 1; fi
-	@python3 scripts/crossing_table.py --slow $(CHECK_REPORTS)/crossings_slow.csv --fast $(CHECK_REPORTS)/crossings_fast.csv \
-	  --csv $(CHECK_REPORTS)/crossings.csv --summary $(CHECK_REPORTS)/crossings.txt
+	@status=0; \
+	python3 scripts/crossing_table.py --slow $(CHECK_REPORTS)/crossings_slow.csv --fast $(CHECK_REPORTS)/crossings_fast.csv \
+	  --csv $(CHECK_REPORTS)/crossings.csv --summary $(CHECK_REPORTS)/crossings.txt || status=1; \
+	python3 scripts/crossing_excerpt.py --csv $(CHECK_REPORTS)/crossings.csv --commit "$(CROSSING_COMMIT)" \
+	  --output $(CHECK_REPORTS)/crossings_excerpt.txt || exit 1; \
+	exit $$status
 
 # Insertion delay and skew
 clock-check:

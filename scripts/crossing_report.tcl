@@ -1,5 +1,45 @@
 # Crossings between dclk, dclk2 and dclk4
 
+# Scale each level's final SPEF for the corner
+# The flow extracts one nominal corner beside each final netlist, and sign-off reads it with the
+# capacitance times 1.12 at slow and 0.88 at fast. The scaled copies stand in for the sign-off
+# run's own, so that the report needs only the flow's final netlists and SPEF.
+proc env_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set corner [env_setting CORNER slow]
+set scale [dict get {slow 1.12 fast 0.88} $corner]
+set work [env_setting WORK_DIR build/scripts/crossings]
+file mkdir $work
+foreach {level prefix} {fld_top TOP fld_sector SECTOR} {
+  set variable ${prefix}_SPEF_[string toupper $corner]
+  if {[env_setting $variable ""] ne ""} {
+    continue
+  }
+  set netlist [env_setting ${prefix}_NETLIST build/$level/7_eco.v]
+  set source [file rootname $netlist].spef
+  if {![file readable $source]} {
+    puts "FAIL: crossing report, $corner: missing $source"
+    exit 1
+  }
+  set file [open $source]
+  set text [read $file]
+  close $file
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+    puts "FAIL: crossing report, $corner: $source has no nominal *C_UNIT line"
+    exit 1
+  }
+  set scaled $work/${level}_$corner.spef
+  puts "Writing $scaled from $source, capacitance times $scale"
+  set file [open $scaled w]
+  puts -nonewline $file $text
+  close $file
+  set ::env($variable) $scaled
+}
+
 source [file join [file dirname [info script]] flat_design.tcl]
 
 if {$mode ne "func"} {
