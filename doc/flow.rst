@@ -47,6 +47,9 @@ peak memory of each stage are appended to ``build/<level>/runtime.txt``.
    * - ``cts``
      - ``cts.tcl``; at the top also ``hold_fast.tcl`` and ``hold_shift.tcl``
      - ``4_cts.odb``
+   * - ``global-route``
+     - ``global_route.tcl``
+     - ``5_1_global.odb``
    * - ``route``
      - ``route.tcl``
      - ``5_route.odb``
@@ -208,18 +211,23 @@ sets them. Hook scripts are named ``flow/<level>.<hook>.tcl`` so that make track
 Routing
 ~~~~~~~
 
-``route.tcl`` routes globally on Metal2 to Metal5 with the capacity adjustments in
+``global_route.tcl`` routes globally on Metal2 to Metal5 with the capacity adjustments in
 ``route_layer_adjustments`` (0.65 on Metal2, 0.5 on Metal3, 0.15 above), which keeps Metal2
-uncrowded for the detailed router. Design rules and hold are repaired again on the global routes,
-because routing moves the SRAM clock pins against their input registers by up to 0.15 ns and the
-SRAMs' hold times are 0.9 ns. Antennas are repaired on the global routes, and again after
-detailed routing for up to ``antenna_iterations`` rounds. The detailed router runs with a fixed
-seed and the pinned thread count. ``5_1_global_slack.rpt`` gives slack on the global routes, and
-``5_route_drc.rpt`` the router's remaining markers. A level may cap the detailed router's
-rounds with ``detailed_route_iterations`` (the top stops at 24). After the router, the nets that
-its remaining markers name (``5_route_markers_<round>.rpt``) lose their wires and are routed again
-from their guides, every other wire kept, for up to ``marker_rounds`` rounds (3), and the log ends
-with the count of markers left. ``route_pre_script`` and ``route_post_script`` are the hooks.
+uncrowded for the detailed router, and repairs antennas on the guides. Design rules and hold are
+repaired again on the global routes, because routing moves the SRAM clock pins against their input
+registers by up to 0.15 ns and the SRAMs' hold times are 0.9 ns. The top also repairs setup there,
+and slew and capacitance with a 20% margin for the gap to the extracted wires
+(``global_slew_margin``, ``global_setup_margin``), so that the detailed route starts from a
+database that needs only a small ECO. The stage writes ``5_1_global.odb`` with its guides, and
+``5_1_global_slack.rpt`` gives slack on the global routes.
+
+``route.tcl`` routes in detail from that database, and repairs antennas after detailed routing for
+up to ``antenna_iterations`` rounds. The detailed router runs with a fixed seed and the pinned
+thread count, and ``5_route_drc.rpt`` holds its remaining markers. A level may cap the detailed
+router's rounds with ``detailed_route_iterations`` (the top stops at 24). After the router, the nets
+that its remaining markers name (``5_route_markers_<round>.rpt``) lose their wires and are routed
+again from their guides, every other wire kept, for up to ``marker_rounds`` rounds (3), and the log
+ends with the count of markers left. ``route_pre_script`` and ``route_post_script`` are the hooks.
 
 Finishing
 ~~~~~~~~~
@@ -337,8 +345,8 @@ routed partition:
      - Derivation
      - Value
    * - partition height
-     - strip height less the south and north channels, 1,240 - 110 - 70
-     - 1,060 um
+     - strip height less the south and north channels, 1,284.5 - 155 - 70
+     - 1,059.5 um
    * - core height
      - 274 rows of 3.78 um inside a 10 um margin
      - 1,035.7 um
@@ -377,12 +385,21 @@ The strip is sized around the partition abstract:
    * - width
      - 380 (west region) + 4 x partition width + 3 x 40 (gaps) + 20 (east margin)
    * - height
-     - 110 (south channel) + partition height + 70 (north channel)
+     - 155 (south channel) + partition height + 70 (north channel)
 
-The four partitions stand upright in a row, 40 um apart, with a 5 um halo. Rows narrower than 20
-um are removed. The sample pins are in a 400 um span at the centre of the north edge, the
-decoder pins in a 600 um span at the centre of the south edge, and the clocks, resets, AHB-Lite,
-MAC and scan pins on the west edge.
+The four partitions stand upright in a row, 40 um apart, with a 5 um halo. Rows narrower than 35
+um are removed, so the gaps between partitions hold only wires. The sample pins are in a 400 um
+span at the centre of the north edge. The decoder pins are in a 600 um span on the south edge,
+centred on the mean of the partitions' clock pins (3,633 um), where every slot bus meets in the
+output mux. The clocks, resets, AHB-Lite, MAC and scan pins are on the west edge.
+
+The south channel is sized by the nets that cross it. ``scripts/channel_cuts.tcl`` counts the
+nets with a pin in the channel that cross each cut, against the horizontal tracks of Metal3 and
+Metal5 after the layer adjustments. With the output bank at the strip's centre and a 110 um
+channel, the worst cut (x = 3,500 um) had 440 nets against 468 tracks with no adjustment at all,
+because the output mux settled east of the bank and the west partitions' slot buses crossed the
+bank twice. With the bank on the partitions' ports and a 155 um channel, the worst cut has 363
+nets against 462 tracks with the adjustments above (``runs/fld_top/route_capacity.rst``).
 
 The clock structure is prepared as follows, with the objects found from the netlist:
 
@@ -391,8 +408,8 @@ The clock structure is prepared as follows, with the objects found from the netl
 * Each sector interface, that is the ``dclk4`` gate whose registers talk to one partition, is kept
   with its registers in a 240 um wide region of the south channel centred on that partition's
   clock pin.
-* The ``dclk2`` gate of the output register bank is kept with its registers in a 600 um wide region
-  in the middle of the south channel, beside the decoder pins.
+* The ``dclk2`` gate of the output register bank is kept with its registers and the whole output
+  mux in a 600 um wide region of the south channel, beside the decoder pins.
 * The predictor and sequencer gate, its registers and the ``hclk`` registers are kept in the west
   region. The sample register is kept beside the sample pins.
 

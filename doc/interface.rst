@@ -37,8 +37,8 @@ The partition input ``div_phase`` is 0 in the ``dclk`` cycle that begins with a 
 counts 1, 2, 3 in the cycles after it. ``dec_phase`` is a ``dclk2`` register that toggles on every
 ``dclk2`` edge, and ``mac_phase`` a ``dclk4`` register that toggles on every ``dclk4`` edge.
 In shift mode the counter is held at 0 by a synchronous clear from ``scan_mode`` and is left off
-the scan chains. ``dec_phase`` and ``mac_phase`` are scan flops on chain 8, so in shift they carry
-chain data like every other output.
+the scan chains. In the netlist ``dec_phase`` and ``mac_phase`` are scan flops on chain 8, so in
+shift they carry chain data like every other output.
 
 Resets
 ------
@@ -64,22 +64,27 @@ Resets
 Assertion is asynchronous in every case. While the ``dclk`` family is in reset:
 
 * every ``dec_`` and ``mac_`` output is 0, ``dec_phase`` and ``mac_phase`` included;
-* ``smp_valid`` is ignored, and system time stays at slot 0, sample 0;
-* an AHB access to any ``dclk``-side register, the ID register excepted, completes with an ERROR
-  response, and an access pending on the handshake when ``rst_n`` is asserted ends with ERROR.
+* ``smp_valid`` is ignored, and system time stays at slot 0, sample 0.
+
+The AHB side follows the ``hclk`` synchronizer of ``rst_n`` instead. While it is low, an access
+to any ``dclk``-side register, the ID register excepted, completes with an ERROR response, and an
+access pending on the handshake when ``rst_n`` is asserted ends with ERROR. Once it has released,
+an access to the ``dclk`` side waits for the ``dclk`` family (see `Requests that meet`_).
 
 The ``dclk`` synchronizer of ``rst_n`` releases on the second ``dclk`` edge after ``rst_n`` rises,
-or on the third when ``rst_n`` rises close to an edge. The divider counter is held at 0 until then.
-It counts 1 and 2 on the next two edges, and the edge after them releases the ``dclk`` family with
-``div_phase`` at 3. The following edge, the sixth or seventh after ``rst_n`` rises, is the first
-edge out of reset. It is a common ``dclk``, ``dclk2`` and ``dclk4`` edge, and ``dec_phase`` and
-``mac_phase`` toggle on it for the first time. The ``hclk`` synchronizer of ``rst_n`` releases on
-the second or third ``hclk`` edge after ``rst_n`` rises.
+or on the third when ``rst_n`` rises close to an edge. The divider counter is held at 0 until then,
+so ``dclk2`` and ``dclk4`` have no edges while ``rst_n`` is low. It counts 1 and 2 on the next two
+edges, and the edge after them releases the ``dclk`` family with ``div_phase`` at 3. The following
+edge, the sixth or seventh after ``rst_n`` rises, is the first edge out of reset. It is a common
+``dclk``, ``dclk2`` and ``dclk4`` edge, and ``dec_phase`` and ``mac_phase`` toggle on it for the
+first time. The ``hclk`` synchronizer of ``rst_n`` releases on the second or third ``hclk`` edge
+after ``rst_n`` rises.
 
 An ``hresetn`` pulse alone leaves configuration, the partitions and every output but the AHB
-outputs unchanged. The slave leaves reset with ``hresetn`` itself, and the ``dclk`` end of the
-handshake two ``dclk`` edges later through its synchronizer. The outcome of an access that meets
-either reset is given in `Requests that meet`_.
+outputs unchanged. While ``hresetn`` is low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and
+``ahb_hrdata`` is 0. The slave leaves reset with ``hresetn`` itself, and the ``dclk`` end of the
+handshake on the second ``dclk`` edge after ``hresetn`` rises, or on the third when it rises close
+to an edge. The outcome of an access that meets either reset is given in `Requests that meet`_.
 
 Top-level ports
 ---------------
@@ -145,7 +150,8 @@ Top-level ports
    * - ``mac_valid``
      - out
      - dclk4
-     - high for one ``dclk4`` cycle with each new DRC value and cover
+     - high for one ``dclk4`` cycle with each evaluation of the predictor, also when the DRC
+       value and cover are unchanged
    * - ``mac_rpc[3:0]``, ``mac_drclock[3:0]``
      - out
      - dclk4
@@ -168,7 +174,16 @@ Top-level ports
      - chains 0 to 7 through the partitions (two each, sector ``s`` has chains ``2s`` and
        ``2s+1``), 8 through the top's ``dclk``-family registers, 9 through its ``hclk`` registers
 
-Every output is driven from a register, ``ahb_hreadyout`` and ``ahb_hresp`` included.
+Every output is driven from a register, ``ahb_hreadyout`` and ``ahb_hresp`` included. An output
+holds its value until its next update. While ``dec_valid`` is 0 the other ``dec_`` outputs keep
+the last word, except that ``dec_slot`` and ``dec_sector`` change when the output mux takes the
+next slot. ``mac_drc`` and ``mac_drc_cover`` change only with ``mac_valid``, and ``mac_rpc[s]``
+and ``mac_drclock[s]`` only with ``mac_pcb_valid[s]``. ``ahb_hrdata`` keeps the data of the last
+OKAY read through writes and ERROR responses.
+
+The scan chains are inserted and stitched by the flow. In the RTL every ``scan_out``, the
+partitions' included, is tied to 0 and no register is on a chain, so scan shift can be verified on
+the netlist only.
 
 Sample pairs and system time
 ----------------------------
@@ -185,7 +200,9 @@ The short PN period is 16 slots, so ``slot`` also counts the PN period.
 Sector processing
 -----------------
 
-Each partition processes one sector. Its configuration is the sector registers below.
+Each partition processes one sector with ``NUM_FINGERS`` rake fingers. ``NUM_FINGERS`` is the
+only parameter of ``fld_sector`` (3 to 6). ``fld_top`` builds all four partitions with the default
+of 3, which ``STATUS`` reports. The configuration of a sector is the sector registers below.
 
 Timing reference
   ``REF_DELAY`` (0 to 255 half-chips) is the delay of the sector's latest finger. Chip ``c`` of slot
@@ -203,14 +220,17 @@ Fingers
   written. Finger registers are copied into the working set at the sector's chip 0 and chip 1,024 of
   every slot (half-slot boundaries), and at a start, on the ``dclk`` edge after the one on which the
   input register takes the pair of that chip. ``STATUS.bad_finger`` is set by each copy in which a
-  finger has ``ENABLE`` = 1 and ``DELAY > REF_DELAY``.
+  finger has ``ENABLE`` = 1 and ``DELAY > REF_DELAY``. In these rules ``REF_DELAY`` is the value
+  loaded at the start, not a value written since.
 
 Start
-  After reset the sector is held (``CTRL.hold`` = 1). When ``hold`` falls, the sector waits for the
-  first pair of a slot whose number equals ``START_SLOT``, loads its PN generators from ``PN_INIT``
-  at that pair and processes from chip 0 of that slot on. ``PN_INIT`` is the generator state at
-  chip 0 of slot ``START_SLOT``. Writing ``START_SLOT`` or ``PN_INIT`` while the sector runs has no
-  effect until the next start. The same holds for every other field of ``TIMING``.
+  After reset the sector is held (``CTRL.hold`` = 1). The input register of the partition takes a
+  pair only in a cycle in which ``hold`` is 0. When ``hold`` falls, the sector waits for the first
+  pair of a slot whose number equals ``START_SLOT`` that the input register takes, loads its PN
+  generators from ``PN_INIT`` at that pair and processes from chip 0 of that slot on.
+  ``PN_INIT`` is the generator state at chip 0 of slot ``START_SLOT``. Writing ``START_SLOT`` or
+  ``PN_INIT`` while the sector runs has no effect until the next start. The same holds for every
+  other field of ``TIMING``.
   ``STATUS.processing slot`` is ``START_SLOT`` from the start and advances when chip 0 of the next
   slot is processed.
 
@@ -298,11 +318,12 @@ Slot reads
 Sector hold
   While ``CTRL.hold`` is 1, or the sector is in reset, ``sec_active`` is 0. ``sec_active`` follows
   ``CTRL.hold`` one ``dclk`` cycle later. The hold clears the datapath synchronously. Processing
-  stops, and the estimates, accumulators, slot-buffer states (full, lock, tags), the drop count and
-  ``STATUS.processing slot`` are cleared. The sector registers, ``STATUS.bad_finger`` and
-  ``STATUS.drop seen`` among them, and every port register (``sinr_value``, the ``pcb_`` bits,
-  ``slot_data``, ``slot_last``, ``slot_empty`` and the three port toggles) keep their values, and
-  register writes during the hold take effect.
+  stops, and the estimates, slot-buffer states (full, lock, tags), the drop count and
+  ``STATUS.processing slot`` are cleared. The pilot, MAC and symbol sums are not cleared, but each
+  is loaded afresh by the first chip of its field after the next start. The sector registers,
+  ``STATUS.bad_finger`` and ``STATUS.drop seen`` among them, and every port register
+  (``sinr_value``, the ``pcb_`` bits, ``slot_data``, ``slot_last``, ``slot_empty`` and the three
+  port toggles) keep their values, and register writes during the hold take effect.
 
   A read command is dropped if ``CTRL.hold`` is 1 in the cycle in which it would act. A command
   sampled on the edge that writes ``CTRL.hold`` to 0 therefore acts. A word is presented only if
@@ -311,7 +332,9 @@ Sector hold
 Partition ports
 ---------------
 
-All are on ``dclk``, and every output is a register.
+All are on ``dclk``. Every output is a register and is 0 after reset. ``cfg_wr``, ``cfg_rd``,
+``cfg_addr`` and ``cfg_wdata`` are shared by the four partitions and also carry top-register
+accesses, so a partition acts on a strobe only with its own ``cfg_sel``.
 
 .. list-table::
    :header-rows: 1
@@ -360,10 +383,13 @@ Register map
 ------------
 
 AHB-Lite accesses are 32-bit (``hsize`` = 2) and word-aligned. Any other size, an unaligned address,
-an unmapped address or a ``dclk``-side register during ``rst_n`` gives the two-cycle ERROR
-response. The slave decodes a registered address phase, so every transfer has at least one wait
-state, and an access to a ``dclk``-side register has more while the handshake runs. The order of
-AHB accesses is kept. An IDLE or BUSY transfer gets a zero-wait OKAY.
+an unmapped address or a ``dclk``-side register while the ``hclk`` synchronizer of ``rst_n`` is low
+gives the two-cycle ERROR response, after one wait state. The unmapped addresses are 0x014 to
+0x040, 0x07C, 0x090 to 0x0FC and 0x500 to 0xFFF. The slave decodes a registered address phase, so
+every transfer has at least one wait state, and an access to a ``dclk``-side register has more
+while the handshake runs (about ten at the nominal clock frequencies, varying with the phase of
+``hclk`` to ``dclk``). The order of AHB accesses is kept. An IDLE or BUSY transfer gets a zero-wait
+OKAY.
 
 .. list-table:: Top registers (``haddr`` 0x000 to 0x0FF)
    :header-rows: 1
@@ -388,11 +414,11 @@ AHB accesses is kept. An IDLE or BUSY transfer gets a zero-wait OKAY.
      - ``STATUS``
      - RO
      - ``[1:0]`` serving sector, ``[2]`` serving valid, ``[7:4]`` system slot, ``[11:8]`` next slot
-       to stream, ``[15:12]`` sectors active
+       to stream, ``[15:12]`` sectors active (0)
    * - 0x010
      - ``SLOT_COUNT``
      - RO
-     - ``[15:0]`` slots streamed, ``[31:16]`` slots skipped (both wrap)
+     - ``[15:0]`` slots streamed, ``[31:16]`` slots skipped, both wrapping (0)
    * - 0x040 + 4i
      - ``THRESH[i]``, i = 1 to 14
      - RW
@@ -400,7 +426,7 @@ AHB accesses is kept. An IDLE or BUSY transfer gets a zero-wait OKAY.
    * - 0x080 + 4s
      - ``FILTERED[s]``
      - RO
-     - ``[11:0]`` filtered SINR of sector ``s``, ``[12]`` valid
+     - ``[11:0]`` filtered SINR of sector ``s``, ``[12]`` valid (0)
 
 .. list-table:: Sector registers (``haddr`` 0x100 + 0x100 s + offset, ``cfg_addr`` = offset)
    :header-rows: 1
@@ -431,15 +457,17 @@ AHB accesses is kept. An IDLE or BUSY transfer gets a zero-wait OKAY.
      - ``STATUS``
      - RO / W1C
      - ``[0]`` bad_finger (W1C), ``[1]`` drop seen (W1C), ``[11:8]`` processing slot, ``[23:16]`` drops
-       (wraps), ``[31:28]`` ``NUM_FINGERS``
+       (wraps), ``[31:28]`` ``NUM_FINGERS`` (0, with 3 in ``[31:28]``)
    * - 0x34
      - ``SINR``
      - RO
-     - ``[11:0]`` latest ``sinr``
+     - ``[11:0]`` latest ``sinr`` (0)
 
-Unused bits read 0. A write to a read-only top register is ignored with OKAY. Sector offsets not
-in the table read 0 and ignore writes, with no ERROR, since the top does not decode sector
-offsets. A top register takes ``hwdata[15:0]`` only, which holds every field.
+Unused bits read 0. When the serving sector loses its valid bit, ``STATUS`` keeps the last serving
+sector in ``[1:0]``, and ``FILTERED[s]`` keeps the last filtered value when its valid bit clears.
+A write to a read-only top register is ignored with OKAY. Sector offsets not in the table read 0
+and ignore writes, with no ERROR, since the top does not decode sector offsets. A top register
+takes ``hwdata[15:0]`` only, which holds every field.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
@@ -469,8 +497,18 @@ only if ``F[c] > F[serving] + hysteresis``. Then ``DRC`` is the number of ``i`` 
 ``F[serving] >= THRESH[i]``, the cover is ``serving + 1``, and ``mac_valid`` pulses. With no valid
 sector the DRC is 0 and the cover 0, and ``mac_valid`` pulses only when that output changes.
 
-From the ``dclk4`` register that captures a new SINR to the DRC output register takes at most 3
-``dclk4`` cycles. Events of several sectors in one ``dclk4`` cycle are handled together.
+The predictor is a pipeline of three ``dclk4`` stages. When a new SINR is captured on a ``dclk4``
+edge, ``F`` is updated on the next ``dclk4`` edge, the serving sector is chosen on the edge after
+that, and the DRC output register and ``mac_valid`` are written on the third ``dclk4`` edge after
+the capture. Events of several sectors in one ``dclk4`` cycle are handled together.
+
+The predictor copies ``PRED_CFG`` into ``dclk4`` registers of its own on every ``dclk4`` edge and
+works from the copy, to keep the ``dclk`` register out of the serving choice. A write of
+``PRED_CFG`` therefore counts from the second ``dclk4`` edge after the ``dclk`` edge that writes it,
+for ``k`` and the hysteresis alike. ``THRESH[i]`` is read by the DRC stage directly and counts from
+the first ``dclk4`` edge after its write. A read of either register returns the new value at
+once. A write starts no evaluation, so a new setting first shows at the DRC port with the next
+update.
 
 A new ``pcb_toggle`` of an active sector copies its ``pcb_rpc`` and ``pcb_drclock`` to
 ``mac_rpc[s]`` and ``mac_drclock[s]`` and pulses ``mac_pcb_valid[s]`` for one ``dclk4`` cycle.
@@ -546,10 +584,19 @@ means a ``dclk`` edge unless a clock is named.
      - The bit stays set.
    * - ``FINGER[f]``
      - an AHB write on the edge on which a half-slot copy or a start takes the finger set
-     - The new value is copied.
+     - The new value is copied, and ``STATUS.bad_finger`` is judged on it.
    * - ``TIMING``, ``PN_INIT``
      - an AHB write on the edge on which the sector starts
      - The start uses the old value. The new one takes effect at the next start.
+   * - ``CTRL.hold``
+     - a write of 0 on the edge that ends the cycle in which ``smp_valid`` of the partition brings
+       the first pair of slot ``START_SLOT``
+     - The input register does not take the pair, because ``hold`` is still 1 in that cycle. The
+       sector starts at the next first pair of slot ``START_SLOT``, 16 slots later.
+   * - ``CTRL.hold``
+     - a write of 1 on the edge on which the sector starts
+     - The start takes place and the hold clears it on the next edge, so the sector stays held.
+       A bad finger found by the copy of that start still sets ``STATUS.bad_finger``.
    * - sector ``STATUS``, ``SINR``
      - an AHB read and the sector's own update
      - The read returns the register as it stands after the edge on which the partition takes
@@ -558,9 +605,16 @@ means a ``dclk`` edge unless a clock is named.
      - an AHB read and the update of the fields
      - Every field is sampled on the same edge, so the word is consistent. Which update it shows
        is free, since ``hclk`` is asynchronous.
-   * - ``PRED_CFG``, ``THRESH[i]``, ``OUT_CTRL``
+   * - ``PRED_CFG``
      - an AHB write and a ``dclk4`` evaluation
-     - The new value counts for every ``dclk4`` edge after the edge that writes it.
+     - The new value counts from the second ``dclk4`` edge after the edge that writes it. For a
+       SINR captured on ``dclk4`` edge T, the update of ``F`` uses the new ``k`` if the write is on
+       an edge before T, and the serving choice uses the new hysteresis if the write is on an edge
+       before the first ``dclk4`` edge after T.
+   * - ``THRESH[i]``, ``OUT_CTRL``
+     - an AHB write and a ``dclk4`` evaluation
+     - The new value counts for every ``dclk4`` edge after the edge that writes it. The DRC stage
+       uses a threshold written on any edge before its own ``dclk4`` edge.
    * - ``OUT_CTRL.enable``
      - a write of 0 while a slot is streamed
      - The slot ends normally. The sequencer reads ``enable`` only when it decides on the next
@@ -573,8 +627,8 @@ means a ``dclk`` edge unless a clock is named.
      - ``rst_n`` asserted during an access to the ``dclk`` side
      - The access ends with ERROR. The register that it addressed is reset with the rest.
    * - register handshake
-     - an access whose data phase begins while the ``hclk`` synchronizer of ``rst_n`` is low
-       (during ``rst_n`` and for two or three ``hclk`` edges after it rises)
+     - an access whose first data-phase cycle sees the ``hclk`` synchronizer of ``rst_n`` low
+       (during ``rst_n`` and until the second or third ``hclk`` edge after it rises)
      - ``ID`` answers OKAY. Every other access ends with ERROR.
    * - register handshake
      - an access to the ``dclk`` side after the ``hclk`` synchronizer of ``rst_n`` has released,
@@ -588,8 +642,8 @@ means a ``dclk`` edge unless a clock is named.
    * - register handshake
      - an access in the first ``hclk`` cycle after ``hresetn`` rises
      - The slave takes it. ``ID`` answers after one wait state. An access to the ``dclk`` side
-       waits until the ``dclk`` end leaves reset, two ``dclk`` edges after ``hresetn`` rises, and it
-       is then performed.
+       waits until the ``dclk`` end leaves reset, on the second or third ``dclk`` edge after
+       ``hresetn`` rises, and it is then performed.
    * - sample input
      - ``smp_valid`` in a cycle that ends before the first edge out of reset
      - The pair is ignored.
@@ -662,6 +716,13 @@ means a ``dclk`` edge unless a clock is named.
    * - sequencer
      - a change of the serving sector and the end of a slot
      - No interaction. The slot's source was fixed when the slot began.
+   * - sequencer
+     - a late read of slot ``n`` (``d`` of 2 or more) and the first word of slot ``n + 2``, which
+       goes to the same buffer
+     - The sequencer judges ``slot_full`` and ``slot_tag`` as captured on the ``dclk4`` edge
+       before its decision. If its ``rd_start`` acts before or in the cycle of the first word, slot
+       ``n`` streams and slot ``n + 2`` is dropped and counted. If it acts later, the sector gives
+       the empty answer and slot ``n`` counts as skipped.
    * - output mux
      - the acceptance of a word and the loss of its source on the same ``dclk2`` edge
      - The word is accepted, then the closing word follows unless the word carried ``dec_last``.
