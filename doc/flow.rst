@@ -192,7 +192,7 @@ session on the same checkpoint, with ``fast_hold_margin`` (0.05 ns).
 In shift, both root muxes pass ``scan_clk``. The ``hclk`` registers then sit on a short tree of their
 own, and they saw ``scan_clk`` 2.4 ns before the rest of the top in the first top sign-off run, which
 broke the port skew limit and hold on every ``hclk`` to ``dclk`` path. ``hold_shift.tcl`` reads the
-shift constraints in a third session, estimates the clock wires on Metal5 as the tree stage does, and
+shift constraints in a third session, estimates the clock wires as the tree stage does, and
 puts ``sg13g2_buf_2`` stages on the ``scan_clk`` input of the ``hclk`` root mux until the ``hclk``
 registers' mean arrival is within one stage of the other registers'. Func deselects that input, so
 the functional ``hclk`` latency, from which the AHB-Lite port budgets count, does not move. The

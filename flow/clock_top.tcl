@@ -317,7 +317,11 @@ if {![info exists clock_taps]} {
     }
     lappend latencies $value
   }
-  set internal_latency [expr {([lindex $latencies 0] + [lindex $latencies 1]) / 2}]
+  # Aim at the latest register of the view, derated as the constraints derate a late path
+  # The port registers, the only partition registers that the top talks to, sit at the late end of the
+  # partition tree. On the flat routed top of 7c1bf83 they were 1.27 to 1.35 ns (mean by partition)
+  # behind the partition's clock input, against 0.95 to 1.26 ns in the view, which is not derated.
+  set internal_latency [expr {[lindex $latencies 1] * $clock_partition_derate}]
   puts [format "Partition internal latency %.3f to %.3f ns, target %.3f ns" {*}$latencies $internal_latency]
 
   # Split the tree roots that drive more than the fanout limit
@@ -350,10 +354,13 @@ if {![info exists clock_taps]} {
   # Pad each tap to the latest partition pin, and each register group to that plus the internal latency
   # Partitions go first in each round, because their pads delay the gate tap on the same branch.
   # Rounds undershoot by design, since a pad stage is taken at its slowest delay, and stop within a stage.
-  # Estimate the clock wires as wide upper-layer wires. With the default clock wire the long branches
-  # read 0.15 ns a millimetre slower than they route, and the short ones would be padded too much.
+  # Estimate the clock wires with the resistance and capacitance of the routed trunk and branches.
+  # The estimate takes the nets of the root and of the partition clock pins for signal nets, so signal
+  # wires get the same values during the rounds and the kit's values again after them.
   set_propagated_clock [all_clocks]
-  set_wire_rc -clock -layer $clock_estimate_layer
+  lassign $clock_estimate_rc wire_resistance wire_capacitance
+  set_wire_rc -clock -resistance $wire_resistance -capacitance $wire_capacitance
+  set_wire_rc -signal -resistance $wire_resistance -capacitance $wire_capacitance
   for {set round 1} {$round <= 6} {incr round} {
     set padded 0
     foreach kinds {partition {gate registers}} {
@@ -384,4 +391,6 @@ if {![info exists clock_taps]} {
     }
   }
   puts "Clock pad buffers: $clock_pad_count"
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -resistance $wire_resistance -capacitance $wire_capacitance
 }

@@ -56,6 +56,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 set scratch $out/eco_top
 file mkdir $scratch
 
+# Hold the clock nets as special nets around each detailed route (see hold_clock_nets)
+if {![info exists eco_hold_clocks]} {
+  set eco_hold_clocks 1
+}
+
 # Rounds of repair, route and extraction in this session
 # A second slow round would judge the first round's extracted wires, but each round costs a detailed
 # route of 25 to 70 minutes at the top, so one round is the default.
@@ -312,6 +317,22 @@ proc attach_clock_wires {clock_wires} {
   puts "Clock wires attached again: [dict size $clock_wires], every wire as before"
 }
 
+# Count the clock wires that the router changed, when the clock nets are left regular
+proc report_clock_wire_changes {clock_wires} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach net_name [dict keys $clock_wires] {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire eq "NULL"} {
+      error "The clock net $net_name has no wire after the route"
+    }
+    if {[wire_shapes $wire] ne [dict get $clock_wires $net_name]} {
+      lappend changed $net_name
+    }
+  }
+  puts "Clock wires changed by the router: [llength $changed] of [dict size $clock_wires] ([lrange $changed 0 9])"
+}
+
 proc report_state {name} {
   global out corner
   write_slack_summary $name
@@ -520,24 +541,34 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   puts "ECO ($corner, $mode, round $round): global route again for $regrouted nets without wires"
   global_route -congestion_iterations 50 -congestion_report_file $out/${name}_congestion_again.rpt -verbose
-  park_clock_wires $clock_wires
+  if {$eco_hold_clocks} {
+    park_clock_wires $clock_wires
+  }
   set drc_report $out/${name}_drc.rpt
   set detail_args [list -output_drc $drc_report -or_seed 42 -verbose 1]
   if {[info exists detailed_route_iterations]} {
     lappend detail_args -droute_end_iter $detailed_route_iterations
   }
   if {[llength $reroute]} {
-    hold_clock_nets $clock_wires
+    if {$eco_hold_clocks} {
+      hold_clock_nets $clock_wires
+    }
     detailed_route {*}$detail_args
-    # Repair antennas on the new wires; the held clock nets are special, so they get no diode
+    # Repair antennas on the new wires
     for {set antenna_round 1} {$antenna_round <= $antenna_iterations && [check_antennas]} {incr antenna_round} {
       puts "Antenna repair after the ECO route, round $antenna_round"
       repair_antennas -iterations 1
       detailed_route {*}$detail_args
     }
-    release_clock_nets $clock_wires
+    if {$eco_hold_clocks} {
+      release_clock_nets $clock_wires
+    }
   }
-  attach_clock_wires $clock_wires
+  if {$eco_hold_clocks} {
+    attach_clock_wires $clock_wires
+  } else {
+    report_clock_wire_changes $clock_wires
+  }
   check_antennas -report_file $out/${name}_antennas.rpt
 
   # The clock network must have kept its pins. An antenna diode on a clock net is allowed (the held

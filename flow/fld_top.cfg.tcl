@@ -99,8 +99,14 @@ set clock_hub_master sg13g2_buf_16
 set clock_tap_master sg13g2_buf_4
 set clock_ndr_width {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42}
 set clock_ndr_spacing {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42}
-set clock_estimate_layer Metal5
+# Estimate clock wires at 0.73 ohm/um and 0.15 fF/um (kohm/um and pF/um below), the mean of the
+# trunk and branch nets of the routed top of 7c1bf83 at the slow corner (14.5 mm). A Metal5 estimate
+# had the resistance but half the capacitance, and put the west register tap 0.42 ns earlier than it
+# routed.
+set clock_estimate_rc {7.3E-04 1.5E-04}
 set clock_max_fanout 8
+# Take the partition latency from its view at the late cell derate of the constraints
+set clock_partition_derate 1.05
 # A pad stage is taken at its slowest delay with a light load, so that padding never overshoots
 set clock_pad_master sg13g2_buf_2
 set clock_pad_delay 0.15
@@ -123,6 +129,7 @@ set shift_hold_margin 0.1
 set global_slew_margin 20
 set global_cap_margin 20
 set global_setup_margin 0.0
+set route_pre_script flow/fld_top.route_pre.tcl
 
 # Detailed routing
 # Stop after 24 rounds. The south channel's middle kept one marker from round 14 to round 32
@@ -140,3 +147,11 @@ set detailed_route_iterations 24
 set eco_slew_margin 20
 set eco_cap_margin 20
 set eco_setup_margin 0.2
+# A second round repairs on the extracted wires of the buffers that the first one added, which the
+# resizer judged without wires (EST-0027): after one round the routed top of 306916a kept 5 slew
+# pins up to 1.71 ns behind such buffers (wire3783, fanout799).
+set eco_rounds 2
+# Leave the clock nets regular while the ECO routes. On the routed top of 306916a, held as special
+# nets they left 6 markers where new cells' pins lay under clock wires; left regular, the router
+# changed 31 of 318 clock wires and ended at 0 markers, with every clock pin kept.
+set eco_hold_clocks 0

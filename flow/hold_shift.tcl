@@ -17,7 +17,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Estimate the clock wires as the tree stage does
 # The long dclk branches read about 0.15 ns a millimetre slower on the default clock wire than they
 # route, and the short hclk tree hardly changes.
-set_wire_rc -clock -layer $clock_estimate_layer
+lassign $clock_estimate_rc wire_resistance wire_capacitance
+set_wire_rc -clock -resistance $wire_resistance -capacitance $wire_capacitance
 estimate_parasitics -placement
 
 # Find the hclk root mux and its scan_clk input

@@ -72,6 +72,20 @@ clock-check:
 	grep -h '^PASS:\|^FAIL:' $(CHECK_REPORTS)/clock_check_*.log; \
 	if [ $$status -ne 0 ]; then echo "FAIL: clock check"; exit 1; fi; echo "PASS: clock check"
 
+# Clock arrivals by branch of the top tree, and the pairs that bind the skew
+.PHONY: clock-branches
+clock-branches:
+	@echo "Clock arrivals by branch at slow and fast, logs in $(CHECK_REPORTS)"
+	@pids=""; \
+	for corner in slow fast; do \
+	  CORNER=$$corner REPORT_DIR=$(CHECK_REPORTS) $(RUN_CHECK) $(CHECK_REPORTS)/clock_branches_$$corner.log \
+	    $(STA_TIMEOUT) $(STA_RUN) scripts/clock_branches.tcl > /dev/null & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(CHECK_REPORTS)/clock_branches_*.txt 2>/dev/null; \
+	grep -h '^PASS:\|^FAIL:' $(CHECK_REPORTS)/clock_branches_*.log; \
+	if [ $$status -ne 0 ]; then echo "FAIL: clock branches"; exit 1; fi; echo "PASS: clock branches"
+
 # Utilization, channels and the IR-drop sum
 floorplan-figures:
 	@REPORT_DIR=$(CHECK_REPORTS) $(RUN_CHECK) $(CHECK_REPORTS)/floorplan_figures.log $(STA_TIMEOUT) \
