@@ -57,47 +57,22 @@ foreach clock {dclk dclk2 dclk4} {
 }
 lappend lines "limit $insertion_limit ns" ""
 
-# Measure skew within each clock
-# Write the report to a file, because in the flat session the same report captured in a
-# variable comes back empty.
-foreach check {setup hold} {
-  set skew_file $report_dir/clock_skew_${check}_$corner.rpt
-  report_clock_skew -$check -digits 4 > $skew_file
-  set file [open $skew_file]
-  set skew_report [read $file]
-  close $file
-  set clock ""
-  set skews {}
-  foreach line [split $skew_report "\n"] {
-    if {[regexp {^Clock (\S+)$} $line -> clock]} {
-      continue
-    }
-    if {[regexp "^ *(-?\[0-9.\]+) $check skew$" $line -> skew] && $clock ne ""} {
-      dict set skews $clock $skew
-      set clock ""
-    }
-  }
-  foreach clock {dclk dclk2 dclk4 hclk} {
-    if {![dict exists $skews $clock]} {
-      error "could not read the $clock $check skew from $skew_file"
-    }
-    set skew [dict get $skews $clock]
-    puts "Skew within $clock, $check: $skew ns"
-    lappend lines [format "%-6s %-6s within clock %9.3f" $clock $check $skew]
-    if {abs($skew) > $skew_limit} {
-      incr failed
-    }
-  }
-}
-
-# Measure skew at every crossing register pair
+# Measure skew at every register pair, within each clock and at every crossing
 # Take both clock arrivals from the pins, and the common-path pessimism from the path's own
 # required time. Every edge of the family falls on a dclk edge, so the capture edge is the
 # nearest multiple of the dclk period and the rest is the pessimism. The path end's clk_skew is
 # printed for comparison only, because it adds the pessimism to the hold skew instead of taking
-# it off.
+# it off; report_clock_skew does the same, and also counts the enable checks of the clock gates,
+# whose clock pins stand 0.55 to 1.0 ns ahead of their registers. Only flops and SRAMs count here.
 set period [expr {[get_property [get_clocks dclk] period]}]
-foreach {launch capture} {dclk dclk2 dclk2 dclk dclk dclk4 dclk4 dclk} {
+proc is_register {inst_name} {
+  set cell [get_cells $inst_name]
+  if {[string match *lgcp* [get_property $cell ref_name]]} {
+    return 0
+  }
+  return [expr {[get_pins -quiet [list $inst_name/CLK $inst_name/A_CLK]] ne ""}]
+}
+foreach {launch capture} {dclk dclk dclk2 dclk2 dclk4 dclk4 hclk hclk dclk dclk2 dclk2 dclk dclk dclk4 dclk4 dclk} {
   foreach {check path_delay} {setup max hold min} {
     # Read each path end before asking for pin arrivals, which may free the path ends
     set ends {}
@@ -114,16 +89,18 @@ foreach {launch capture} {dclk dclk2 dclk2 dclk dclk dclk4 dclk4 dclk} {
     }
 
     set pairs {}
+    set skipped 0
     set worst 0.0
     set worst_pair ""
     set worst_detail ""
     foreach item $ends {
       lassign $item launch_name capture_name margin required clock_skew
+      if {![is_register $launch_name] || ![is_register $capture_name]} {
+        incr skipped
+        continue
+      }
       set launch_pin [get_pins -quiet [list $launch_name/CLK $launch_name/A_CLK]]
       set capture_pin [get_pins -quiet [list $capture_name/CLK $capture_name/A_CLK]]
-      if {$launch_pin eq "" || $capture_pin eq ""} {
-        error "no CLK pin on $launch_name or $capture_name"
-      }
       if {$check eq "setup"} {
         set launch_arrival [get_property $launch_pin arrival_max_rise]
         set capture_arrival [get_property $capture_pin arrival_min_rise]
@@ -156,11 +133,11 @@ foreach {launch capture} {dclk dclk2 dclk2 dclk dclk dclk4 dclk4 dclk} {
     if {[dict size $pairs] == 0} {
       error "no $launch to $capture register pair found"
     }
-    puts "Skew $launch to $capture, $check: [dict size $pairs] register pairs, worst [format %.3f $worst] ns ($worst_detail)"
+    puts "Skew $launch to $capture, $check: [dict size $pairs] register pairs ($skipped checks at clock gates left out), worst [format %.3f $worst] ns ($worst_detail)"
     if {abs($worst) > $skew_limit} {
       incr failed
     }
-    lappend lines [format "%-6s %-6s %-6s %5d pairs %9.3f  %s" $launch $capture $check [dict size $pairs] $worst $worst_pair]
+    lappend lines [format "%-6s %-6s %-6s %6d pairs %9.3f  %s" $launch $capture $check [dict size $pairs] $worst $worst_pair]
   }
 }
 lappend lines "limit $skew_limit ns"
