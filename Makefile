@@ -107,7 +107,7 @@ $(OUT)/3_1_global.odb: $(OUT)/3_1_global.inputs
 	$(call TIME,global_place) $(OPENROAD) -log $(OUT)/3_1_global.log flow/global_place.tcl
 
 $(OUT)/3_place.inputs: $(OUT)/3_1_global.odb FORCE
-	$(call inputs,$< flow/common.tcl flow/place.tcl $(CFG) $(SDC))
+	$(call inputs,$< flow/common.tcl flow/place.tcl flow/spares.tcl $(CFG) $(SDC))
 
 $(OUT)/3_place.odb: $(OUT)/3_place.inputs
 	$(call TIME,place) $(OPENROAD) -log $(OUT)/3_2_place.log flow/place.tcl

@@ -60,6 +60,10 @@ set report_paths {
   {"Output ports" {-to [all_outputs]}}
 }
 
+# Spare cells
+set spare_masters {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_buf_2 sg13g2_mux2_2 sg13g2_sdfrbpq_1}
+set spare_sites 20
+
 # Clock tree
 set register_tree_masters $sram_masters
 set register_tree_pin A_CLK

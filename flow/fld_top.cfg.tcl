@@ -85,6 +85,10 @@ set report_paths {
   {"Register bus, hclk and dclk" {-from [get_clocks hclk] -to [get_clocks dclk]}}
 }
 
+# Spare cells
+set spare_masters {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_buf_2 sg13g2_mux2_2 sg13g2_sdfrbpq_1}
+set spare_sites 32
+
 # Clock tree
 # The trunk keeps a buffer every 400 to 600 um. The branches are longer, since the padding at the
 # taps evens them out.

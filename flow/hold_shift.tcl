@@ -74,12 +74,16 @@ if {[llength $hclk_registers] < 10} {
 }
 
 # Sort the registers into the hclk tree's and the others
-# Names are compared as the database gives them, since STA escapes brackets in its own.
+# Names are compared as the database gives them, since STA escapes brackets in its own. The spare
+# flops are left out, because their tied clock pins have no arrival.
 set hclk_cells {}
 set others {}
-set registers [all_registers]
-foreach cell $registers {
-  if {[[sta::sta_to_db_inst $cell] getName] in $hclk_registers} {
+set registers {}
+foreach cell [all_registers] {
+  set name [[sta::sta_to_db_inst $cell] getName]
+  if {[string match spare_* $name]} continue
+  lappend registers $cell
+  if {$name in $hclk_registers} {
     lappend hclk_cells $cell
   } else {
     lappend others $cell

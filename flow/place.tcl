@@ -22,6 +22,9 @@ foreach region [$block getRegions] {
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
+# Spread the spare cells
+source flow/spares.tcl
+
 # Buffer the ports
 # Free scan_mode here as well. Repair skips a constant net, and its wire to the far partition kept a slew of 10 ns.
 unset_case_analysis [get_ports scan_mode]

@@ -333,7 +333,7 @@ set enabled [lmap iterm [reached_pins $scan_enable] {[$iterm getInst] getName}]
 set missing 0
 set excluded_on_chain 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
   if {[matches_any [$inst getName] $scan_excluded]} {
     if {[$inst getName] in $on_chains} {
       incr excluded_on_chain

@@ -142,11 +142,11 @@ def main():
               f"{', inverted' if chain['inverted'] else ''}")
         chains.append(chain)
 
-    # Check that the chains hold every scan flop of the level
+    # Check that the chains hold every scan flop of the level, spares aside
     def scan_flops(name):
         total = 0
         for cell, instance, pins in modules[name]["instances"]:
-            if "SCD" in pins:
+            if "SCD" in pins and not instance.startswith("spare_"):
                 total += 1
             elif cell in modules and cell != name:
                 total += scan_flops(cell)
