@@ -64,7 +64,7 @@ lappend lines "limit $insertion_limit ns" ""
 # printed for comparison only, because it adds the pessimism to the hold skew instead of taking
 # it off; report_clock_skew does the same, and also counts the enable checks of the clock gates,
 # whose clock pins stand 0.55 to 1.0 ns ahead of their registers. Only flops and SRAMs count here.
-set period [expr {[get_property [get_clocks dclk] period]}]
+set dclk_period [expr {[get_property [get_clocks dclk] period]}]
 proc is_register {inst_name} {
   set cell [get_cells $inst_name]
   if {[string match *lgcp* [get_property $cell ref_name]]} {
@@ -73,6 +73,8 @@ proc is_register {inst_name} {
   return [expr {[get_pins -quiet [list $inst_name/CLK $inst_name/A_CLK]] ne ""}]
 }
 foreach {launch capture} {dclk dclk dclk2 dclk2 dclk4 dclk4 hclk hclk dclk dclk2 dclk2 dclk dclk dclk4 dclk4 dclk} {
+  # Edges within one clock fall on its own period, and every crossing edge on a dclk edge
+  set period [expr {$launch eq $capture ? [get_property [get_clocks $capture] period] : $dclk_period}]
   foreach {check path_delay} {setup max hold min} {
     # Read each path end before asking for pin arrivals, which may free the path ends
     set ends {}
