@@ -39,7 +39,7 @@ Coordinates count from the south-west corner of the outline.
    * - south
      - every ``dec_`` pin (75)
      - Metal4
-     - x = 2,917.44 to 3,517.44 um (600 um at the centre)
+     - x = 3,332.96 to 3,932.96 um (600 um centred on the mean of the partitions' clock pins)
      - x = 3,181.92 to 3,252.96 um
    * - west
      - ``dclk``, ``hclk``, ``scan_clk``

@@ -240,7 +240,7 @@ most likely to change, so every size that depends on it is written in terms of `
      - 20 um
    * - south channel
      - ``south_channel``
-     - ``S`` = 110 um
+     - ``S`` = 155 um
    * - north channel
      - ``north_channel``
      - 70 um
@@ -261,9 +261,12 @@ most likely to change, so every size that depends on it is written in terms of `
      - y = ``S`` + 1,129.5 um
 
 The specification allows an outline of 8.3 mm2. It holds up to ``S`` = 8,300,000 / 6,434.88 -
-1,129.5 = 160 um, where the strip is still 5.0:1. The routed top of the ``make signoff`` run of
-``7c1bf83`` measures 6,434.88 x 1,239.5 um (7.976 mm2, 5.19:1), with the partitions 40 um apart
-(``make floorplan-figures``).
+1,129.5 = 160 um, where the strip is still 5.0:1. ``S`` = 155 um gives 6,434.88 x 1,284.5 um
+(8.266 mm2, 5.01:1). It is set by the nets that cross the channel: with the output bank on the
+partitions' ports, the worst cut carries 363 nets against 462 horizontal tracks on Metal3 and Metal5
+after the layer adjustments, and global routing ends without overflow
+(``runs/fld_top/route_capacity.rst``). A 110 um channel, with the bank at the centre, had 440 nets
+against 468 tracks with no adjustment at all.
 
 Cells stay 10 um inside the outline (``core_margin``), and no row is left within the partitions'
 5 um halos. Rows in the 30 um between two halos are removed (``row_min_width``), since repair
@@ -272,8 +275,9 @@ partitions is removed as well, because its VSS rail got no strap via (``runs/fld
 
 The south channel holds, from the bottom up, the ``dclk`` trunk at y = 25 um, its branches at
 y = 55 um and the partitions' clock taps at y = ``S`` - 10 um. The regions of the sector interfaces
-(240 um wide, centred on each partition's clock pin) and of the output register bank (600 um wide,
-at the centre beside the decoder pins) fill the channel from y = 11 um to ``S`` - 5 um. The
+(240 um wide, centred on each partition's clock pin) and of the output bank (600 um wide, centred
+on the mean of the partitions' clock pins at x = 3,633 um, beside the decoder pins, with the whole
+output mux) fill the channel from y = 11 um to ``S`` - 5 um. The
 channel also carries every slot bus to the output bank and the register bus, so ``S`` sets the
 top's routing capacity between the partitions and the middle. The sample registers are kept in a
 400 um span at the centre of the north channel, beside the sample pins.
