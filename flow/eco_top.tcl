@@ -377,6 +377,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set name ${tag}_$round
   puts "ECO ($corner, $mode): round $round of $eco_rounds"
 
+  # Record the clock wires again after a round that routed them as regular nets
+  # In the make signoff run of 01a72a0 the second slow round compared the clock wires with the
+  # first round's starting shapes and stopped, after the first round's route had rewritten them.
+  if {$round > 1 && !$eco_hold_clocks} {
+    set clock_wires [dict create]
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+      dict set clock_wires [$net getName] [wire_shapes [$net getWire]]
+    }
+    puts "Clock wires recorded again: [dict size $clock_wires]"
+  }
+
   # Open the global routes for incremental repair
   # The resizer crashes in the router's callback on a freshly read routed database unless incremental
   # routing is started before the first edit.
