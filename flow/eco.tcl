@@ -56,6 +56,12 @@ remove_fillers
 set before [instance_signatures]
 global_route -start_incremental
 
+# Repair slew and capacitance on the extracted wires
+# With spare cells placed, the routed partition of d648726 kept five slot-buffer pins at 2.68 ns
+# behind u_slotbuf/_0705_ (Liberty limit 2.507 ns), which the global-route repair had read within
+# the limit.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
 # Repair setup by sizing and pin swaps only
 # Buffering on these paths has strung long rebuffer chains before, and sizing the placement
 # repair's buf_1 fanout buffers is enough here. The margin is wide because the resizer drops the
