@@ -60,6 +60,13 @@ file mkdir $scratch
 if {![info exists eco_hold_clocks]} {
   set eco_hold_clocks 1
 }
+# A session that starts from 7_eco holds them in any case. Its router reads the clock nets' guides
+# from the routed top, which no longer cover the wires that the first session's router rewrote: in
+# the make signoff run of 7a37ac3 the typical shift session stopped with DRT-0206 (pin not visited)
+# on dclk_root, clock_branch_u_sector3_2_net and clock_branch_sample_0_net.
+if {$source eq "7_eco"} {
+  set eco_hold_clocks 1
+}
 
 # Rounds of repair, route and extraction in this session
 # A second slow round would judge the first round's extracted wires, but each round costs a detailed
