@@ -81,7 +81,8 @@
       "+test=rst_hclk",
       "+test=ahb",
       "+test=span",
-      "+test=finger_change"
+      "+test=finger_change",
+      "+test=pilot_edges"
     ]
   },
   "spec": "doc/interface.rst",

@@ -21,6 +21,7 @@ SECTORS = 4
 ACTION_RST_N = 0xFFFF0001
 ACTION_HRESETN = 0xFFFF0002
 ACTION_READY_LOW = 0xFFFF0003
+ACTION_HOLD_RACE = 0xFFFF0004
 
 
 def sat(x, limit):
@@ -783,6 +784,14 @@ def run(samples, setup, actions, num_fingers, prepare=None):
             if address == ACTION_READY_LOW:
                 block.ready_low = (pair_index, pair_index + (data + 23) // 24)
                 log.note("ready_low", None, pairs=block.ready_low)
+                continue
+
+            # Hold the sector after the next pair, as the bench does
+            if address == ACTION_HOLD_RACE:
+                hold = (pair_index + 1, 0x100 * ((data & 3) + 1), 1)
+                later = [i for i, action in enumerate(pending) if action[0] > pair_index + 1]
+                pending.insert(later[0] if later else len(pending), hold)
+                log.note("hold_race", data & 3)
                 continue
             responses.append((log.segment, pair_index, address, block.write(address, data)))
         pair_index = 0 if restart else pair_index + 1

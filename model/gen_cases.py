@@ -11,7 +11,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import fld_model as model
 from channel import SectorSignal, generate
-from fld_model import ACTION_HRESETN, ACTION_READY_LOW, ACTION_RST_N, SLOT_PAIRS
+from fld_model import (ACTION_HOLD_RACE, ACTION_HRESETN, ACTION_READY_LOW, ACTION_RST_N, HALF_CHIPS,
+                       PILOT_FIRST, PILOT_LAST, PILOT_SPLIT, SLOT_CHIPS, SLOT_PAIRS, PnGenerator)
 
 SECTOR_BASE = 0x100
 PAIR_DCLK2 = 24
@@ -61,6 +62,7 @@ class Case:
         self.hysteresis = 16
         self.timing_dependent = False
         self.bad_finger = None
+        self.craft = None
         self.actions = lambda case, block: []
 
     def sector_signals(self, rng):
@@ -232,6 +234,100 @@ def actions_finger_change(case, block):
     ]
 
 
+# Pilot bursts with set squarer inputs
+
+# REF_DELAY of each sector. Pairs of one parity are read only by the sectors of that
+# parity, and the two sectors of a parity are far enough apart that neither reads the
+# other's set pairs in its pilot burst.
+EDGE_REF_DELAY = [0, 61, 200, 255]
+
+# dclk cycles by which each sector's hold write leads its last pilot pair of half-slot 1
+EDGE_RACE_LEAD = [0, 1, 2, 3]
+
+
+def single_chips(first, second, antenna=0):
+    return [(PILOT_SPLIT - 1, antenna, first), (PILOT_SPLIT, antenna, second)]
+
+
+def spread(total, offsets, antenna):
+    count = len(offsets)
+    return [(offset, antenna, (total // count + (i < total % count),) * 2)
+            for i, offset in enumerate(offsets)]
+
+
+def whole_burst(first, second, antennas=(0, 1)):
+    chips = []
+    for antenna in antennas:
+        chips += spread(first, range(PILOT_FIRST, PILOT_SPLIT), antenna)
+        chips += spread(second, range(PILOT_SPLIT, PILOT_LAST + 1), antenna)
+    return chips
+
+
+def constant_burst(first, second, antenna):
+    return ([(offset, antenna, first) for offset in range(PILOT_FIRST, PILOT_SPLIT)]
+            + [(offset, antenna, second) for offset in range(PILOT_SPLIT, PILOT_LAST + 1)])
+
+
+# Descrambled chips (offset, antenna, d) per sector and half-slot. Sectors 1 and 2 put their
+# sums just below a step of L(), so that one wrong partial product in any squarer moves the SINR.
+EDGE_CHIPS = {
+    (0, 0): single_chips((-2, 0), (1, 1)),
+    (1, 0): single_chips((8, 8), (2, 2)) + single_chips((8, 8), (2, 2), antenna=1),
+    (2, 0): whole_burst(4940, 4216),
+    (3, 0): constant_burst((254, 0), (-254, 0), 0) + constant_burst((0, 254), (0, 0), 1),
+    (0, 1): single_chips((1, 1), (0, 0)),
+    (1, 1): single_chips((3, 1), (-1, 1)),
+    (2, 1): single_chips((2, 0), (1, 1)),
+    (3, 1): single_chips((5, 3), (-6, 2)),
+}
+
+
+def edge_samples(case):
+    samples = [0] * case.pairs
+    owner = {}
+    for (sector, half), chips in EDGE_CHIPS.items():
+        generator = PnGenerator(case.signals[sector].pn_init(0))
+        codes = [generator.next_chip() for _ in range(SLOT_CHIPS)]
+        for offset, antenna, (re, im) in chips:
+            if (re, im) == (0, 0):
+                continue
+            chip = half * HALF_CHIPS + offset
+            pi, pq = codes[chip]
+
+            # Solve d = (pi - j pq)(rI + j rQ) for the received pair
+            r_i, r_rest = divmod(pi * re - pq * im, 2)
+            r_q, q_rest = divmod(pq * re + pi * im, 2)
+            if r_rest or q_rest or not (-128 <= r_i <= 127 and -128 <= r_q <= 127):
+                raise ValueError("chip %s of sector %d cannot be sent" % ((re, im), sector))
+            pair = 2 * chip + EDGE_REF_DELAY[sector]
+            if owner.setdefault((pair, antenna), sector) != sector:
+                raise ValueError("pair %d is set for two sectors" % pair)
+            samples[pair] |= ((r_i & 0xFF) | (r_q & 0xFF) << 8) << (16 * antenna)
+    return samples
+
+
+def edge_pair(sector, chip):
+    return 2 * chip + EDGE_REF_DELAY[sector]
+
+
+def actions_pilot_edges(case, block):
+    actions = []
+    for s in range(4):
+        delay = EDGE_REF_DELAY[s]
+
+        # Swap the finger in mid half-slot, so the swap must wait for chip 1024
+        disable = quiet_pair(block, edge_pair(s, 200) + 8 * s, s)
+        enable = quiet_pair(block, edge_pair(s, 800) + 8 * s, s)
+        actions.append((disable, sector_address(s, 0x10), delay))
+        actions.append((enable, sector_address(s, 0x14), (1 << 31) | delay))
+
+        # Hold the sector as its last pilot pair of half-slot 1 is taken, then release it
+        race = edge_pair(s, HALF_CHIPS + PILOT_LAST)
+        actions.append((race - 1, ACTION_HOLD_RACE, EDGE_RACE_LEAD[s] << 8 | s))
+        actions.append((quiet_pair(block, race + 20), sector_address(s, 0x00), 0))
+    return sorted(actions, key=lambda action: action[0])
+
+
 def build_cases():
     cases = []
 
@@ -252,12 +348,14 @@ def build_cases():
 
     case = Case("backpressure", 13312, 303, "dec_ready is low for over a slot from the start of "
                 "slot 1, so the locked buffer makes the serving sector drop slot 3.")
+    case.levels = [-12.0, -9.0, -6.0, 0.0]
     case.actions = actions_backpressure
     case.timing_dependent = True
     cases.append(case)
 
     case = Case("backpressure_even", 16896, 313, "dec_ready is low for over a slot from the end "
                 "of slot 2, so the lock on buffer 0 makes the serving sector drop slot 4.")
+    case.levels = [-9.0, -12.0, 0.0, -6.0]
     case.actions = actions_backpressure_even
     case.timing_dependent = True
     cases.append(case)
@@ -310,6 +408,16 @@ def build_cases():
     # Start sector 0 one chip before the 15'h4000 state of both generators, so the
     # inserted zero falls inside the run
     case.pn_offsets[0] = 0
+    cases.append(case)
+
+    case = Case("pilot_edges", 3600, 1010, "Set pilot chips drive the squarers with boundary "
+                "values, fingers change in mid half-slot, and every sector is held while its SINR "
+                "is computed.")
+    case.craft = edge_samples
+    case.fingers = lambda sector, num_fingers: [EDGE_REF_DELAY[sector]] * num_fingers
+    case.disabled = {s: tuple(range(1, 6)) for s in range(4)}
+    case.actions = actions_pilot_edges
+    case.timing_dependent = True
     cases.append(case)
     return cases
 
@@ -373,7 +481,15 @@ def check_actions(case, block, actions):
         if address in (ACTION_HRESETN, ACTION_READY_LOW):
             continue
         window = range(pair - 1, pair + 3)
-        if address == ACTION_RST_N and data & RESET_AT_PULSE:
+        if address == ACTION_HOLD_RACE:
+            sector = data & 3
+            raced = [event for event_segment, event in events if event_segment == segment
+                     and event.kind == "sinr" and event.sector == sector and event.pair == pair + 1]
+            if len(raced) != 1:
+                problems.append("pair %d: held sector %d has no SINR next" % (pair, sector))
+            related = lambda event, raced=raced: (
+                event.kind in ("sinr", "pcb", "slot") and event not in raced)
+        elif address == ACTION_RST_N and data & RESET_AT_PULSE:
             waited = [event for event_segment, event in events if event_segment == segment
                       and event.kind == "pcb" and event.pair == pair]
             related = lambda event, waited=waited: len(waited) != 1 or event is not waited[0]
@@ -486,8 +602,13 @@ def generate_case(case, num_fingers, out):
     case.num_fingers = num_fingers
     rng = np.random.default_rng(case.seed)
     case.signals = case.sector_signals(rng)
-    samples, case.truth, stats = generate(case.signals, case.pairs, seed=case.seed + 1)
-    print("  samples: rms %.1f LSB, %.4f%% clipped" % (stats["rms"], 100 * stats["clipped"]))
+    if case.craft is None:
+        samples, case.truth, stats = generate(case.signals, case.pairs, seed=case.seed + 1)
+        print("  samples: rms %.1f LSB, %.4f%% clipped" % (stats["rms"], 100 * stats["clipped"]))
+    else:
+        samples = case.craft(case)
+        case.truth = None
+        print("  samples: %d set pairs" % sum(1 for sample in samples if sample))
 
     # Calibrate soft shifts and thresholds without actions
     case.soft_shift = [0] * 4
@@ -523,7 +644,7 @@ def report(case, block, counts):
     covers = sorted(set(cover for _, _, cover, _ in log.drc_lines))
     print("  DRC: %d updates, values %s, covers %s" % (len(drc_values), sorted(set(drc_values)), covers))
     for segment, pair, kind, sector, fields in log.notes:
-        if kind in ("serving", "skip", "abort", "rst_n", "stream_end") or kind == "ready_low":
+        if kind in ("serving", "skip", "abort", "rst_n", "stream_end", "ready_low", "hold_race"):
             print("  segment %d pair %d: %s %s %s" % (segment, pair, kind, sector, fields))
     for _, event in log.events:
         if event.kind == "drop":
@@ -533,12 +654,13 @@ def report(case, block, counts):
         saturated = np.mean([abs(v) == 31 for v in values])
         print("  soft values: %.2f%% saturated, mean magnitude %.1f"
               % (100 * saturated, np.mean([abs(v) for v in values])))
-    for _, stream in log.streams:
-        good, total = qpsk_share(case, block, stream.sector, stream.slot)
-        print("  streamed slot %d from sector %d: QPSK signs %d of %d (%.2f%%)"
-              % (stream.slot, stream.sector, good, total, 100.0 * good / max(1, total)))
-    good, total = mac_share(case, block)
-    print("  MAC bits correct in %d of %d slots" % (good, total))
+    if case.truth is not None:
+        for _, stream in log.streams:
+            good, total = qpsk_share(case, block, stream.sector, stream.slot)
+            print("  streamed slot %d from sector %d: QPSK signs %d of %d (%.2f%%)"
+                  % (stream.slot, stream.sector, good, total, 100.0 * good / max(1, total)))
+        good, total = mac_share(case, block)
+        print("  MAC bits correct in %d of %d slots" % (good, total))
     print("  files: dec %d, drc %d, pcb %d, slots %d, latency %d, sinr %d"
           % (counts[3], counts[4], counts[5], counts[7], counts[8], counts[9]), flush=True)
 
