@@ -8,108 +8,86 @@ buffers. The top level `fld_top` turns the SINRs into a serving sector and a 4-b
 handovers in slot order, streams soft symbols to the turbo decoder and holds the clocks, resets and
 the AHB-Lite register port. Slot-rate logic runs on `dclk2` and `dclk4`, divided on the block.
 
-![fld_sector, routed](runs/fld_sector/layout.png)
+![fld_top, routed](runs/fld_top/layout.png)
 
-The picture is the routed partition (1,479 x 1,060 um, `make pictures` on `7_eco`): the two 512x64 slot buffers at the
-south-west corner facing each other across their register channel, the 256x32 delay buffer at
-the north edge.
+The picture is the routed top of the `make signoff` run of `306916a` (6,435 x 1,285 um, `make
+pictures` on `7_eco`): the west region with the clocks, the AHB-Lite slave, the predictor and the
+sequencer, the four partitions in a row, and the 155 um south channel with the sector interfaces
+and the output bank. The partition alone is in `runs/fld_sector/layout.png`.
 
-**Status: the partition is signed off; the top is not.** The partition gave **SIGNOFF PASS** in
-the clean `make signoff` runs of `0d58349` and `785a2ac` (`runs/signoff_clean/second_run.rst`), and
-again in the `make signoff` runs of `ae93f8e` and `103c4d7` (same clone, make rebuilding only
-changed stages). The top was routed from a clean checkout of `98a00fb` brought to `785a2ac` (0
-router markers, 0 antenna nets, `runs/fld_top/signoff_route.rst`). The `make signoff
-SIGNOFF_ARGS=--record` run of `103c4d7` ran to its end on that routed top, with the ECO stage
-holding every clock net as a special net while the routers run
-(`runs/fld_top/eco_second.rst`, log `runs/fld_top/signoff_eco_103c4d7.log`): **SIGNOFF FAIL
-fld_top, 23 passed**; no clock net open and every net annotated, but 7 Metal2 shorts and 5 spacing
-markers between held clock leaf nets and rerouted signal nets (routing, lvs, drc), and func setup
--5.490 ns and 122 slew pins (worst 10.07 ns) on new nets that the ECO's incremental global route
-sent round the partitions. Releasing the clock nets that the router's markers name, and routing
-again, was tried (`12e0b6b`) and taken out. The detours come from the incremental global route,
-which counts the rerouted nets' own old wires as taken; `7c1bf83` routes the nets without wires
-globally again before the detailed route. Its `make signoff SIGNOFF_ARGS=--record` run (log
-`runs/fld_top/signoff_eco_7c1bf83.log`): partition SIGNOFF PASS; top **SIGNOFF OPEN, 24 passed**,
-open only under pending rows: func setup -0.145 ns (4 endpoints), 19 slew pins (worst 1.518 ns),
-and the shorts at held clock leaf wires (routing, lvs, drc). The misses, each with its
-figure, are in `signoff/pending`.
+**Status: not signed off.** The last `make signoff` run that reached sign-off at both levels is
+that of `306916a`, from a clean checkout (log `runs/fld_top/signoff_306916a.log`): partition
+**SIGNOFF PASS** (28 passed); top **SIGNOFF FAIL, 24 passed**. The top met setup (+0.221 ns) and
+hold (+0.066 ns) in every mode and corner; it failed slack only because the pending row for the
+old setup miss had to go, and stayed open on 5 slew pins behind buffers that the ECO had judged
+without wires, and on 1 Metal2 short and 3 spacing markers where ECO cells' pins lay under held
+clock wires (routing, lvs, drc). Its own checks passed except the clock check, whose within-clock
+figure came from `report_clock_skew`; measured from register pairs (`d281994`) on the same
+database it passes. The commits after it repair those causes (a second slow ECO round, clock nets
+left regular in the slow ECO session) and add the Metal5 capacitance fit, the clock-tree target
+from the routed tree, spare cells and the partition ECO's slew repair. The `make signoff` runs of
+`01a72a0`, `d281994` and `7a37ac3` stopped in the top's ECO on two faults of that script, mended in
+`7a37ac3` and `18d4fd3`, and the run of `d648726` gave the partition SIGNOFF FAIL on 5 slew pins
+(2.68 ns against 2.51), mended in `3535c20`. No run of the current commit has reached sign-off yet.
+The misses stand in `signoff/pending`.
 
-**RTL freeze.** The RTL under `rtl/` is frozen at commit `84cef06`, the last commit that changed it.
-The partition's sign-off (equivalence, gate simulation, bench, coverage, mutants) and the top's
-bench, coverage and mutants ran on this RTL. A later RTL change needs a reason from a report, a
-review or a failing test, named in its commit message.
+**RTL.** The RTL was frozen at `84cef06`. `dd16ed1` and `3e7dabe` register `PRED_CFG` on `dclk4`
+in the predictor, to end the one-`dclk` crossing that missed setup by 0.145 ns
+(`u_registers/hysteresis[1]` to `u_predictor/serving_value[11]`, run of `7c1bf83`); a written
+`PRED_CFG` now counts from the second `dclk4` edge (`doc/interface.rst`).
 
 ## Targets and results
 
-Figures name their run (records under `runs/`). Partition figures come from the clean `make
-signoff` runs of commits `0d58349` and `785a2ac`, which gave the same figures; top figures from the
-`make signoff` run of `103c4d7` on the routed top of the clean run of `785a2ac`, and from earlier
-ECO runs on that routed top, as each row names.
+Figures come from the `make signoff` run of `306916a` (clean checkout, `runs/signoff.csv`) unless
+a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| partition setup, slow corner, max RC | >= 0 ns | +0.061 ns (sign-off, PASS) | `runs/signoff_clean/second_run.rst` |
-| partition hold, fast corner, min RC | >= 0 ns | +0.018 ns (sign-off, PASS) | `runs/signoff_clean/second_run.rst` |
-| top setup, slow corner | >= 0 ns | -0.145 ns in the `make signoff` run of `7c1bf83` (sign-off, func, 4 endpoints); -5.490 ns in that of `103c4d7`; -0.780 ns on `6_final`: missed | `runs/fld_top/eco_second.rst` |
-| top hold | >= 0 ns | +0.013 ns, every mode and corner (sign-off, `make signoff` run of `7c1bf83`); flat shift hold +0.018 ns at fast (own check, run of `103c4d7`): met | `runs/fld_top/eco_second.rst` |
-| top slew | <= 1 ns | 19 pins over at slow, worst 1.518 ns (sign-off, `make signoff` run of `7c1bf83`); 122 pins in that of `103c4d7`; 248 pins on `6_final`: missed | `runs/fld_top/eco_second.rst` |
-| top router markers, antennas, opens | 0 | 0 antenna nets and no open net; 7 Metal2 shorts and 6 spacing markers at held clock wires (sign-off routing, `make signoff` run of `7c1bf83`): missed | `runs/fld_top/eco_second.rst` |
-| top DRC, kit's main rules | 0 | 6 M2.b at the same held clock wires (sign-off drc, `make signoff` run of `7c1bf83`): missed | `runs/fld_top/eco_second.rst` |
-| scan_clk port skew, shift | <= 1.2 ns | sign-off clocks: PASS (2.39 ns on the first top) | `runs/fld_top/signoff_route.rst` |
-| insertion delay, dclk port to any flop or SRAM | <= 5.1 ns | 3.058 to 4.028 ns, slow corner, flat, `7_eco` of the `make signoff` run of `7c1bf83` (own check): met | `runs/fld_top/eco_second.rst` |
-| skew at crossing register pairs | <= 0.8 ns | dclk to dclk4 pairs 0.812 ns at slow, `7_eco` of `7c1bf83` (own check): missed | `runs/fld_top/eco_second.rst` |
-| skew within a clock | <= 0.8 ns | partition 0.34 ns (sign-off); flat dclk 1.298 ns (setup) and -0.976 ns (hold), dclk4 -1.077 ns (hold), `7_eco` of `7c1bf83` (own check): missed | `runs/fld_sector/signoff_eco.rst`, `runs/fld_top/eco_second.rst` |
-| partition utilization | 52% | 52.25% routed | `runs/signoff_clean/README.rst` |
+| partition setup, slow corner, max RC | >= 0 ns | +0.060 ns (sign-off, PASS) | `runs/fld_sector/signoff_306916a.log` |
+| partition hold, fast corner, min RC | >= 0 ns | +0.018 ns (sign-off, PASS) | `runs/fld_sector/signoff_306916a.log` |
+| top setup, slow corner | >= 0 ns | +0.221 ns (sign-off, every mode): met | `runs/fld_top/signoff_306916a.log` |
+| top hold | >= 0 ns | +0.066 ns, every mode and corner (sign-off): met | `runs/fld_top/signoff_306916a.log` |
+| top slew | <= 1 ns | 5 pins over at slow, worst 1.708 ns, behind ECO buffers (was 19 at `7c1bf83`, 248 at `785a2ac`): missed | `runs/fld_top/route_capacity.rst` |
+| top router markers, antennas, opens | 0 | 1 Metal2 short and 3 spacing markers at held clock wires: missed | `runs/fld_top/signoff_306916a.log` |
+| top DRC, kit's main rules | 0 | 3 M2.b at the same wires: missed | `runs/fld_top/signoff_306916a.log` |
+| top detailed route | about an hour | 539 s to 0 markers, from 6,722 violations (was 11,432 s from 22,288) | `runs/fld_top/route_capacity.rst` |
+| strict antenna deck, top | ratio <= 220 | 200.7 on one net (GDS of `7c1bf83`; not run on later GDS) | `runs/fld_top/antenna_strict.rst` |
+| insertion delay, dclk port to any flop or SRAM | <= 5.1 ns | 2.830 to 3.797 ns, slow, flat (own check): met | `make clock-check` |
+| skew within a clock | <= 0.8 ns | dclk 0.545 and 0.376 ns, dclk4 0.748 and 0.777 ns, hclk 0.047 ns, slow, register pairs (own check, `d281994` script on the `306916a` database): met | `make clock-check` |
+| skew at crossing register pairs | <= 0.8 ns | dclk to dclk4 0.746 ns, others under 0.4 ns (same run): met | `make clock-check` |
+| outline, top | <= 8.3 mm2 | 8.266 mm2 (6,434.88 x 1,284.5 um) | sign-off figures |
+| outline, partition | <= 1.575 mm2 | 1.567 mm2 | sign-off figures |
 | channel between partitions | <= 40 um | 40 um | `flow/fld_top.cfg.tcl` |
-| static IR drop, partition + top | <= 3% (2.0% + 1.0%) | 0.190% (partition 0.097%, top 0.093%, own check on sign-off's figures; 1.34% VSS on the first top) | `runs/own_checks_route/README.rst`, `runs/fld_top/ir_rail.rst` |
+| static IR drop, partition + top | <= 3% (2.0% + 1.0%) | own check passed (`make floorplan-figures`) | `runs/fld_top/signoff_306916a.log` |
 | sample interval (bench) | <= 48 dclk | 48 | sign-off bench, both levels |
 | DRC latency (bench) | <= 8 dclk4 | 7 | sign-off bench, both levels |
-| mutants caught | 26 of 30, 14 of 20 control | partition 86.7% and 90.0% (sign-off); top 26 and 14 (CI) | `runs/signoff_clean/README.rst`, CI |
-| coverage, lines and branches | 90% | partition 98.8% and 98.1% (sign-off), top 97.1% and 97.0% | sign-off; top coverage run of commit `0d58349` (now in CI) |
-
-Cells at the first full synthesis (flow synthesis, commit `4f06754`): the partition has 23,056
-cells, 21,636 without buffers and ties, against the planned 17,000, at `NUM_FINGERS` = 3, the count
-nearest the plan (a flat count gives 19,240 at 3 fingers and 19,685 at 4). The eight 15-bit
-squarers of the SINR unit take about 4,600 cells, since the SINR must reach its port 14 cycles
-after the last pilot chip. The top's own logic is 6,553 cells (6,148 without buffers and ties)
-against the planned 11,000, because the predictor and sequencer work on one sector a step at
-`dclk4`.
+| mutants caught | 26 of 30, 14 of 20 control | top 27 and 18, partition 29 and 18 (`3ae8575`, signoff `--only` runs) | `tb/README.rst` |
+| coverage, lines and branches | 90% | top 97.5% and 97.2% (`3ae8575`); partition 98.8% and 98.1% | sign-off |
 
 ## What is closed and what is open
 
 Closed:
-- specification, reference model, RTL of both levels and the self-checking bench (ten runs,
-  bit-exact against the model); RTL freeze at `84cef06`;
+- specification, reference model, RTL of both levels and the self-checking bench (eleven runs,
+  bit-exact against the model), with directed runs for the surviving control mutants;
 - bench, coverage and mutants at both levels, and `--early` at both levels, in CI;
-- Murphi models of the handover sequencer (`make model`), the finger-range script (`make fingers`);
-- the partition: rebuilt from a clean checkout by `make signoff` and signed off (SIGNOFF PASS), twice,
-  and again in the `make signoff` runs of `ae93f8e` and `103c4d7`;
-- the top routed to GDS from a clean checkout with no router markers and no antenna nets, on the
-  signed-off partition's views; its scan_clk balance in shift, VSS rail, crossing entries and
-  unread-port entry pass their sign-off checks on that routed top;
-- `make signoff SIGNOFF_ARGS=--record` run to its end at both levels (`103c4d7`), verdicts and
-  misses recorded (`runs/fld_top/eco_second.rst`, `signoff/pending`), the top's figures in
-  `runs/signoff.csv`; every own check ran and reported;
-- the top's ECO keeps the clock network whole: every clock wire came back shape for shape through
-  the ECO's routes in that run, with no clock net open and every net annotated;
-- flat shift hold at both corners after the ECO's shift sessions (+0.018 ns at fast, own check);
-- CI (`.ci/run` with an empty HOME) installs pytest and NumPy from the distribution where apt is
-  there; it passed on a clean clone of `c4c3e00` (24 minutes; later commits change the ECO script,
-  records and docs only).
+- the partition signed off (SIGNOFF PASS) in the clean `make signoff` run of `306916a`, as in the
+  runs of `0d58349`, `785a2ac`, `103c4d7` and `7c1bf83`;
+- the top's routing capacity: the output bank on the partitions' ports and a 155 um channel, global
+  routing without overflow at the project's layer adjustments, detailed routing to 0 markers in
+  9 minutes (`runs/fld_top/route_capacity.rst`);
+- top setup and hold met in sign-off, and flat timing and the crossing report with no negative
+  slack, in the run of `306916a`;
+- hand-off views (`make handoff`), the crossing report and its excerpt, the strict antenna check,
+  spare cells at both levels (`doc/integration.rst`);
+- CI (`.ci/run` with an empty HOME) passed on a clean clone of `c4c3e00`.
 
 Open:
-- the top's routing, lvs and drc: 7 Metal2 shorts and 5 spacing markers where a rerouted signal
-  net meets a held clock leaf wire; releasing such clock nets for a second route did not work yet
-  (`runs/fld_top/eco_second.rst`);
-- the top's func setup (-0.145 ns at slow, 4 endpoints) and slews (19 pins, worst 1.518 ns) in the
-  run of `7c1bf83`, whose second global route removed the detours of `103c4d7`
-  (-5.490 ns, 122 pins) (`runs/fld_top/eco_second.rst`);
-- the own checks on `7_eco` of the run of `7c1bf83`: flat timing and the crossing report miss func
-  setup at slow (dclk -0.171 ns, dclk4 -0.145 ns, dclk2 -0.028 ns); the clock check misses skew
-  within dclk (1.298 ns setup, -0.976 ns hold), within dclk4 (-1.077 ns hold) and at the dclk to
-  dclk4 pairs (0.812 ns); floorplan figures, scan shift and four-state pass;
-- the top's detailed route takes about two hours and the antenna rounds another hour, and each ECO
-  session with a large reroute 90 minutes, which leaves room for one top build in a session.
+- top slew (5 pins) and the short and spacing markers at held clock wires, in the run of
+  `306916a`; the causes are addressed in later commits, not yet measured in a complete run;
+- the partition with spare cells: 5 slew pins in the run of `d648726`, repaired by the ECO of
+  `3535c20` on a copy of that run's database, not yet in a complete run;
+- release 1.0: no run of one commit has given SIGNOFF PASS at both levels, so no release run and no
+  tag were made.
 
 ## Tools
 
@@ -125,6 +103,9 @@ IHP SG13G2 PDK under `$PDK_ROOT`. `rumur` (Debian package) runs the Murphi model
 | `make LEVEL=fld_sector gds eco` | the partition from RTL to GDS, one checkpoint a stage, then the setup ECO |
 | `make LEVEL=fld_top place` | the top through placement, on the partition's views |
 | `make signoff` | both levels from RTL to GDS, `signoff run` on the partition beside the top's layout, then on the top, then `make own-checks`; verdicts in `build/signoff/<level>.log` |
+| `make handoff` | hand-off views of both levels under `build/handoff/` (`doc/integration.rst`) |
+| `make strict-antenna` | the kit's antenna deck without diodes joined only by a higher metal, on the top's GDS (about 20 minutes) |
+| `make clock-branches` | clock arrivals of the top by branch, with the pairs that bind the skew |
 | `make pictures` | the layout pictures under `runs/` from the final databases |
 | `make own-checks` | the project's own checks (`doc/checks.rst`), on the final databases and the sign-off parasitics |
 | `make model` | Murphi models of the handover sequencer (outside CI) |
