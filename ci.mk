@@ -1,20 +1,33 @@
 # Continuous integration
 
-.PHONY: ci ci-model ci-bench ci-early ci-views ci-top-synth
+.PHONY: ci ci-model ci-bench ci-bench-sector ci-bench-top ci-layout ci-early ci-views ci-top-synth
 SIGNOFF_OUT := build/signoff
 EARLY_VIEWS := build/fld_sector_early
 EARLY_TOP := build/fld_top_early
 
-ci: ci-model ci-bench ci-flow check-faults ci-early
+# The two benches and the layout checks run side by side, since mutants take most of the time
+CI_JOBS ?= 8
+
+ci: ci-model
+	$(MAKE) -j3 --output-sync=line ci-bench-sector ci-bench-top ci-layout
+
+ci-layout:
+	$(MAKE) ci-flow
+	$(MAKE) check-faults
+	$(MAKE) ci-early
 
 # Run the model's own tests
 ci-model:
 	python3 -m pytest model -q
 
 # Run the bench on the RTL at both levels, with coverage and mutants
-ci-bench:
-	signoff run signoff/fld_sector.toml --only lock,design,bench,coverage,mutants -j 12 --out $(SIGNOFF_OUT)/ci_sector_bench
-	signoff run signoff/fld_top.toml --only lock,design,bench,coverage,mutants -j 12 --out $(SIGNOFF_OUT)/ci_top_bench
+ci-bench: ci-bench-sector ci-bench-top
+
+ci-bench-sector:
+	signoff run signoff/fld_sector.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(SIGNOFF_OUT)/ci_sector_bench
+
+ci-bench-top:
+	signoff run signoff/fld_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(SIGNOFF_OUT)/ci_top_bench
 
 # Write partition views from the placed partition, which serve checks that read no delay
 ci-views:
