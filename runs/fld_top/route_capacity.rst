@@ -82,7 +82,15 @@ Clock nets in the ECO
 Held as special nets, the clock nets of the 306916a run left 6 router markers (4 in sign-off, at
 clock leaf wires over new cells' pins). On a copy of its routed top, the same slow session with the
 clock nets left regular (``eco_hold_clocks 0``) ended at 0 markers; the router changed 31 of 318
-clock wires and every clock pin was kept. The top now runs the ECO that way.
+clock wires and every clock pin was kept. The slow session now runs that way.
+
+Left regular in every session, the clock nets stopped the make signoff run of 7a37ac3 in the
+typical shift session with DRT-0206 (pin not visited) on dclk_root,
+clock_branch_u_sector3_2_net and clock_branch_sample_0_net: a session that reads 7_eco gets the
+routed top's guides for clock wires that the slow session's router had rewritten. The sessions that
+start from 7_eco therefore hold the clock nets again. On a copy of that run's 7_eco, the typical
+shift session so held added 8 hold buffers and ended at 2 router markers, so the shorts at held
+clock wires can remain in the shift sessions.
 
 Not yet measured
 ----------------
