@@ -38,7 +38,7 @@ top_signoff_eco_7c1bf83,fld_top,signoff,7c1bf83,-0.14474,-0.2749,0.012958,0,15,,
 sector_signoff_7c1bf83,fld_sector,signoff,7c1bf83,0.060803,,0.01815,0,0,439490,2026-12-23
 top_groute_306916a,fld_top,route,306916a,0.091,0.000,,0,,,2026-12-23
 top_route_306916a,fld_top,finish,306916a,0.386,0.000,,0,0,,2026-12-23
-top_signoff_306916a,fld_top,signoff,306916a,0.220688,0.000,0.065732,4,0,191938,2026-12-23
+top_signoff_306916a,fld_top,signoff,306916a,0.220688,0.000,0.065732,0,3,191938,2026-12-23
 sector_signoff_306916a,fld_sector,signoff,306916a,0.060105,,0.018149,0,0,439504,2026-12-23
 top_route_01a72a0,fld_top,finish,01a72a0,0.506,0.000,,0,,,2026-12-23
 top_route_d281994,fld_top,finish,d281994,0.588,0.000,,0,,,2026-12-23
