@@ -473,7 +473,32 @@ of commit ``785a2ac`` before its ECO (73 negative slacks, worst -0.897 ns).
 Spare cells
 -----------
 
-Spare cells are listed by ``make handoff`` in ``build/handoff/<level>/spares.txt``.
+Spare cells are spread over the rows of each level after global placement, for later metal-only
+changes (``flow/spares.tcl``). Each site holds one ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
+``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_mux2_2`` and ``sg13g2_sdfrbpq_1`` with two
+``sg13g2_tielo`` cells, and every input, the flop's clock included, is tied low. The gates are
+dont-touch. The flops are not, so that the tree builder runs, and they are on no scan chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sites
+     - Cells
+     - Area
+   * - ``fld_sector``
+     - 20 (a 5 x 4 grid)
+     - 160
+     - 2,722 um2
+   * - ``fld_top``
+     - 31 (14 in the south channel, 14 in the north channel, 3 in the west region)
+     - 248
+     - 4,219 um2
+
+The figures are from placement and tree-stage runs of the script. Every spare instance is named
+``spare_<site>_<cell>``, and ``make handoff`` lists name, master and location in
+``build/handoff/<level>/spares.txt`` (``scripts/list_spares.tcl`` gives the same list for any
+database). To use a spare, untie its inputs and connect it in a metal-only ECO.
 
 Hand-off views
 --------------
