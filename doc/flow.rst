@@ -305,8 +305,16 @@ changed cell, where the router cannot clear its short (``runs/fld_top/eco_second
 the clock nets that the router's markers name and routing again was tried and taken out again: with
 their guides of the routed top the router stopped (DRT-0218, pins not covered by a guide), and
 marked for a new incremental global route they lost their wires and got no guides. The first run of the stage had sized registers and rerouted their whole clock nets, and its
-antenna rounds left three clock nets open (``runs/fld_top/eco_first.rst``). The top's sign-off
-configuration also names ``7_eco.odb`` and ``7_eco.gds``.
+antenna rounds left three clock nets open (``runs/fld_top/eco_first.rst``).
+
+Since the repair on the global routes, the slow session changes a few dozen cells, and it leaves
+the clock nets regular while it routes (``eco_hold_clocks`` 0): the router then changed about 30
+of 326 clock wires and ended at 0 markers, with every clock pin kept, where held nets had left
+shorts. Each of its rounds records the clock wires again. The sessions that start from
+``7_eco`` hold the clock nets as above, because their router reads the routed top's guides for
+the clock wires that the slow session rewrote and stops with DRT-0206 otherwise
+(``runs/fld_top/route_capacity.rst``). The top's sign-off configuration also names
+``7_eco.odb`` and ``7_eco.gds``.
 
 Timing views
 ~~~~~~~~~~~~
