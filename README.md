@@ -79,7 +79,8 @@ Closed:
   slack, in the run of `306916a`;
 - hand-off views (`make handoff`), the crossing report and its excerpt, the strict antenna check,
   spare cells at both levels (`doc/integration.rst`);
-- CI (`.ci/run` with an empty HOME) passed on a clean clone of `c4c3e00`.
+- CI (`.ci/run` with an empty HOME) passed on a clean clone of `2f236fe` in 17.6 minutes, with the
+  benches and the layout checks side by side (24 minutes in sequence before).
 
 Open:
 - top slew (5 pins) and the short and spacing markers at held clock wires, in the run of
