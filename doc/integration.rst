@@ -526,7 +526,11 @@ Nothing here is committed, since each view is rebuilt.
      - Timing views at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
        corners. Each is written in a session with its corner alone, from an SDC without a driving
        cell on the clock port, so that no arc includes a driver of the block's own. You time the
-       chip with them.
+       chip with them, except at the top's ports that registers on ``dclk2`` or ``dclk4`` launch
+       or capture: ``write_timing_model`` models only the clocks defined at ports, so the top's
+       views have no arcs on those ports (the decoder port ``dec_*`` on ``dclk2`` and the DRC
+       and power-control port ``mac_*`` on ``dclk4``). Time those ports from ``fld_top.v``, the
+       SPEF and ``fld_top_func.sdc``, or with the budgets of `Port budgets`_.
    * - ``<level>.v``
      - The final netlist without physical-only cells. You use it for simulation, equivalence and
        timing.
