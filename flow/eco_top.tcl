@@ -64,7 +64,15 @@ if {![info exists eco_hold_clocks]} {
 # from the routed top, which no longer cover the wires that the first session's router rewrote: in
 # the make signoff run of 7a37ac3 the typical shift session stopped with DRT-0206 (pin not visited)
 # on dclk_root, clock_branch_u_sector3_2_net and clock_branch_sample_0_net.
-if {$source eq "7_eco"} {
+# With eco_clock_guides set, such a session leaves them regular and gives each clock net guides made
+# from its wire instead (guides_from_wires).
+if {[info exists ::env(ECO_CLOCK_GUIDES)]} {
+  set eco_clock_guides $::env(ECO_CLOCK_GUIDES)
+}
+if {![info exists eco_clock_guides]} {
+  set eco_clock_guides 0
+}
+if {$source eq "7_eco" && !$eco_clock_guides} {
   set eco_hold_clocks 1
 }
 
@@ -202,6 +210,104 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
+# Guides that cover a net's routed wire
+# The detailed router reads a routed net's wire together with its guides. After a route that left the
+# clock nets regular, their wires no longer lie inside the guides of the global route, and the next
+# session's router stopped on them with DRT-0206 (pin not visited) in the make signoff run of 7a37ac3.
+# Each clock net therefore gets guides made from its own wire: every gcell that a segment or a via
+# touches, on the layers of the shape, with a via's gcell on both of its layers.
+proc gcell_index {edges value} {
+  set low 0
+  set high [expr {[llength $edges] - 1}]
+  while {$low < $high} {
+    set middle [expr {($low + $high + 1) / 2}]
+    if {[lindex $edges $middle] <= $value} {
+      set low $middle
+    } else {
+      set high [expr {$middle - 1}]
+    }
+  }
+  return $low
+}
+
+proc gcell_box {xs ys die x1 y1 x2 y2} {
+  set i1 [gcell_index $xs $x1]
+  set i2 [gcell_index $xs $x2]
+  set j1 [gcell_index $ys $y1]
+  set j2 [gcell_index $ys $y2]
+  set left [lindex $xs $i1]
+  set bottom [lindex $ys $j1]
+  set right [expr {$i2 + 1 < [llength $xs] ? [lindex $xs [expr {$i2 + 1}]] : [$die xMax]}]
+  set top [expr {$j2 + 1 < [llength $ys] ? [lindex $ys [expr {$j2 + 1}]] : [$die yMax]}]
+  return [list $left $bottom $right $top]
+}
+
+proc guides_from_wires {net_names} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "The block has no gcell grid for the clock nets' guides"
+  }
+  set xs [lsort -integer -unique [$grid getGridX]]
+  set ys [lsort -integer -unique [$grid getGridY]]
+  set die [$block getDieArea]
+  set total 0
+  foreach net_name $net_names {
+    set net [$block findNet $net_name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      error "The clock net $net_name has no wire for its guides"
+    }
+    set guides [dict create]
+    foreach shape [wire_shapes $wire] {
+      lassign $shape kind name
+      if {$kind eq "RECT"} {
+        set layer [$tech findLayer $name]
+        if {[$layer getRoutingLevel] == 0} continue
+        lassign [lrange $shape 2 5] x1 y1 x2 y2
+        dict set guides [list $name $name {*}[gcell_box $xs $ys $die $x1 $y1 $x2 $y2]] 1
+      } else {
+        set via [expr {$kind eq "TECH_VIA" ? [$tech findVia $name] : [$block findVia $name]}]
+        set bottom [[$via getBottomLayer] getName]
+        set top [[$via getTopLayer] getName]
+        lassign [lrange $shape 2 3] x y
+        set box [gcell_box $xs $ys $die $x $y $x $y]
+        foreach {layer via_layer} [list $bottom $bottom $top $top $bottom $top $top $bottom] {
+          dict set guides [list $layer $via_layer {*}$box] 1
+        }
+      }
+    }
+    # Pins that each guide covers, as the global router marks them
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set bbox [$iterm getBBox]
+      lappend pins [expr {([$bbox xMin] + [$bbox xMax]) / 2}] [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+      set bbox [$bterm getBBox]
+      lappend pins [expr {([$bbox xMin] + [$bbox xMax]) / 2}] [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    }
+    $net clearGuides
+    foreach key [dict keys $guides] {
+      lassign $key layer via_layer x1 y1 x2 y2
+      set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] \
+        [odb::new_Rect $x1 $y1 $x2 $y2] 0]
+      if {$guide eq "NULL"} {
+        error "No guide $key for the clock net $net_name"
+      }
+      foreach {px py} $pins {
+        if {$px >= $x1 && $px <= $x2 && $py >= $y1 && $py <= $y2} {
+          $guide setIsConnectedToTerm 1
+          break
+        }
+      }
+      incr total
+    }
+  }
+  puts "Guides made from the wires of [llength $net_names] clock nets: $total"
+}
+
 proc hold_clock_nets {clock_wires} {
   set tech [ord::get_db_tech]
   set block [ord::get_db_block]
@@ -322,6 +428,28 @@ proc attach_clock_wires {clock_wires} {
     error "$changed clock nets' wires changed under the routers, which were to keep them as routed"
   }
   puts "Clock wires attached again: [dict size $clock_wires], every wire as before"
+}
+
+# Split the clock nets into those that the router holds and those that it routes as regular nets
+# With eco_hold_clocks every clock net is held. With eco_clock_guides only the nets of the trunk and
+# branches, which carry the tree's non-default rule, are held: rerouted, they are what stopped the
+# router with DRT-0206 (dclk_root, clock_branch_u_sector3_2_net, clock_branch_sample_0_net in the
+# make signoff run of 7a37ac3, and clock_branch_u_sector3_2_net again with guides from its wire on a
+# copy of the 56e974b top), while the held leaf nets were where the markers stood that the router
+# could not clear (Metal2 shorts and spacing in the runs of 7c1bf83 and 306916a).
+proc split_clock_wires {clock_wires} {
+  global eco_hold_clocks eco_clock_guides
+  set block [ord::get_db_block]
+  set held [dict create]
+  set free [dict create]
+  dict for {net_name shapes} $clock_wires {
+    if {$eco_hold_clocks || ($eco_clock_guides && [[$block findNet $net_name] getNonDefaultRule] ne "NULL")} {
+      dict set held $net_name $shapes
+    } else {
+      dict set free $net_name $shapes
+    }
+  }
+  return [list $held $free]
 }
 
 # Count the clock wires that the router changed, when the clock nets are left regular
@@ -560,8 +688,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   puts "ECO ($corner, $mode, round $round): global route again for $regrouted nets without wires"
   global_route -congestion_iterations 50 -congestion_report_file $out/${name}_congestion_again.rpt -verbose
-  if {$eco_hold_clocks} {
-    park_clock_wires $clock_wires
+  # The clock nets that the router holds, and those that it may move within guides from their wires
+  lassign [split_clock_wires $clock_wires] held_wires free_wires
+  puts "ECO ($corner, $mode, round $round): [dict size $held_wires] clock nets held, [dict size $free_wires] regular"
+  if {[dict size $held_wires]} {
+    park_clock_wires $held_wires
   }
   set drc_report $out/${name}_drc.rpt
   set detail_args [list -output_drc $drc_report -or_seed 42 -verbose 1]
@@ -569,24 +700,31 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     lappend detail_args -droute_end_iter $detailed_route_iterations
   }
   if {[llength $reroute]} {
-    if {$eco_hold_clocks} {
-      hold_clock_nets $clock_wires
+    if {[dict size $held_wires]} {
+      hold_clock_nets $held_wires
+    }
+    if {$eco_clock_guides && [dict size $free_wires]} {
+      guides_from_wires [dict keys $free_wires]
     }
     detailed_route {*}$detail_args
     # Repair antennas on the new wires
     for {set antenna_round 1} {$antenna_round <= $antenna_iterations && [check_antennas]} {incr antenna_round} {
       puts "Antenna repair after the ECO route, round $antenna_round"
       repair_antennas -iterations 1
+      if {$eco_clock_guides && [dict size $free_wires]} {
+        guides_from_wires [dict keys $free_wires]
+      }
       detailed_route {*}$detail_args
     }
-    if {$eco_hold_clocks} {
-      release_clock_nets $clock_wires
+    if {[dict size $held_wires]} {
+      release_clock_nets $held_wires
     }
   }
-  if {$eco_hold_clocks} {
-    attach_clock_wires $clock_wires
-  } else {
-    report_clock_wire_changes $clock_wires
+  if {[dict size $held_wires]} {
+    attach_clock_wires $held_wires
+  }
+  if {[dict size $free_wires]} {
+    report_clock_wire_changes $free_wires
   }
   check_antennas -report_file $out/${name}_antennas.rpt
 
