@@ -60,16 +60,23 @@ file mkdir $scratch
 if {![info exists eco_hold_clocks]} {
   set eco_hold_clocks 1
 }
-# A session that starts from 7_eco holds them in any case. Its router reads the clock nets' guides
-# from the routed top, which no longer cover the wires that the first session's router rewrote: in
-# the make signoff run of 7a37ac3 the typical shift session stopped with DRT-0206 (pin not visited)
-# on dclk_root, clock_branch_u_sector3_2_net and clock_branch_sample_0_net.
-# With eco_clock_guides set, such a session leaves them regular and gives each clock net guides made
-# from its wire instead (guides_from_wires).
+# A session that starts from 7_eco holds them in any case. With the clock nets regular, the make
+# signoff run of 7a37ac3 stopped in the typical shift session with DRT-0206 (pin not visited) on
+# dclk_root, clock_branch_u_sector3_2_net and clock_branch_sample_0_net, all nets of the trunk with
+# the tree's non-default rule; on a copy of the 56e974b top it stopped so on
+# clock_branch_u_sector3_2_net even with guides made from every clock wire.
+# With eco_clock_guides set, such a session holds only the trunk and branch nets, and routes the leaf
+# clock nets as regular nets within guides made from their wires (split_clock_wires,
+# guides_from_wires).
 if {[info exists ::env(ECO_CLOCK_GUIDES)]} {
   set eco_clock_guides $::env(ECO_CLOCK_GUIDES)
 }
 if {![info exists eco_clock_guides]} {
+  set eco_clock_guides 0
+}
+# The slow session, from 6_final, routes every clock net as a regular net with the global route's
+# guides whatever the setting: it routed to 0 markers so in every run since 01a72a0.
+if {$source ne "7_eco"} {
   set eco_clock_guides 0
 }
 if {$source eq "7_eco" && !$eco_clock_guides} {
@@ -512,10 +519,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set name ${tag}_$round
   puts "ECO ($corner, $mode): round $round of $eco_rounds"
 
-  # Record the clock wires again after a round that routed them as regular nets
+  # Record the clock wires again at each round after the first
   # In the make signoff run of 01a72a0 the second slow round compared the clock wires with the
   # first round's starting shapes and stopped, after the first round's route had rewritten them.
-  if {$round > 1 && !$eco_hold_clocks} {
+  # Held wires change too: the extraction at the end of a round orders every wire again, which
+  # splits and merges its segments without moving a shape. In the make signoff run of 56e974b the
+  # typical shift session, with every clock net held, stopped at the start of its second round on
+  # all 326 clock wires (on a copy of that top, 326 wires read differently after extract_parasitics,
+  # and 139 even with their shapes sorted).
+  if {$round > 1} {
     set clock_wires [dict create]
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue

@@ -159,3 +159,10 @@ set eco_rounds 2
 # nets they left 6 markers where new cells' pins lay under clock wires; left regular, the router
 # changed 31 of 318 clock wires and ended at 0 markers, with every clock pin kept.
 set eco_hold_clocks 0
+# In the sessions that start from 7_eco, hold only the trunk and branch nets (the tree's non-default
+# rule) and route the leaf clock nets as regular nets within guides made from their wires. With every
+# clock net regular there, the router stopped with DRT-0206 on branch nets (7a37ac3, and on a copy of
+# the 56e974b top); with every one held, the typical shift session of 7a37ac3 left 2 markers. On the
+# copy of the 56e974b top, the typical and fast shift sessions so routed to 0 markers, with 1 of 300
+# leaf wires changed.
+set eco_clock_guides 1
