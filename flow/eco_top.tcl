@@ -65,18 +65,13 @@ if {![info exists eco_hold_clocks]} {
 # dclk_root, clock_branch_u_sector3_2_net and clock_branch_sample_0_net, all nets of the trunk with
 # the tree's non-default rule; on a copy of the 56e974b top it stopped so on
 # clock_branch_u_sector3_2_net even with guides made from every clock wire.
-# With eco_clock_guides set, such a session holds only the trunk and branch nets, and routes the leaf
-# clock nets as regular nets within guides made from their wires (split_clock_wires,
-# guides_from_wires).
+# With eco_clock_guides set, every session, the slow one included, holds only the trunk and branch
+# nets, and routes the leaf clock nets as regular nets within guides made from their wires
+# (split_clock_wires, guides_from_wires).
 if {[info exists ::env(ECO_CLOCK_GUIDES)]} {
   set eco_clock_guides $::env(ECO_CLOCK_GUIDES)
 }
 if {![info exists eco_clock_guides]} {
-  set eco_clock_guides 0
-}
-# The slow session, from 6_final, routes every clock net as a regular net with the global route's
-# guides whatever the setting: it routed to 0 markers so in every run since 01a72a0.
-if {$source ne "7_eco"} {
   set eco_clock_guides 0
 }
 if {$source eq "7_eco" && !$eco_clock_guides} {
@@ -438,11 +433,14 @@ proc attach_clock_wires {clock_wires} {
 }
 
 # Split the clock nets into those that the router holds and those that it routes as regular nets
-# With eco_hold_clocks every clock net is held. With eco_clock_guides only the nets of the trunk and
-# branches, which carry the tree's non-default rule, are held: rerouted, they are what stopped the
-# router with DRT-0206 (dclk_root, clock_branch_u_sector3_2_net, clock_branch_sample_0_net in the
-# make signoff run of 7a37ac3, and clock_branch_u_sector3_2_net again with guides from its wire on a
-# copy of the 56e974b top), while the held leaf nets were where the markers stood that the router
+# With eco_hold_clocks every clock net is held. With eco_clock_guides (every session) only the nets
+# of the trunk and branches, which carry the tree's non-default rule, are held. Left regular in the
+# slow session of the 56e974b run, the router rerouted clock_branch_u_sector*_2_net into the
+# partitions' edges (8 Metal4 shorts with u_sector0 to u_sector3, and clock_branch_u_sector3_2_net
+# open at u_sector3/dclk, on a copy of that top taken to sign-off) with 0 markers of its own; in
+# later sessions, rerouted, they stopped the router with DRT-0206 (dclk_root,
+# clock_branch_u_sector3_2_net and clock_branch_sample_0_net in the make signoff run of 7a37ac3,
+# clock_branch_u_sector3_2_net again with guides from its wire on the copy), while the held leaf nets were where the markers stood that the router
 # could not clear (Metal2 shorts and spacing in the runs of 7c1bf83 and 306916a).
 proc split_clock_wires {clock_wires} {
   global eco_hold_clocks eco_clock_guides
@@ -457,6 +455,74 @@ proc split_clock_wires {clock_wires} {
     }
   }
   return [list $held $free]
+}
+
+# Pins over the slew limit, from report_check_types; a line that does not parse stops the script
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]
+        || [regexp {^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      error "Unread line in the slew report: $line"
+    }
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+# Size up the cell that drives each net with a pin over the slew limit, one drive strength a pass
+# The nets keep their extracted wires, so each pass is judged as sign-off judges it. Cells on clock
+# nets, registers and the partitions are left alone.
+proc size_slew_drivers {clock_cells} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dont_use [split $::env(DONT_USE_CELLS)]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set sized 0
+    set violators [slew_violators]
+    set drivers [dict create]
+    foreach pin $violators {
+      set inst_name [file dirname $pin]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      }
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [file tail $pin]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          dict set drivers [[$other getInst] getName] 1
+        }
+      }
+    }
+    foreach inst_name [dict keys $drivers] {
+      if {[dict exists $clock_cells $inst_name]} continue
+      set inst [$block findInst $inst_name]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family size]
+          || [regexp {^sg13g2_(s?df|dl|s?lgcp|antenna|fill|decap|tie)} $master]} continue
+      set next ""
+      foreach candidate {1 2 4 8 16} {
+        set name ${family}_$candidate
+        if {$candidate > $size && $name ni $dont_use && [$db findMaster $name] ne "NULL"} {
+          set next $name
+          break
+        }
+      }
+      if {$next eq ""} continue
+      puts "Slew: $inst_name from $master to $next"
+      $inst swapMaster [$db findMaster $next]
+      incr sized
+    }
+    puts "Slew pass $pass: [llength $violators] pins over the limit, $sized drivers sized up"
+    if {!$sized} break
+  }
 }
 
 # Count the clock wires that the router changed, when the clock nets are left regular
@@ -548,6 +614,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$mode eq "shift"} {
     # Shift hold where it is missed
     repair_timing -hold -hold_margin 0.0 -verbose
+  } elseif {$corner eq "slow" && $round > 1 && $round == $eco_rounds} {
+    # The last slow round sizes and adds no cell, so that every net that it leaves has been extracted
+    # The resizer judges the nets that it creates without wires (EST-0027, wire load models). In the
+    # make signoff run of 56e974b the second round's repair_design put an sg13g2_buf_1 (wire3948) at
+    # the head of a 1.2 mm scan-enable net to u_sample, and sign-off read 2.26 ns at its sinks.
+    # Sized to 0.9 ns against the SDC's 1.0 ns, so that the reroute of the sized cells' nets keeps
+    # them under the limit
+    set_max_transition 0.9 [current_design]
+    size_slew_drivers $clock_cells
+    set_max_transition 1.0 [current_design]
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal \
+      -skip_gate_cloning -verbose
   } elseif {$corner eq "slow"} {
     # Slew and capacitance first, with room for the wires that rerouting changes
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
