@@ -255,11 +255,19 @@ proc guides_from_wires {net_names} {
   set ys [lsort -integer -unique [$grid getGridY]]
   set die [$block getDieArea]
   set total 0
+  set unrouted {}
   foreach net_name $net_names {
     set net [$block findNet $net_name]
     set wire [$net getWire]
+    # Antenna repair takes the wire off a net that gets a diode; such a net keeps the guides of the
+    # global route, and the router routes it again (clknet_3_0__leaf_clock_tap_sample_11_net in the
+    # slow session on the copy of the 56e974b top)
     if {$wire eq "NULL"} {
-      error "The clock net $net_name has no wire for its guides"
+      if {![llength [$net getGuides]]} {
+        error "The clock net $net_name has neither a wire nor guides for the router"
+      }
+      lappend unrouted $net_name
+      continue
     }
     set guides [dict create]
     foreach shape [wire_shapes $wire] {
@@ -307,7 +315,7 @@ proc guides_from_wires {net_names} {
       incr total
     }
   }
-  puts "Guides made from the wires of [llength $net_names] clock nets: $total"
+  puts "Guides made from the wires of [expr {[llength $net_names] - [llength $unrouted]}] clock nets: $total; [llength $unrouted] without a wire keep their guides ([lrange $unrouted 0 9])"
 }
 
 proc hold_clock_nets {clock_wires} {
