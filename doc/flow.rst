@@ -307,14 +307,36 @@ their guides of the routed top the router stopped (DRT-0218, pins not covered by
 marked for a new incremental global route they lost their wires and got no guides. The first run of the stage had sized registers and rerouted their whole clock nets, and its
 antenna rounds left three clock nets open (``runs/fld_top/eco_first.rst``).
 
-Since the repair on the global routes, the slow session changes a few dozen cells, and it leaves
-the clock nets regular while it routes (``eco_hold_clocks`` 0): the router then changed about 30
-of 326 clock wires and ended at 0 markers, with every clock pin kept, where held nets had left
-shorts. Each of its rounds records the clock wires again. The sessions that start from
-``7_eco`` hold the clock nets as above, because their router reads the routed top's guides for
-the clock wires that the slow session rewrote and stops with DRT-0206 otherwise
-(``runs/fld_top/route_capacity.rst``). The top's sign-off configuration also names
-``7_eco.odb`` and ``7_eco.gds``.
+Since the repair on the global routes, the slow session changes a few dozen cells. Which clock
+nets are held is now set by ``eco_clock_guides`` (``flow/fld_top.cfg.tcl``: 1), in every session:
+
+* The 28 nets of the trunk and branches, which carry the tree's non-default rule, are held as
+  above. Left regular in the slow session of the ``56e974b`` run, the router rerouted
+  ``clock_branch_u_sector*_2_net`` into the partitions' edges, with 0 markers of its own: on a
+  copy of that top taken to sign-off, 8 Metal4 shorts with the partitions and
+  ``clock_branch_u_sector3_2_net`` open at ``u_sector3/dclk``. Rerouted in a session from
+  ``7_eco``, such nets stopped the router with DRT-0206 (pin not visited): ``dclk_root``,
+  ``clock_branch_u_sector3_2_net`` and ``clock_branch_sample_0_net`` in the run of ``7a37ac3``.
+* The other clock nets, the leaf nets, are regular nets for the router, each with guides made
+  from its own wire (every gcell that a segment or a via touches, on the layers of the shape), so
+  that the router may move a leaf wire beside a new cell's pin instead of leaving a short. Held,
+  they were where the shorts of the runs of ``7c1bf83`` and ``306916a`` stood. A leaf net whose
+  wire antenna repair took off keeps the global route's guides and is routed again.
+
+Every round records the clock wires again, since the extraction at the end of a round orders
+every wire anew, which splits and merges its segments without moving a shape: the ``56e974b``
+run, with every clock net held in its shift sessions, stopped at the typical shift session's
+second round on all 326 held wires. The count of changed leaf wires that a round prints compares
+those records, so after an extraction it counts reordered wires too.
+
+The last slow round adds no cell. The resizer judges the nets that it creates without wires
+(EST-0027, wire load models), so a repeater that it adds in the last round is judged only at
+sign-off: in the ``56e974b`` run the second round's ``repair_design`` put an ``sg13g2_buf_1``
+(``wire3948``) at the head of a 1.2 mm scan-enable net to ``u_sample``, and sign-off read 2.26 ns
+at its sinks. The last round instead sizes up the driver of each net with a pin over 0.9 ns, one
+drive strength a pass, on the extracted wires (registers, cells on clock nets and the partitions
+apart), and repairs setup with sizing and pin swaps only. The top's sign-off configuration also
+names ``7_eco.odb`` and ``7_eco.gds``.
 
 Timing views
 ~~~~~~~~~~~~
