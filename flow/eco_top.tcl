@@ -873,14 +873,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts "Writing $out/7_eco.v"
   write_verilog -remove_cells $fill_cells $out/7_eco.v
 
-  # Extract and time the patched top
-  if {![info exists extraction_corner]} {
-    define_process_corner -ext_model_index 0 X
-    set extraction_corner X
-  }
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  puts "Writing $out/7_eco.spef"
-  write_spef $out/7_eco.spef
+  # Extract the checkpoint in a session of its own, since extraction orders the wires of the
+  # database that it reads (flow/extract_top.tcl), and time the patched top
+  puts "Extracting $out/7_eco.odb"
+  exec env EXTRACT_DB=$out/7_eco.odb EXTRACT_SPEF=$out/7_eco.spef \
+    openroad -no_init -exit -threads $::env(NUM_THREADS) -log $out/${name}_extract.log \
+    flow/extract_top.tcl >@ stdout 2>@ stderr
   read_corner_parasitics $out/7_eco.spef
   report_state $name
   set file [open $out/${name}_slack.rpt a]
