@@ -329,6 +329,14 @@ run, with every clock net held in its shift sessions, stopped at the typical shi
 second round on all 326 held wires. The count of changed leaf wires that a round prints compares
 those records, so after an extraction it counts reordered wires too.
 
+Each round's checkpoint is extracted in an OpenROAD session of its own
+(``flow/extract_top.tcl``), which writes only the SPEF. ``extract_parasitics`` orders every wire of
+the database that it reads: done in the ECO session, that ordering stayed in memory, and the next
+round's router met 8,044 markers in a 300 x 140 um window of the south channel (a probe on
+``6_final`` of the ``56e974b`` top, with 0 before the extraction). It repaired those of the
+regular nets and left the held trunk and branch nets without their minimum-area patches: 28 Min
+Area markers at sign-off of the top of ``ae13c2b``.
+
 The last slow round adds no cell. The resizer judges the nets that it creates without wires
 (EST-0027, wire load models), so a repeater that it adds in the last round is judged only at
 sign-off: in the ``56e974b`` run the second round's ``repair_design`` put an ``sg13g2_buf_1``
