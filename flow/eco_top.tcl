@@ -78,6 +78,11 @@ if {$source eq "7_eco" && !$eco_clock_guides} {
   set eco_hold_clocks 1
 }
 
+# Slew at the partitions' rst_n pins for the last slow round (see size_slew_drivers below)
+if {![info exists eco_partition_reset_slew]} {
+  set eco_partition_reset_slew 0.15
+}
+
 # Rounds of repair, route and extraction in this session
 # A second slow round would judge the first round's extracted wires, but each round costs a detailed
 # route of 25 to 70 minutes at the top, so one round is the default.
@@ -533,6 +538,55 @@ proc size_slew_drivers {clock_cells} {
   }
 }
 
+# Size up the cell that drives each of the given pins until the pin's slew is within the limit
+proc size_pin_drivers {pins limit clock_cells} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dont_use [split $::env(DONT_USE_CELLS)]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set sized 0
+    set over 0
+    set drivers [dict create]
+    foreach pin $pins {
+      set slew [get_property $pin slew_max]
+      if {$slew <= $limit} continue
+      incr over
+      set pin_name [get_full_name $pin]
+      set inst [$block findInst [file dirname $pin_name]]
+      set iterm [$inst findITerm [file tail $pin_name]]
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          dict set drivers [[$other getInst] getName] $pin_name
+        }
+      }
+    }
+    foreach inst_name [dict keys $drivers] {
+      if {[dict exists $clock_cells $inst_name]} continue
+      set inst [$block findInst $inst_name]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family size]
+          || [regexp {^sg13g2_(s?df|dl|s?lgcp|antenna|fill|decap|tie)} $master]} continue
+      set next ""
+      foreach candidate {1 2 4 8 16} {
+        set name ${family}_$candidate
+        if {$candidate > $size && $name ni $dont_use && [$db findMaster $name] ne "NULL"} {
+          set next $name
+          break
+        }
+      }
+      if {$next eq ""} continue
+      puts "Slew at [dict get $drivers $inst_name]: $inst_name from $master to $next"
+      $inst swapMaster [$db findMaster $next]
+      incr sized
+    }
+    puts "Pin slew pass $pass: $over of [llength $pins] pins over $limit ns, $sized drivers sized up"
+    if {!$sized} break
+  }
+  foreach pin $pins {
+    puts [format "Slew at %s: %.3f ns" [get_full_name $pin] [get_property $pin slew_max]]
+  }
+}
+
 # Count the clock wires that the router changed, when the clock nets are left regular
 proc report_clock_wire_changes {clock_wires} {
   set block [ord::get_db_block]
@@ -630,7 +684,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Sized to 0.9 ns against the SDC's 1.0 ns, so that the reroute of the sized cells' nets keeps
     # them under the limit
     set_max_transition 0.9 [current_design]
+    # The partitions' rst_n pins are held to eco_partition_reset_slew. A partition's view gives rst_n one
+    # scalar setup (recovery) time, taken with the sg13g2_buf_4 that the partition's constraints
+    # put on its inputs, so the top's signoff cannot see that a slow edge at the pin slows the
+    # partition's reset tree. In flat timing of the ae13c2b run, u_clocks/released_reg to
+    # u_sector3/u_walsh/ring[691]_reg/RESET_B missed recovery by 0.190 ns (32 endpoints), with
+    # 0.467 ns at u_sector3/rst_n from fanout875 (sg13g2_buf_1, 9 loads).
     size_slew_drivers $clock_cells
+    size_pin_drivers [get_pins u_sector*/rst_n] $eco_partition_reset_slew $clock_cells
     set_max_transition 1.0 [current_design]
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal \
       -skip_gate_cloning -verbose
