@@ -9,6 +9,8 @@ top=$2
 out=$3
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 mkdir -p "$out"
+# KLayout resolves a relative report path from the GDS folder
+out=$(cd "$out" && pwd)
 
 # Derive the strict deck from the kit's
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
