@@ -25,7 +25,19 @@ all of it on Metal4 (198.4). No partition input was flagged.
 
 ``make fault-strict-antenna`` shows the judgement failing on a ratio of 250 and on a missing GDS.
 
-Not yet run
------------
+Final run
+---------
 
-The check has not been run on the GDS of the floorplan with the 155 um south channel.
+GDS of the routed top of the a33c8df run (``7_eco.gds``, 155 um south channel), with the script
+of ``scripts/strict_antenna.sh`` as committed after that run (it now hands KLayout an absolute
+report path; with the relative ``build/reports`` the deck wrote its report beside the GDS, and the
+check failed on a missing report)::
+
+  Report in /var/cache/triglavit/strict9/antenna.lyrdb
+  0 markers, worst cumulative ratio 0.0, limit 220
+  PASS: strict antenna
+
+The report holds all 31 rule categories of the deck and no item, after 15 minutes on one core.
+No net of the top, partition inputs included, breaks the kit's ratio with the diodes that only a
+higher metal joins left out. The net flagged at x = 888 um on the GDS of 7c1bf83 is gone with the
+new floorplan and routing.
