@@ -10,26 +10,21 @@ the AHB-Lite register port. Slot-rate logic runs on `dclk2` and `dclk4`, divided
 
 ![fld_top, routed](runs/fld_top/layout.png)
 
-The picture is the routed top of the `make signoff` run of `306916a` (6,435 x 1,285 um, `make
-pictures` on `7_eco`): the west region with the clocks, the AHB-Lite slave, the predictor and the
-sequencer, the four partitions in a row, and the 155 um south channel with the sector interfaces
-and the output bank. The partition alone is in `runs/fld_sector/layout.png`.
+The picture is the routed top of the a33c8df run (6,435 x 1,285 um, `make pictures` on `7_eco`):
+the west region with the clocks, the AHB-Lite slave, the predictor and the sequencer, the four
+partitions in a row, and the 155 um south channel with the sector interfaces and the output bank.
+The partition alone is in `runs/fld_sector/layout.png`.
 
-**Status: not signed off.** The last `make signoff` run that reached sign-off at both levels is
-that of `306916a`, from a clean checkout (log `runs/fld_top/signoff_306916a.log`): partition
-**SIGNOFF PASS** (28 passed); top **SIGNOFF FAIL, 24 passed**. The top met setup (+0.221 ns) and
-hold (+0.066 ns) in every mode and corner; it failed slack only because the pending row for the
-old setup miss had to go, and stayed open on 5 slew pins behind buffers that the ECO had judged
-without wires, and on 1 Metal2 short and 3 spacing markers where ECO cells' pins lay under held
-clock wires (routing, lvs, drc). Its own checks passed except the clock check, whose within-clock
-figure came from `report_clock_skew`; measured from register pairs (`d281994`) on the same
-database it passes. The commits after it repair those causes (a second slow ECO round, clock nets
-left regular in the slow ECO session) and add the Metal5 capacitance fit, the clock-tree target
-from the routed tree, spare cells and the partition ECO's slew repair. The `make signoff` runs of
-`01a72a0`, `d281994` and `7a37ac3` stopped in the top's ECO on two faults of that script, mended in
-`7a37ac3` and `18d4fd3`, and the run of `d648726` gave the partition SIGNOFF FAIL on 5 slew pins
-(2.68 ns against 2.51), mended in `3535c20`. No run of the current commit has reached sign-off yet.
-The misses stand in `signoff/pending`.
+**Status: signed off.** "The a33c8df run" is the run of `make signoff SIGNOFF_ARGS=--record` from a
+clone of `ddb889f`, pulled to `a33c8df` before the top's ECO stage (the only stage that the
+commits between them change, `flow/eco_top.tcl` and `flow/extract_top.tcl`), so every stage of
+both levels ran on the scripts of `a33c8df`. It gave **SIGNOFF PASS** at `fld_sector` (29
+passed) and at `fld_top` (30 passed), with the lock compared at both levels (logs
+`runs/fld_sector/signoff_a33c8df.log`, `runs/fld_top/signoff_a33c8df.log`), and the project's
+own checks OWN_CHECKS_RESULT. `signoff/pending` is empty. The top's sign-off was started by hand
+beside the partition's to save time, and then failed lvs, drc and levels because the partition's
+report did not yet exist; run again after it, as `make signoff` orders them, it passed. How the
+last three runs closed the top's ECO is in `runs/fld_top/eco_closure.rst`.
 
 **RTL.** The RTL was frozen at `84cef06`. `dd16ed1` and `3e7dabe` register `PRED_CFG` on `dclk4`
 in the predictor, to end the one-`dclk` crossing that missed setup by 0.145 ns
@@ -38,31 +33,32 @@ in the predictor, to end the one-`dclk` crossing that missed setup by 0.145 ns
 
 ## Targets and results
 
-Figures come from the `make signoff` run of `306916a` (clean checkout, `runs/signoff.csv`) unless
+Figures come from the a33c8df run (`runs/signoff.csv`, the sign-off logs and the own checks) unless
 a row names another run.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| partition setup, slow corner, max RC | >= 0 ns | +0.060 ns (sign-off, PASS) | `runs/fld_sector/signoff_306916a.log` |
-| partition hold, fast corner, min RC | >= 0 ns | +0.018 ns (sign-off, PASS) | `runs/fld_sector/signoff_306916a.log` |
-| top setup, slow corner | >= 0 ns | +0.221 ns (sign-off, every mode): met | `runs/fld_top/signoff_306916a.log` |
-| top hold | >= 0 ns | +0.066 ns, every mode and corner (sign-off): met | `runs/fld_top/signoff_306916a.log` |
-| top slew | <= 1 ns | 5 pins over at slow, worst 1.708 ns, behind ECO buffers (was 19 at `7c1bf83`, 248 at `785a2ac`): missed | `runs/fld_top/route_capacity.rst` |
-| top router markers, antennas, opens | 0 | 1 Metal2 short and 3 spacing markers at held clock wires: missed | `runs/fld_top/signoff_306916a.log` |
-| top DRC, kit's main rules | 0 | 3 M2.b at the same wires: missed | `runs/fld_top/signoff_306916a.log` |
-| top detailed route | about an hour | 539 s to 0 markers, from 6,722 violations (was 11,432 s from 22,288) | `runs/fld_top/route_capacity.rst` |
-| strict antenna deck, top | ratio <= 220 | 200.7 on one net (GDS of `7c1bf83`; not run on later GDS) | `runs/fld_top/antenna_strict.rst` |
-| insertion delay, dclk port to any flop or SRAM | <= 5.1 ns | 2.830 to 3.797 ns, slow, flat (own check): met | `make clock-check` |
-| skew within a clock | <= 0.8 ns | dclk 0.545 and 0.376 ns, dclk4 0.748 and 0.777 ns, hclk 0.047 ns, slow, register pairs (own check, `d281994` script on the `306916a` database): met | `make clock-check` |
-| skew at crossing register pairs | <= 0.8 ns | dclk to dclk4 0.746 ns, others under 0.4 ns (same run): met | `make clock-check` |
+| partition setup, slow corner, max RC | >= 0 ns | +0.028 ns: PASS | `runs/fld_sector/signoff_a33c8df.log` |
+| partition hold, fast corner, min RC | >= 0 ns | +0.014 ns: PASS | `runs/fld_sector/signoff_a33c8df.log` |
+| top setup, every mode, slow corner | >= 0 ns | +0.404 ns: PASS | `runs/fld_top/signoff_a33c8df.log` |
+| top hold, every mode and corner | >= 0 ns | +0.019 ns: PASS | `runs/fld_top/signoff_a33c8df.log` |
+| top slew, capacitance, fanout | 1 ns and the Liberty limits | electrical 19 of 19 items: PASS | `runs/fld_top/signoff_a33c8df.log` |
+| router markers, antennas, opens, shorts | 0 | routing 6 of 6 items, both levels: PASS | sign-off logs |
+| DRC (kit's main rules), LVS | 0 | PASS at both levels | sign-off logs |
+| strict antenna deck, top | ratio <= 220 | 0 markers | `runs/fld_top/antenna_strict.rst` |
+| flat timing, both levels, both modes, slow and fast | >= 0 ns | worst setup +0.028 ns (func, slow), worst hold +0.014 ns (func and shift, fast): PASS | `make own-checks` |
+| crossing report, every dclk, dclk2 and dclk4 endpoint | no negative slack | 895 endpoints at both corners, worst setup +0.704 ns, worst hold +0.076 ns: PASS | `make own-checks` |
+| insertion delay, dclk port to any flop or SRAM | <= 5.1 ns | 3.000 to 3.797 ns at slow, 1.258 to 1.637 ns at fast: PASS | `make own-checks` |
+| skew within a clock and at crossing pairs | <= 0.8 ns | within dclk 0.445 and 0.382 ns, within dclk4 0.527 and 0.526 ns, crossing pairs at most 0.491 ns (slow): PASS | `make own-checks` |
 | outline, top | <= 8.3 mm2 | 8.266 mm2 (6,434.88 x 1,284.5 um) | sign-off figures |
-| outline, partition | <= 1.575 mm2 | 1.567 mm2 | sign-off figures |
+| outline, partition | <= 1.575 mm2 | 1.567 mm2 (1,478.72 x 1,059.5 um) | sign-off figures |
 | channel between partitions | <= 40 um | 40 um | `flow/fld_top.cfg.tcl` |
-| static IR drop, partition + top | <= 3% (2.0% + 1.0%) | own check passed (`make floorplan-figures`) | `runs/fld_top/signoff_306916a.log` |
+| static IR drop, partition + top | <= 3% (2.0% + 1.0%) | 0.097% + 0.097% (ideal supplies at the pins) | sign-off figures |
+| power, bench workload | | 64.0 mW, of which 56.8 mW in the four partitions | sign-off figures |
 | sample interval (bench) | <= 48 dclk | 48 | sign-off bench, both levels |
 | DRC latency (bench) | <= 8 dclk4 | 7 | sign-off bench, both levels |
-| mutants caught | 26 of 30, 14 of 20 control | top 27 and 18, partition 29 and 18 (`3ae8575`, signoff `--only` runs) | `tb/README.rst` |
-| coverage, lines and branches | 90% | top 97.5% and 97.2% (`3ae8575`); partition 98.8% and 98.1% | sign-off |
+| mutants caught | 26 of 30, 14 of 20 control | top 27 and 18, partition 29 and 18 | sign-off, both levels |
+| coverage, lines and branches | 90% | top 97.5% and 97.2%; partition 98.8% and 98.1% | sign-off |
 
 ## What is closed and what is open
 
@@ -70,25 +66,29 @@ Closed:
 - specification, reference model, RTL of both levels and the self-checking bench (eleven runs,
   bit-exact against the model), with directed runs for the surviving control mutants;
 - bench, coverage and mutants at both levels, and `--early` at both levels, in CI;
-- the partition signed off (SIGNOFF PASS) in the clean `make signoff` run of `306916a`, as in the
-  runs of `0d58349`, `785a2ac`, `103c4d7` and `7c1bf83`;
-- the top's routing capacity: the output bank on the partitions' ports and a 155 um channel, global
-  routing without overflow at the project's layer adjustments, detailed routing to 0 markers in
-  9 minutes (`runs/fld_top/route_capacity.rst`);
-- top setup and hold met in sign-off, and flat timing and the crossing report with no negative
-  slack, in the run of `306916a`;
+- both levels signed off (SIGNOFF PASS, lock compared) in the a33c8df run, with `signoff/pending`
+  empty;
+- the top's routing capacity (`runs/fld_top/route_capacity.rst`) and the ECO closure: trunk and
+  branch clock nets held, leaf clock nets rerouted within guides from their wires, extraction in
+  a session of its own, a last slow round that only sizes, and the partitions' `rst_n` slews
+  (`runs/fld_top/eco_closure.rst`);
 - hand-off views (`make handoff`), the crossing report and its excerpt, the strict antenna check,
   spare cells at both levels (`doc/integration.rst`);
-- CI (`.ci/run` with an empty HOME) passed on a clean clone of `2f236fe` in 17.6 minutes, with the
-  benches and the layout checks side by side (24 minutes in sequence before).
+- CI (`.ci/run` with an empty HOME) passed on a clean clone of `2f236fe` in 17.6 minutes.
 
 Open:
-- top slew (5 pins) and the short and spacing markers at held clock wires, in the run of
-  `306916a`; the causes are addressed in later commits, not yet measured in a complete run;
-- the partition with spare cells: 5 slew pins in the run of `d648726`, repaired by the ECO of
-  `3535c20` on a copy of that run's database, not yet in a complete run;
-- release 1.0: no run of one commit has given SIGNOFF PASS at both levels, so no release run and no
-  tag were made.
+- RELEASE_OPEN
+- The top's Liberty views have no arcs on the `dclk2` and `dclk4` ports, since
+  `write_timing_model` models only clocks defined at ports; those ports are timed from the
+  netlist, SPEF and SDC (`doc/integration.rst`).
+- The partition's view gives `rst_n` one scalar setup time, so only flat timing sees the effect of
+  the top's slew at that pin; the top's ECO holds it to 0.15 ns.
+- Mutant survivors of the a33c8df run, listed in its sign-off logs (both levels pass the mutant
+  bars): at the top `u_sector3.u_slotbuf.show_valid` in hold, the `dclk` test mux pin, a combiner
+  bit, and, among the control mutants, `u_sector3.u_pn.start` stuck at 0 and
+  `u_sector2.u_slotbuf.next_seen` never reset, which the directed runs added for those two
+  mutants did not catch in the sectors that this draw mutated; in the partition
+  `u_store.raw_valid` never reset, `show_last_now` and `read_pending`.
 
 ## Tools
 
