@@ -15,16 +15,20 @@ the west region with the clocks, the AHB-Lite slave, the predictor and the seque
 partitions in a row, and the 155 um south channel with the sector interfaces and the output bank.
 The partition alone is in `runs/fld_sector/layout.png`.
 
-**Status: signed off.** "The a33c8df run" is the run of `make signoff SIGNOFF_ARGS=--record` from a
+**Status: signed off.** "The a33c8df run" is a run of `make signoff SIGNOFF_ARGS=--record` from a
 clone of `ddb889f`, pulled to `a33c8df` before the top's ECO stage (the only stage that the
-commits between them change, `flow/eco_top.tcl` and `flow/extract_top.tcl`), so every stage of
-both levels ran on the scripts of `a33c8df`. It gave **SIGNOFF PASS** at `fld_sector` (29
-passed) and at `fld_top` (30 passed), with the lock compared at both levels (logs
-`runs/fld_sector/signoff_a33c8df.log`, `runs/fld_top/signoff_a33c8df.log`), and the project's
-own checks OWN_CHECKS_RESULT. `signoff/pending` is empty. The top's sign-off was started by hand
-beside the partition's to save time, and then failed lvs, drc and levels because the partition's
-report did not yet exist; run again after it, as `make signoff` orders them, it passed. How the
-last three runs closed the top's ECO is in `runs/fld_top/eco_closure.rst`.
+commits between them change, through `flow/eco_top.tcl`, `flow/extract_top.tcl` and the stage's
+input list), so every stage of both levels ran on the scripts of `a33c8df`. After the top's
+layout the remaining targets of `make signoff` were started by hand: the top's sign-off, then
+`make own-checks` and `make signoff-summary`. The top's sign-off was first started beside the
+partition's and failed lvs, drc and levels because the partition's report did not exist yet; run
+again after it, as `make signoff` orders them, it passed. The run gave **SIGNOFF PASS** at
+`fld_sector` (29 passed) and at `fld_top` (30 passed), with the lock compared at both levels
+(`runs/fld_sector/signoff_a33c8df.log`, `runs/fld_top/signoff_a33c8df.log`). The project's own
+checks all passed: flat timing, the crossing report, insertion delay and skew, floorplan figures,
+scan shift and the four-state simulation (`runs/fld_top/own_checks_a33c8df.log`).
+`signoff/pending` is empty. How the last three runs closed the top's ECO is in
+`runs/fld_top/eco_closure.rst`.
 
 **RTL.** The RTL was frozen at `84cef06`. `dd16ed1` and `3e7dabe` register `PRED_CFG` on `dclk4`
 in the predictor, to end the one-`dclk` crossing that missed setup by 0.145 ns
