@@ -155,14 +155,11 @@ set eco_setup_margin 0.2
 # resizer judged without wires (EST-0027): after one round the routed top of 306916a kept 5 slew
 # pins up to 1.71 ns behind such buffers (wire3783, fanout799).
 set eco_rounds 2
-# Leave the clock nets regular while the ECO routes. On the routed top of 306916a, held as special
-# nets they left 6 markers where new cells' pins lay under clock wires; left regular, the router
-# changed 31 of 318 clock wires and ended at 0 markers, with every clock pin kept.
+# Hold the clock trunk and branch nets as special nets while the ECO routes, in every session, and
+# route the leaf clock nets as regular nets within guides made from their wires (eco_clock_guides).
+# With every clock net held, the router could not clear shorts where new cells' pins lay under leaf
+# clock wires (306916a); with every one regular, it rerouted the partitions' clock branches into
+# their edges (56e974b) and stopped later sessions with DRT-0206 (7a37ac3). See
+# runs/fld_top/eco_closure.rst.
 set eco_hold_clocks 0
-# In the sessions that start from 7_eco, hold only the trunk and branch nets (the tree's non-default
-# rule) and route the leaf clock nets as regular nets within guides made from their wires. With every
-# clock net regular there, the router stopped with DRT-0206 on branch nets (7a37ac3, and on a copy of
-# the 56e974b top); with every one held, the typical shift session of 7a37ac3 left 2 markers. On the
-# copy of the 56e974b top, the typical and fast shift sessions so routed to 0 markers, with 1 of 300
-# leaf wires changed.
 set eco_clock_guides 1
