@@ -6,15 +6,16 @@ hardened partition ``fld_sector``. You place it between the RF front end to the 
 turbo decoder to the south, with the reverse-link MAC and the fabric to the west. Everything that
 you need is built from this repository by ``make`` (see `Hand-off views`_).
 
-The partition is signed off. The top is not: it is delivered from its best routed database, and
-the items that are still open are listed in `Open items`_. Figures below name the run that made
-them. "The 7c1bf83 run" is the ``make signoff SIGNOFF_ARGS=--record`` run of commit ``7c1bf83``
-(``runs/fld_top/eco_second.rst``), whose partition and top databases are the current final ones.
+Both levels are signed off, and the limits that remain are listed in `Open items`_. Figures
+below name the run that made them. "The a33c8df run" is a ``make signoff SIGNOFF_ARGS=--record``
+run from a clone of ``ddb889f`` that was pulled to ``a33c8df`` before the top's ECO stage, the only
+stage that the commits between them change (``runs/fld_top/eco_closure.rst``). Its partition and
+top databases are the current final ones.
 
 Outline and pins
 ----------------
 
-The outline of the routed top in the 7c1bf83 run is 6,434.88 x 1,239.5 um (7.976 mm2). Its
+The outline of the routed top in the a33c8df run is 6,434.88 x 1,284.5 um (8.266 mm2). Its
 derivation is in :doc:`plan`. Standard cells sit at least 10 um inside the outline (the core
 margin).
 
@@ -23,7 +24,7 @@ in ``flow/fld_top.cfg.tcl``. The spans are the contract. The positions inside th
 between runs, so take the exact positions from the LEF abstract of the run that you integrate.
 Coordinates count from the south-west corner of the outline.
 
-.. list-table:: Signal pins of the routed top, 7c1bf83 run
+.. list-table:: Signal pins of the routed top, a33c8df run
    :header-rows: 1
 
    * - Edge
@@ -40,7 +41,7 @@ Coordinates count from the south-west corner of the outline.
      - every ``dec_`` pin (75)
      - Metal4
      - x = 3,332.96 to 3,932.96 um (600 um centred on the mean of the partitions' clock pins)
-     - x = 3,181.92 to 3,252.96 um
+     - x = 3,333.60 to 3,404.64 um
    * - west
      - ``dclk``, ``hclk``, ``scan_clk``
      - Metal3
@@ -55,15 +56,16 @@ Coordinates count from the south-west corner of the outline.
      - every ``ahb_`` pin (86)
      - Metal3
      - y = 520 to 900 um
-     - y = 584.22 to 654.78 um, and ``ahb_htrans[0]`` at 899.22 um
+     - y = 606.90 to 677.46 um, and ``ahb_htrans[0]`` at 899.22 um
 
 Each signal pin is a 0.2 x 0.72 um rectangle that reaches 0.72 um into the outline.
 ``ahb_htrans[0]`` is not read, because the slave answers SEQ as it answers NONSEQ, so you may
 leave it unconnected.
 
-The supply pins are ``VDD`` and ``VSS``, each 16 horizontal TopMetal2 straps 5.0 um wide that run
-over the core from x = 10.08 to 6,424.80 um at a pitch of 75.6 um. The ``VDD`` straps are centred
-at y = 86.94 + 75.6 k um and the ``VSS`` straps at y = 49.14 + 75.6 k um, for k = 0 to 15.
+The supply pins are ``VDD`` and ``VSS``, horizontal TopMetal2 straps 5.0 um wide that run over
+the core from x = 10.08 to 6,424.80 um at a pitch of 75.6 um. The 16 ``VDD`` straps are centred at
+y = 86.94 + 75.6 k um for k = 0 to 15, and the 17 ``VSS`` straps at y = 49.14 + 75.6 k um for
+k = 0 to 16.
 
 Clocks
 ------
@@ -115,7 +117,7 @@ clock tree must therefore bring the edge to the neighbours' port registers at th
 the block brings it to its own. A difference comes out of the budgets in `Port budgets`_. The
 Liberty views are written with the propagated tree, so their arcs include this latency.
 
-.. list-table:: Mean clock arrival at the port registers, from the clock port (sign-off figures ``clock_arrival_*``, 7c1bf83 run)
+.. list-table:: Mean clock arrival at the port registers, from the clock port (sign-off figures ``clock_arrival_*``, a33c8df run)
    :header-rows: 1
 
    * - Clock
@@ -123,29 +125,29 @@ Liberty views are written with the propagated tree, so their arcs include this l
      - Typical
      - Fast
    * - ``dclk``
-     - 3.774 ns
-     - 2.362 ns
-     - 1.579 ns
+     - 3.425 ns
+     - 2.148 ns
+     - 1.437 ns
    * - ``dclk2``
-     - 3.644 ns
-     - 2.249 ns
-     - 1.477 ns
+     - 3.608 ns
+     - 2.240 ns
+     - 1.488 ns
    * - ``dclk4``
-     - 3.639 ns
-     - 2.281 ns
-     - 1.515 ns
+     - 3.387 ns
+     - 2.122 ns
+     - 1.409 ns
    * - ``hclk``
-     - 0.834 ns
-     - 0.518 ns
-     - 0.340 ns
+     - 0.864 ns
+     - 0.536 ns
+     - 0.351 ns
    * - ``scan_clk`` (shift)
-     - 3.807 ns
-     - 2.377 ns
-     - 1.583 ns
+     - 3.623 ns
+     - 2.265 ns
+     - 1.510 ns
 
 The insertion delay from the ``dclk`` port to any flop or SRAM of the block, divided clocks
-included, is 3.058 to 4.028 ns at the slow corner and 1.275 to 1.765 ns at the fast corner
-(``make clock-check`` on the final databases of the 7c1bf83 run). The specification allows
+included, is 3.000 to 3.797 ns at the slow corner and 1.258 to 1.637 ns at the fast corner
+(``make clock-check`` on the final databases of the a33c8df run). The specification allows
 5.1 ns.
 
 Port budgets
@@ -265,7 +267,7 @@ following:
 A capture cycle (``scan_mode`` = 1 with ``scan_en`` = 0) is not one of the two modes, and the
 constraints do not time it.
 
-.. list-table:: Scan chains of the 7c1bf83 run (``make scan-shift``)
+.. list-table:: Scan chains of the a33c8df run (``make scan-shift``)
    :header-rows: 1
 
    * - Chains
@@ -276,7 +278,7 @@ constraints do not time it.
      - 1,555 flops on even chains, 1,554 on odd chains
    * - 8
      - the top's ``dclk``, ``dclk2`` and ``dclk4`` registers
-     - 741 flops
+     - 756 flops
    * - 9
      - the top's ``hclk`` registers
      - 104 flops
@@ -297,7 +299,7 @@ partition takes 2.0% and the top 1.0%. The partition's share counts from its own
 the top's from its TopMetal2 straps, so the sum counts from the top's pins. The drop in your grid
 up to those pins is outside it.
 
-.. list-table:: Static IR drop, 7c1bf83 run (sign-off ``ir`` of each level, summed by ``make floorplan-figures``)
+.. list-table:: Static IR drop, a33c8df run (sign-off ``ir`` of each level, summed by ``make floorplan-figures``)
    :header-rows: 1
 
    * - Level
@@ -308,15 +310,15 @@ up to those pins is outside it.
      - 0.097%
    * - ``fld_top``
      - 1.0%
-     - 0.093%
+     - 0.097%
    * - sum
      - 3%
-     - 0.190%
+     - 0.194%
 
-Sign-off takes every point of the 16 strap shapes of each net as an ideal supply. A strap fed only
-at its ends drops more along its 6.4 mm than these figures show, and that case was not analysed.
-The sign-off power of the 7c1bf83 run is 63.5 mW on the bench's workload, 56.7 mW of it in the four
-partitions (14.18 mW each, from the partition's own sign-off).
+Sign-off takes every point of the 16 ``VDD`` and 17 ``VSS`` strap shapes as an ideal supply. A
+strap fed only at its ends drops more along its 6.4 mm than these figures show, and that case was
+not analysed. The sign-off power of the a33c8df run is 64.0 mW on the bench's workload, 56.8 mW of
+it in the four partitions (14.19 mW each, from the partition's own sign-off).
 
 Keep-outs and blockages
 -----------------------
@@ -328,8 +330,8 @@ the abstract leaves open.
 
 No space is reserved inside the outline for the RF front end or the turbo decoder, and no
 keep-out is required of them beyond the kit's spacing rules at the shared boundary. Sign-off ran
-DRC on the block alone, so the boundary must be checked in the chip's DRC. Note what runs close to
-each long edge:
+DRC on the block alone and checked metal density at neither level, so the boundary and the density
+must be checked in the chip's DRC. Note what runs close to each long edge:
 
 * South edge, beside the decoder: the ``dclk`` trunk on Metal5 at y = 25 um from the west edge to
   the middle of the strip, its branches at y = 55 um, the ``dclk4`` sector interfaces, the
@@ -343,7 +345,7 @@ Timing exceptions
 -----------------
 
 Each exception is written next to its reason in the constraint files. The sign-off ``exceptions``
-check passed on both levels in the 7c1bf83 run (12 exceptions at the top, 196 endpoints under them,
+check passed on both levels in the a33c8df run (12 exceptions at the top, 196 endpoints under them,
 and 4 in the partition).
 
 .. list-table::
@@ -412,7 +414,7 @@ and writes ``build/reports/crossings.csv`` (one row an endpoint) and ``build/rep
 (worst slack per direction and every negative or missing figure). The method is in
 :doc:`checks`.
 
-.. list-table:: Crossing report of the 7c1bf83 run, worst slack (ns)
+.. list-table:: Crossing report of the a33c8df run, worst slack (ns)
    :header-rows: 1
 
    * - Launch
@@ -425,50 +427,51 @@ and writes ``build/reports/crossings.csv`` (one row an endpoint) and ``build/rep
    * - ``dclk``
      - ``dclk2``
      - 178
-     - -0.028
-     - 1.667
-     - 4.606
-     - 0.631
+     - 0.704
+     - 1.396
+     - 5.104
+     - 0.559
    * - ``dclk``
      - ``dclk4``
-     - 556
-     - -0.145
-     - 0.418
-     - 4.489
-     - 0.132
+     - 523
+     - 1.024
+     - 0.399
+     - 4.956
+     - 0.141
    * - ``dclk2``
      - ``dclk``
      - 5
-     - 1.462
-     - 1.363
-     - 3.028
-     - 0.417
+     - 1.933
+     - 1.141
+     - 3.199
+     - 0.384
    * - ``dclk2``
      - ``dclk4``
      - 41
-     - 8.167
-     - 0.987
-     - 13.026
-     - 0.309
+     - 8.834
+     - 0.803
+     - 13.158
+     - 0.265
    * - ``dclk4``
      - ``dclk``
      - 67
-     - 3.192
-     - 0.345
-     - 3.698
-     - 0.054
+     - 3.424
+     - 0.320
+     - 3.811
+     - 0.076
    * - ``dclk4``
      - ``dclk2``
      - 81
-     - 9.220
-     - 0.457
-     - 13.566
-     - 0.125
+     - 10.129
+     - 0.593
+     - 13.979
+     - 0.167
 
-All 928 endpoints are timed at both corners. Five setup slacks at the slow corner are negative,
-four at ``u_predictor/serving_value`` (worst -0.145 ns) and one at ``u_output/dec_data[22]``
-(-0.028 ns). ``runs/own_checks_route/crossings.txt`` is an excerpt of the report on the routed top
-of commit ``785a2ac`` before its ECO (73 negative slacks, worst -0.897 ns).
+All 895 endpoints are timed at both corners, and no slack is negative. The least setup slack is
+0.704 ns at the slow corner (``u_output/dec_data[60]``, launched in ``u_sector3``), and the least
+hold slack 0.076 ns at the fast corner (the scan input of ``u_registers/hysteresis[8]``, launched
+in ``u_predictor``). ``runs/fld_top/crossings_a33c8df.txt`` is an excerpt of this report with the
+three worst setup and hold rows of each direction.
 
 Spare cells
 -----------
@@ -550,23 +553,20 @@ The crossing report of `Crossing report`_ is handed over with these views.
 Open items
 ----------
 
-The top is not signed off. Its last sign-off (7c1bf83 run, ``signoff/pending``) gave ``SIGNOFF
-OPEN fld_top``, with every miss below on the pending list:
+Both levels are signed off in the a33c8df run. Its sign-off logs end in ``SIGNOFF PASS
+fld_sector`` (29 passed) and ``SIGNOFF PASS fld_top`` (30 passed), and ``make own-checks`` on the
+same databases ended in ``PASS: own checks`` (``runs/fld_sector/signoff_a33c8df.log``,
+``runs/fld_top/signoff_a33c8df.log``, ``runs/fld_top/own_checks_a33c8df.log``). No miss is listed
+in ``signoff/pending``.
 
-* Routing, LVS and DRC: 7 Metal2 shorts and 6 spacing markers between held clock leaf wires and
-  signal nets that the ECO rerouted (6 shorts in LVS, 6 M2.b markers in DRC). The top's GDS is not
-  clean, and you should not take it to tape-out.
-* Setup in the functional mode at the slow corner: -0.145 ns on 4 endpoints
-  (``u_registers/hysteresis[1]`` to ``u_predictor/serving_value[11]``).
-* Slew: 19 pins over the 1 ns limit at the slow corner, the worst 1.518 ns.
+Two limits remain:
 
-The project's own checks on the same databases miss:
+* The top's Liberty views have no arcs on the ``dclk2`` and ``dclk4`` ports, so you time
+  ``dec_*`` and ``mac_*`` from the netlist, SPEF and SDC (see `Hand-off views`_).
+* The top's sign-off antenna check cannot see the partitions' inputs, because the partition
+  abstract carries no gate area. ``make strict-antenna`` covers them with a copy of the kit's deck
+  that counts no diode joined only through a higher metal. On the GDS of the a33c8df run's routed
+  top (``7_eco.gds``) it found 0 markers (worst cumulative ratio 0.0, limit 220), as recorded in
+  ``runs/fld_top/antenna_strict.rst``.
 
-* Flat timing, functional mode at the slow corner: ``dclk`` -0.171 ns, ``dclk4`` -0.145 ns and
-  ``dclk2`` -0.028 ns. The scan shift mode meets timing at both corners.
-* The crossing report: the five setup slacks above.
-* Skew against 0.8 ns at the slow corner: within ``dclk`` 1.298 ns (setup) and -0.976 ns (hold),
-  within ``dclk4`` -1.077 ns (hold), and 0.812 ns at the ``dclk`` to ``dclk4`` register pairs.
-
-Insertion delay, the floorplan figures, the scan shift simulation and the four-state simulation
-pass. ``README.md`` gives the status of the whole project.
+``README.md`` gives the status of the whole project.

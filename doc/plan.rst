@@ -176,9 +176,9 @@ one of the two channels, and north-south wires use the gaps between the partitio
 .. figure:: ../runs/fld_top/layout.png
    :width: 100%
 
-   The routed top after its ECO (``7_eco`` of the ``make signoff`` run of ``103c4d7``,
-   ``scripts/layout_picture.tcl``). The west region is at the left, the partitions ``u_sector0``
-   to ``u_sector3`` follow to the east, and the south channel runs below them.
+   The routed top after its ECO (``7_eco`` of the a33c8df run, which :doc:`integration` describes,
+   drawn by ``scripts/layout_picture.tcl``). The west region is at the left, the partitions
+   ``u_sector0`` to ``u_sector3`` follow to the east, and the south channel runs below them.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -213,8 +213,7 @@ partition. ``flow/floorplan_sector.tcl`` derives it from the synthesized netlist
      - 1,458.72 + 2 x 10
      - 1,478.72 um
 
-The routed partition reaches 52.25% (``make floorplan-figures``, ``make signoff`` run of
-``7c1bf83``).
+The routed partition reaches 52.42% (``make floorplan-figures``, a33c8df run).
 
 Strip
 ~~~~~
@@ -295,8 +294,8 @@ Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails, Metal5
 also cross the SRAMs' Metal4 supply pins) and TopMetal1 straps, with the supply pins on
 TopMetal1. The top routes signals up to TopMetal1 and carries its grid on TopMetal2, joined to
 each partition's TopMetal1 pins. Of the 3% static IR-drop limit a partition takes 2.0% and the
-top 1.0%, since the drops add. The ``make signoff`` run of ``7c1bf83`` measured 0.097% in the
-partition and 0.093% in the top.
+top 1.0%, since the drops add. The a33c8df run measured 0.097% in the partition and 0.097% in the
+top.
 
 Clock tree
 ----------
@@ -339,42 +338,40 @@ fanout of 8. ``hclk`` has an ordinary tree in the west region. In shift its root
    * - total (limit 5.1 ns)
      - 3.8 ns
 
-As built, the insertion delay is 3.058 to 4.028 ns at the slow corner and 1.275 to 1.765 ns at
-the fast corner (``make clock-check`` on the final databases of the ``make signoff`` run of
-``7c1bf83``).
+As built, the insertion delay is 3.000 to 3.797 ns at the slow corner and 1.258 to 1.637 ns at
+the fast corner (``make clock-check`` on the final databases of the a33c8df run).
 
 The planned skew is 0.4 ns nominal against the 0.8 ns limit, which leaves 0.25 ns for 5% OCV on
 the unshared clock paths. Skew is measured as the difference of two registers' derated clock
 arrivals, net of common-path pessimism and without uncertainty, within each clock and at every
-crossing register pair between ``dclk`` and a divided clock. The built tree misses the limit.
+crossing register pair between ``dclk`` and a divided clock. The built tree meets the limit.
 
-.. list-table:: Skew at the slow corner, ``make clock-check``, ``make signoff`` run of ``7c1bf83`` (limit 0.8 ns)
+.. list-table:: Skew at the slow corner, ``make clock-check``, a33c8df run (limit 0.8 ns)
    :header-rows: 1
 
    * - Figure
      - Setup
      - Hold
    * - within ``dclk``
-     - 1.298 ns
-     - -0.976 ns
+     - 0.445 ns
+     - 0.382 ns
    * - within ``dclk2``
-     - 0.044 ns
-     - -0.733 ns
+     - 0.045 ns
+     - 0.046 ns
    * - within ``dclk4``
-     - 0.769 ns
-     - -1.077 ns
+     - 0.527 ns
+     - 0.526 ns
    * - ``dclk`` to ``dclk2`` pairs
-     - 0.403 ns
-     - 0.324 ns
+     - -0.065 ns
+     - 0.491 ns
    * - ``dclk`` to ``dclk4`` pairs
-     - 0.812 ns
-     - 0.487 ns
+     - 0.398 ns
+     - 0.358 ns
    * - ``dclk2`` to ``dclk`` pairs
-     - 0.305 ns
-     - 0.228 ns
+     - 0.481 ns
+     - -0.058 ns
    * - ``dclk4`` to ``dclk`` pairs
-     - -0.319 ns
-     - 0.565 ns
+     - 0.319 ns
+     - 0.304 ns
 
-The within-clock hold figures can be overstated by up to twice the common-path pessimism
-(:doc:`checks`). At the fast corner every figure is within the limit.
+At the fast corner every figure is within the limit as well.
