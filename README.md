@@ -64,6 +64,17 @@ a row names another run.
 | mutants caught | 26 of 30, 14 of 20 control | top 27 and 18, partition 29 and 18 | sign-off, both levels |
 | coverage, lines and branches | 90% | top 97.5% and 97.2%; partition 98.8% and 98.1% | sign-off |
 
+## Release 1.0
+
+Release 1.0 is commit `b143e0f`, tagged `v1.0`. It adds `runs/signoff.csv` from the a33c8df run
+to `a33c8df`, and changes no input of any stage of the flow, so the a33c8df run's databases are
+its own. `signoff run signoff/NAME.toml --release` on a checkout of `b143e0f` with those
+databases gave **SIGNOFF PASS** at `fld_sector` (30 passed) and at `fld_top` (31 passed), with the
+lock and the recorded figures compared (`runs/fld_sector/release_b143e0f.log`,
+`runs/fld_top/release_b143e0f.log`). `make handoff` built the hand-off views of both levels from
+the same databases (`doc/integration.rst`), and `make strict-antenna` found 0 markers on the top's
+GDS. CI (`.ci/run` with an empty HOME) passed on a clean clone of `c13debe` in 14.1 minutes.
+
 ## What is closed and what is open
 
 Closed:
@@ -81,7 +92,8 @@ Closed:
 - CI (`.ci/run` with an empty HOME) passed on a clean clone of `2f236fe` in 17.6 minutes.
 
 Open:
-- RELEASE_OPEN
+- A `make signoff` of the release commit from a clean checkout, in one piece, was started after
+  the release and had not ended when these records were written.
 - The top's Liberty views have no arcs on the `dclk2` and `dclk4` ports, since
   `write_timing_model` models only clocks defined at ports; those ports are timed from the
   netlist, SPEF and SDC (`doc/integration.rst`).
