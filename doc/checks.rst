@@ -124,18 +124,17 @@ so their arrivals count from that port. The ``dclk`` row counts every sink of th
 ``dclk`` itself also reaches the divided clocks' sinks through the gates. ``hclk`` is held to the
 skew limit but not to the insertion delay, which is counted from the ``dclk`` port.
 
-Skew within each clock is the worst setup and hold skew that ``report_clock_skew`` gives.
-
-At each crossing register pair between ``dclk`` and a divided clock, the script takes up to 20 paths
-to every endpoint in each direction and leaves out paths that start or end at a port. The skew of
-a pair is the difference between the launch register's and the capture register's clock
-arrivals, late against early for setup and early against late for hold, less the common-path
-pessimism. The pessimism is recovered from the path's required time, because every edge of the
-family falls on a ``dclk`` edge. The path end's own ``clk_skew`` is printed beside it but not used.
-For a path launched by a divided clock it leaves out the divided clock's source latency, and for
-hold it adds the pessimism instead of taking it off. The within-clock hold figures of
-``report_clock_skew`` appear to follow the same convention, so they can be overstated by up to
-twice the pessimism, which errs on the safe side.
+Skew is measured at register pairs, within each clock and at each crossing between ``dclk`` and a
+divided clock. For every launch and capture clock the script takes up to 20 paths to every endpoint
+in each direction, leaves out paths that start or end at a port, and counts only flops and SRAMs,
+not the clock gates. The skew of a pair is the difference between the launch register's and the
+capture register's clock arrivals, late against early for setup and early against late for hold,
+less the common-path pessimism. The pessimism is recovered from the path's required time: a pair
+within one clock is timed against that clock's own period, and a crossing against the ``dclk``
+period, since every edge of the family falls on a ``dclk`` edge. The path end's own ``clk_skew`` is
+printed beside the worst pair but not used, because it adds the pessimism to the hold skew instead
+of taking it off. ``report_clock_skew`` is not used either: it does the same and also counts the
+enable checks of the clock gates, whose clock pins stand 0.55 to 1.0 ns ahead of their registers.
 
 Floorplan figures
 -----------------

@@ -89,7 +89,7 @@ Closed:
   (`runs/fld_top/eco_closure.rst`);
 - hand-off views (`make handoff`), the crossing report and its excerpt, the strict antenna check,
   spare cells at both levels (`doc/integration.rst`);
-- CI (`.ci/run` with an empty HOME) passed on a clean clone of `2f236fe` in 17.6 minutes.
+- CI (`.ci/run` with an empty HOME) passed on a clean clone of `c13debe` in 14.1 minutes.
 
 Open:
 - A `make signoff` of the release commit from a clean checkout, in one piece, was started after
