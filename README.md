@@ -100,11 +100,10 @@ Open:
 - The partition's view gives `rst_n` one scalar setup time, so only flat timing sees the effect of
   the top's slew at that pin; the top's ECO holds it to 0.15 ns.
 - Mutant survivors of the a33c8df run, listed in its sign-off logs (both levels pass the mutant
-  bars): at the top `u_sector3.u_slotbuf.show_valid` in hold, the `dclk` test mux pin, a combiner
-  bit, and, among the control mutants, `u_sector3.u_pn.start` stuck at 0 and
-  `u_sector2.u_slotbuf.next_seen` never reset, which the directed runs added for those two
-  mutants did not catch in the sectors that this draw mutated; in the partition
-  `u_store.raw_valid` never reset, `show_last_now` and `read_pending`.
+  bars): at the top `u_sector3.u_slotbuf.show_valid` in hold, the `dclk` test mux pin and a
+  combiner bit, and two control mutants that `tb/README.rst` argues equivalent (`u_pn.start`
+  stuck at 0, `next_seen` never reset); in the partition `u_store.raw_valid` never reset,
+  `show_last_now` and `read_pending`.
 
 ## Tools
 
