@@ -66,7 +66,8 @@
       "+test=ahb",
       "+test=span",
       "+test=finger_change",
-      "+test=pilot_edges"
+      "+test=pilot_edges",
+      "+test=mac_edges"
     ]
   },
   "spec": "doc/interface.rst",

@@ -12,7 +12,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import fld_model as model
 from channel import SectorSignal, generate
 from fld_model import (ACTION_HOLD_RACE, ACTION_HRESETN, ACTION_READY_LOW, ACTION_RST_N, HALF_CHIPS,
-                       PILOT_FIRST, PILOT_LAST, PILOT_SPLIT, SLOT_CHIPS, SLOT_PAIRS, PnGenerator)
+                       MAC_BURSTS, PILOT_FIRST, PILOT_LAST, PILOT_SPLIT, SLOT_CHIPS, SLOT_PAIRS,
+                       PnGenerator)
 
 SECTOR_BASE = 0x100
 PAIR_DCLK2 = 24
@@ -63,6 +64,7 @@ class Case:
         self.timing_dependent = False
         self.bad_finger = None
         self.craft = None
+        self.check = None
         self.actions = lambda case, block: []
 
     def sector_signals(self, rng):
@@ -282,10 +284,10 @@ EDGE_CHIPS = {
 }
 
 
-def edge_samples(case):
+def set_chip_samples(case, table, ref_delays):
     samples = [0] * case.pairs
     owner = {}
-    for (sector, half), chips in EDGE_CHIPS.items():
+    for (sector, half), chips in table.items():
         generator = PnGenerator(case.signals[sector].pn_init(0))
         codes = [generator.next_chip() for _ in range(SLOT_CHIPS)]
         for offset, antenna, (re, im) in chips:
@@ -299,11 +301,15 @@ def edge_samples(case):
             r_q, q_rest = divmod(pq * re + pi * im, 2)
             if r_rest or q_rest or not (-128 <= r_i <= 127 and -128 <= r_q <= 127):
                 raise ValueError("chip %s of sector %d cannot be sent" % ((re, im), sector))
-            pair = 2 * chip + EDGE_REF_DELAY[sector]
+            pair = 2 * chip + ref_delays[sector]
             if owner.setdefault((pair, antenna), sector) != sector:
                 raise ValueError("pair %d is set for two sectors" % pair)
             samples[pair] |= ((r_i & 0xFF) | (r_q & 0xFF) << 8) << (16 * antenna)
     return samples
+
+
+def edge_samples(case):
+    return set_chip_samples(case, EDGE_CHIPS, EDGE_REF_DELAY)
 
 
 def edge_pair(sector, chip):
@@ -326,6 +332,42 @@ def actions_pilot_edges(case, block):
         actions.append((race - 1, ACTION_HOLD_RACE, EDGE_RACE_LEAD[s] << 8 | s))
         actions.append((quiet_pair(block, race + 20), sector_address(s, 0x00), 0))
     return sorted(actions, key=lambda action: action[0])
+
+
+# MAC bursts with set chips
+
+# REF_DELAY of each sector. Sectors 1 and 2 carry the set chips. Sectors 0 and 3 share a
+# parity with them and lie 100 and 97 chips later, so they read those chips as data.
+MAC_REF_DELAY = [200, 61, 0, 255]
+
+# One pilot chip per burst gives the weight, and one chip at MAC position 0, whose Walsh
+# sign is +1 for every index, gives M. Sector 2 has weight (-1, 0) on antenna 0 and M =
+# (3, 3), so D = (-3, -3) with both high halves of M at 0. Sector 1 has weight (1, 0) on both
+# antennas and M = (-1, -1) and (2, 2), so D = (1, 1) with the high halves at -1 and 0.
+MAC_CHIPS = {
+    (1, 0): [(PILOT_FIRST, 0, (32, 0)), (PILOT_FIRST, 1, (32, 0)),
+             (MAC_BURSTS[0][0], 0, (-1, -1)), (MAC_BURSTS[0][0], 1, (2, 2))],
+    (1, 1): [(PILOT_FIRST, 0, (32, 0)), (PILOT_FIRST, 1, (32, 0))],
+    (2, 0): [(PILOT_FIRST, 0, (-32, 0)), (MAC_BURSTS[0][0], 0, (3, 3))],
+    (2, 1): [(PILOT_FIRST, 0, (-32, 0))],
+}
+
+# RPC and DRCLock bits that the set chips must give
+MAC_BITS = {1: (0, 0), 2: (1, 1)}
+
+
+def mac_samples(case):
+    return set_chip_samples(case, MAC_CHIPS, MAC_REF_DELAY)
+
+
+def check_mac_bits(block):
+    problems = []
+    for sector, bits in MAC_BITS.items():
+        lines = [(rpc, drclock) for _, _, line_sector, rpc, drclock in block.log.pcb_lines
+                 if line_sector == sector]
+        if lines != [bits]:
+            problems.append("sector %d gives MAC bits %s, expected %s" % (sector, lines, [bits]))
+    return problems
 
 
 def build_cases():
@@ -418,6 +460,14 @@ def build_cases():
     case.disabled = {s: tuple(range(1, 6)) for s in range(4)}
     case.actions = actions_pilot_edges
     case.timing_dependent = True
+    cases.append(case)
+
+    case = Case("mac_edges", 3600, 1111, "Set pilot and MAC chips give MAC sums of either sign "
+                "that rest on the low halves of M.")
+    case.craft = mac_samples
+    case.check = check_mac_bits
+    case.fingers = lambda sector, num_fingers: [MAC_REF_DELAY[sector]] * num_fingers
+    case.disabled = {s: tuple(range(1, 6)) for s in range(4)}
     cases.append(case)
     return cases
 
@@ -625,6 +675,10 @@ def generate_case(case, num_fingers, out):
     problems = check_actions(case, block, actions)
     for problem in problems:
         print("  TIMING HAZARD " + problem)
+    if case.check is not None:
+        for problem in case.check(block):
+            print("  CASE CHECK " + problem)
+            problems.append(problem)
 
     counts = write_case(case, block, setup, actions, samples, os.path.join(out, case.name))
     report(case, block, counts)
@@ -681,7 +735,7 @@ def main():
         if generate_case(case, arguments.fingers, arguments.out):
             failed.append(case.name)
     if failed:
-        print("timing hazards in: " + ", ".join(failed))
+        print("failed checks in: " + ", ".join(failed))
         return 1
     print("all cases written to " + arguments.out)
     return 0
