@@ -47,3 +47,5 @@ top_route_56e974b,fld_top,finish,56e974b,0.488,0.000,,0,0,,2026-12-23
 top_signoff_ae13c2b,fld_top,signoff,ddb889f,0.254512,0.000,0.019096,0,0,198029,2026-12-23
 sector_signoff_a33c8df,fld_sector,signoff,a33c8df,0.02814,,0.013955,0,0,442064,2026-12-24
 top_signoff_a33c8df,fld_top,signoff,a33c8df,0.404462,0.000,0.018952,0,0,198062,2026-12-24
+sector_signoff_b143e0f,fld_sector,signoff,b143e0f,0.02814,,0.013955,0,0,442064,2026-12-24
+top_signoff_b143e0f,fld_top,signoff,b143e0f,0.404462,0.000,0.018952,0,0,198062,2026-12-24
