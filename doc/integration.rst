@@ -9,8 +9,11 @@ you need is built from this repository by ``make`` (see `Hand-off views`_).
 Both levels are signed off, and the limits that remain are listed in `Open items`_. Figures
 below name the run that made them. "The a33c8df run" is a ``make signoff SIGNOFF_ARGS=--record``
 run from a clone of ``ddb889f`` that was pulled to ``a33c8df`` before the top's ECO stage, the only
-stage that the commits between them change (``runs/fld_top/eco_closure.rst``). Its partition and
-top databases are the current final ones.
+stage that the commits between them change (``runs/fld_top/eco_closure.rst``). "The b143e0f run"
+is one ``make signoff`` from a clean checkout of release 1.0 (``b143e0f``), which rebuilt both
+levels with byte for byte the same netlists and the same sign-off figures and own-check reports
+(``runs/signoff_b143e0f.rst``). A figure that names the a33c8df run therefore holds for the final
+databases of either run.
 
 Outline and pins
 ----------------
@@ -553,11 +556,12 @@ The crossing report of `Crossing report`_ is handed over with these views.
 Open items
 ----------
 
-Both levels are signed off in the a33c8df run. Its sign-off logs end in ``SIGNOFF PASS
-fld_sector`` (29 passed) and ``SIGNOFF PASS fld_top`` (30 passed), and ``make own-checks`` on the
-same databases ended in ``PASS: own checks`` (``runs/fld_sector/signoff_a33c8df.log``,
-``runs/fld_top/signoff_a33c8df.log``, ``runs/fld_top/own_checks_a33c8df.log``). No miss is listed
-in ``signoff/pending``.
+Both levels are signed off in the b143e0f run, one ``make signoff`` of the release commit from a
+clean checkout. Its sign-off logs end in ``SIGNOFF PASS fld_sector`` (30 passed) and ``SIGNOFF
+PASS fld_top`` (31 passed), and its own checks ended in ``PASS: own checks``
+(``runs/fld_sector/signoff_b143e0f.log``, ``runs/fld_top/signoff_b143e0f.log``,
+``runs/fld_top/own_checks_b143e0f.log``). ``signoff run --release`` on its databases passed at
+both levels. No miss is listed in ``signoff/pending``.
 
 Two limits remain:
 

@@ -10,24 +10,21 @@ the AHB-Lite register port. Slot-rate logic runs on `dclk2` and `dclk4`, divided
 
 ![fld_top, routed](runs/fld_top/layout.png)
 
-The picture is the routed top of the a33c8df run (6,435 x 1,285 um, `make pictures` on `7_eco`):
+The picture is the routed top of the b143e0f run (6,435 x 1,285 um, `make pictures` on `7_eco`):
 the west region with the clocks, the AHB-Lite slave, the predictor and the sequencer, the four
 partitions in a row, and the 155 um south channel with the sector interfaces and the output bank.
 The partition alone is in `runs/fld_sector/layout.png`.
 
-**Status: signed off.** "The a33c8df run" is a run of `make signoff SIGNOFF_ARGS=--record` from a
-clone of `ddb889f`, pulled to `a33c8df` before the top's ECO stage (the only stage that the
-commits between them change, through `flow/eco_top.tcl`, `flow/extract_top.tcl` and the stage's
-input list), so every stage of both levels ran on the scripts of `a33c8df`. After the top's
-layout the remaining targets of `make signoff` were started by hand: the top's sign-off, then
-`make own-checks` and `make signoff-summary`. The top's sign-off was first started beside the
-partition's and failed lvs, drc and levels because the partition's report did not exist yet; run
-again after it, as `make signoff` orders them, it passed. The run gave **SIGNOFF PASS** at
-`fld_sector` (29 passed) and at `fld_top` (30 passed), with the lock compared at both levels
-(`runs/fld_sector/signoff_a33c8df.log`, `runs/fld_top/signoff_a33c8df.log`). The project's own
-checks all passed: flat timing, the crossing report, insertion delay and skew, floorplan figures,
-scan shift and the four-state simulation (`runs/fld_top/own_checks_a33c8df.log`).
-`signoff/pending` is empty. How the last three runs closed the top's ECO is in
+**Status: signed off.** "The b143e0f run" is one `make signoff` from a clean checkout of
+`b143e0f` (release 1.0, tag `v1.0`) with an empty `build/`, which ran without a break in 1 hour
+27 minutes. It gave **SIGNOFF PASS** at `fld_sector` (30 passed) and at `fld_top` (31 passed),
+with the lock and the recorded figures compared at both levels
+(`runs/fld_sector/signoff_b143e0f.log`, `runs/fld_top/signoff_b143e0f.log`), and the project's
+own checks all passed: flat timing, the crossing report, insertion delay and skew, floorplan
+figures, scan shift and the four-state simulation (`runs/fld_top/own_checks_b143e0f.log`).
+`signoff/pending` is empty. The run is recorded in `runs/signoff_b143e0f.rst`. Its figures,
+netlists and own-check reports equal those of the earlier a33c8df run, which had been assembled
+from a clone pulled to a newer commit before the top's ECO. How the top's ECO was closed is in
 `runs/fld_top/eco_closure.rst`.
 
 **RTL.** The RTL was frozen at `84cef06`. `dd16ed1` and `3e7dabe` register `PRED_CFG` on `dclk4`
@@ -37,16 +34,16 @@ in the predictor, to end the one-`dclk` crossing that missed setup by 0.145 ns
 
 ## Targets and results
 
-Figures come from the a33c8df run (`runs/signoff.csv`, the sign-off logs and the own checks) unless
-a row names another run.
+Figures come from the b143e0f run (its sign-off logs and own checks) unless a row names another
+run. `runs/signoff.csv`, recorded by the a33c8df run, holds the same values.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| partition setup, slow corner, max RC | >= 0 ns | +0.028 ns: PASS | `runs/fld_sector/signoff_a33c8df.log` |
-| partition hold, fast corner, min RC | >= 0 ns | +0.014 ns: PASS | `runs/fld_sector/signoff_a33c8df.log` |
-| top setup, every mode, slow corner | >= 0 ns | +0.404 ns: PASS | `runs/fld_top/signoff_a33c8df.log` |
-| top hold, every mode and corner | >= 0 ns | +0.019 ns: PASS | `runs/fld_top/signoff_a33c8df.log` |
-| top slew, capacitance, fanout | 1 ns and the Liberty limits | electrical 19 of 19 items: PASS | `runs/fld_top/signoff_a33c8df.log` |
+| partition setup, slow corner, max RC | >= 0 ns | +0.028 ns: PASS | `runs/fld_sector/signoff_b143e0f.log` |
+| partition hold, fast corner, min RC | >= 0 ns | +0.014 ns: PASS | `runs/fld_sector/signoff_b143e0f.log` |
+| top setup, every mode, slow corner | >= 0 ns | +0.404 ns: PASS | `runs/fld_top/signoff_b143e0f.log` |
+| top hold, every mode and corner | >= 0 ns | +0.019 ns: PASS | `runs/fld_top/signoff_b143e0f.log` |
+| top slew, capacitance, fanout | 1 ns and the Liberty limits | electrical 19 of 19 items: PASS | `runs/fld_top/signoff_b143e0f.log` |
 | router markers, antennas, opens, shorts | 0 | routing 6 of 6 items, both levels: PASS | sign-off logs |
 | DRC (kit's main rules), LVS | 0 | PASS at both levels | sign-off logs |
 | strict antenna deck, top | ratio <= 220 | 0 markers | `runs/fld_top/antenna_strict.rst` |
@@ -61,49 +58,56 @@ a row names another run.
 | power, bench workload | | 64.0 mW, of which 56.8 mW in the four partitions | sign-off figures |
 | sample interval (bench) | <= 48 dclk | 48 | sign-off bench, both levels |
 | DRC latency (bench) | <= 8 dclk4 | 7 | sign-off bench, both levels |
-| mutants caught | 26 of 30, 14 of 20 control | top 27 and 18, partition 29 and 18 | sign-off, both levels |
+| mutants caught | 26 of 30, 14 of 20 control | top 27 and 18, partition 29 and 18; with the later bench (`b98bbc8`), top 29 and 18 | sign-off, both levels; `signoff run --only` for the later bench |
 | coverage, lines and branches | 90% | top 97.5% and 97.2%; partition 98.8% and 98.1% | sign-off |
 
 ## Release 1.0
 
-Release 1.0 is commit `b143e0f`, tagged `v1.0`. It adds `runs/signoff.csv` from the a33c8df run
-to `a33c8df`, and changes no input of any stage of the flow, so the a33c8df run's databases are
-its own. `signoff run signoff/NAME.toml --release` on a checkout of `b143e0f` with those
-databases gave **SIGNOFF PASS** at `fld_sector` (30 passed) and at `fld_top` (31 passed), with the
-lock and the recorded figures compared (`runs/fld_sector/release_b143e0f.log`,
-`runs/fld_top/release_b143e0f.log`). `make handoff` built the hand-off views of both levels from
-the same databases (`doc/integration.rst`), and `make strict-antenna` found 0 markers on the top's
-GDS. CI (`.ci/run` with an empty HOME) passed on a clean clone of `c13debe` in 14.1 minutes.
+Release 1.0 is commit `b143e0f`, tagged `v1.0`. The b143e0f run is its clean `make signoff`, and
+`signoff run signoff/NAME.toml --release` on that run's databases, in the same checkout, gave
+**SIGNOFF PASS** at `fld_sector` (30 passed) and at `fld_top` (31 passed), with the lock and the
+recorded figures compared (`runs/fld_sector/release_b143e0f.log`,
+`runs/fld_top/release_b143e0f.log`). `make handoff` built the hand-off views of both levels, and
+`make strict-antenna` found 0 markers on the top's GDS, both on the a33c8df run's databases, whose
+netlists are byte for byte those of the b143e0f run (`doc/integration.rst`).
+
+Commits after the release change the bench, its cases and the documents, and no input of the
+flow. The bench gained the `mac_edges` run and register accesses in a capture cycle at the end of
+the `ahb` run. `signoff run --only` on the b143e0f run's databases passed bench, gate simulation,
+coverage and mutants at both levels with them.
 
 ## What is closed and what is open
 
 Closed:
-- specification, reference model, RTL of both levels and the self-checking bench (eleven runs,
-  bit-exact against the model), with directed runs for the surviving control mutants;
+- specification, reference model, RTL of both levels and the self-checking bench (twelve runs,
+  bit-exact against the model), with directed runs for surviving mutants;
 - bench, coverage and mutants at both levels, and `--early` at both levels, in CI;
-- both levels signed off (SIGNOFF PASS, lock compared) in the a33c8df run, with `signoff/pending`
-  empty;
+- both levels signed off (SIGNOFF PASS, lock compared) and the own checks passed in one clean
+  `make signoff` of the release commit (the b143e0f run), with `signoff/pending` empty, and
+  `--release` passed at both levels on its databases;
 - the top's routing capacity (`runs/fld_top/route_capacity.rst`) and the ECO closure: trunk and
   branch clock nets held, leaf clock nets rerouted within guides from their wires, extraction in
   a session of its own, a last slow round that only sizes, and the partitions' `rst_n` slews
   (`runs/fld_top/eco_closure.rst`);
 - hand-off views (`make handoff`), the crossing report and its excerpt, the strict antenna check,
   spare cells at both levels (`doc/integration.rst`);
-- CI (`.ci/run` with an empty HOME) passed on a clean clone of `c13debe` in 14.1 minutes.
+- CI (`.ci/run` with an empty HOME) passed on a clean clone of `b98bbc8`, the last commit that
+  changed the bench, in 13.3 minutes.
 
 Open:
-- A `make signoff` of the release commit from a clean checkout, in one piece, was started after
-  the release and had not ended when these records were written.
 - The top's Liberty views have no arcs on the `dclk2` and `dclk4` ports, since
   `write_timing_model` models only clocks defined at ports; those ports are timed from the
   netlist, SPEF and SDC (`doc/integration.rst`).
 - The partition's view gives `rst_n` one scalar setup time, so only flat timing sees the effect of
   the top's slew at that pin; the top's ECO holds it to 0.15 ns.
-- Mutant survivors of the a33c8df run, listed in its sign-off logs (both levels pass the mutant
-  bars): at the top `u_sector3.u_slotbuf.show_valid` in hold, the `dclk` test mux pin and a
-  combiner bit, and two control mutants that `tb/README.rst` argues equivalent (`u_pn.start`
-  stuck at 0, `next_seen` never reset); in the partition `u_store.raw_valid` never reset,
-  `show_last_now` and `read_pending`.
+- Mutant survivors. The b143e0f run left at the top `u_sector3.u_slotbuf.show_valid` set in a
+  hold, the `hclk` root mux's test clock pin and a combiner bit, and two control mutants that
+  `tb/README.rst` argues equivalent (`u_pn.start` stuck at 0, `next_seen` never reset), and in the
+  partition `u_store.raw_valid` never reset, `show_last_now` and `read_pending`. The later bench
+  catches the clock pin and the combiner bit. `tb/README.rst` argues that the three partition
+  mutants change no output of `fld_top` (two of them change partition ports, which only a bench at
+  the partition's ports could see), and that `show_valid` shows only in a capture cycle, where
+  the block itself stalls. These arguments were worked by hand, with no formal proof.
 
 ## Tools
 
