@@ -569,8 +569,8 @@ Two limits remain:
   ``dec_*`` and ``mac_*`` from the netlist, SPEF and SDC (see `Hand-off views`_).
 * The top's sign-off antenna check cannot see the partitions' inputs, because the partition
   abstract carries no gate area. ``make strict-antenna`` covers them with a copy of the kit's deck
-  that counts no diode joined only through a higher metal. On the GDS of the a33c8df run's routed
-  top (``7_eco.gds``) it found 0 markers (worst cumulative ratio 0.0, limit 220), as recorded in
-  ``runs/fld_top/antenna_strict.rst``.
+  that counts no diode joined only through a higher metal. On the GDS of the routed top
+  (``7_eco.gds``) it found 0 markers (worst cumulative ratio 0.0, limit 220), in the a33c8df run
+  (``runs/fld_top/antenna_strict.rst``) and in the b143e0f run (``runs/signoff_b143e0f.rst``).
 
 ``README.md`` gives the status of the whole project.

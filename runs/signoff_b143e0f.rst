@@ -87,11 +87,20 @@ Release sign-off
 ``signoff run signoff/NAME.toml --release`` on this run's databases, in the same checkout, gave
 SIGNOFF PASS at both levels (``fld_sector/release_b143e0f.log``, ``fld_top/release_b143e0f.log``).
 
+Hand-off and strict antenna
+---------------------------
+
+``make handoff`` in the same checkout wrote every view of both levels from this run's databases
+and ended in ``PASS: handoff of fld_sector fld_top``, with the same PASS and Note lines as on the
+a33c8df run's databases. ``scripts/strict_antenna.sh`` of ``e65a5cd`` (the one that fixes the
+report path) on this run's ``fld_top/7_eco.gds`` ended in::
+
+  0 markers, worst cumulative ratio 0.0, limit 220
+  PASS: strict antenna
+
 Not covered
 -----------
 
-The run does not include ``make handoff`` or ``make strict-antenna``. Both were run on the
-a33c8df run's databases, whose netlists are equal to these. The bench of ``b143e0f`` has eleven
-runs. The two runs added after the release (``mac_edges`` and the capture cycle of ``ahb``) were
-checked with ``signoff run --only`` on this run's databases (bench, gate simulation, coverage and
-mutants), not in a whole sign-off.
+The bench of ``b143e0f`` has eleven runs. The two runs added after the release (``mac_edges`` and
+the capture cycle of ``ahb``) were checked with ``signoff run --only`` on this run's databases
+(bench, gate simulation, coverage and mutants), not in a whole sign-off.

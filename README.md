@@ -67,9 +67,9 @@ Release 1.0 is commit `b143e0f`, tagged `v1.0`. The b143e0f run is its clean `ma
 `signoff run signoff/NAME.toml --release` on that run's databases, in the same checkout, gave
 **SIGNOFF PASS** at `fld_sector` (30 passed) and at `fld_top` (31 passed), with the lock and the
 recorded figures compared (`runs/fld_sector/release_b143e0f.log`,
-`runs/fld_top/release_b143e0f.log`). `make handoff` built the hand-off views of both levels, and
-`make strict-antenna` found 0 markers on the top's GDS, both on the a33c8df run's databases, whose
-netlists are byte for byte those of the b143e0f run (`doc/integration.rst`).
+`runs/fld_top/release_b143e0f.log`). On the same databases `make handoff` built the hand-off views
+of both levels (`doc/integration.rst`), and the strict antenna deck found 0 markers on the top's
+GDS (`runs/signoff_b143e0f.rst`).
 
 Commits after the release change the bench, its cases and the documents, and no input of the
 flow. The bench gained the `mac_edges` run and register accesses in a capture cycle at the end of
