@@ -55,3 +55,9 @@ load_ff = 20.0
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the top wires scan_mode to every partition, and the sector has no reset bypass or test clock that reads it"
+
+# Partition ports
+[[extra_bench]]
+top = "fld_sector_port_tb"
+files = ["tb/fld_sector_port_tb.sv"]
+plusargs = ["+seed=1"]
