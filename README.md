@@ -58,7 +58,7 @@ run. `runs/signoff.csv`, recorded by the a33c8df run, holds the same values.
 | power, bench workload | | 64.0 mW, of which 56.8 mW in the four partitions | sign-off figures |
 | sample interval (bench) | <= 48 dclk | 48 | sign-off bench, both levels |
 | DRC latency (bench) | <= 8 dclk4 | 7 | sign-off bench, both levels |
-| mutants caught | 26 of 30, 14 of 20 control | top 27 and 18, partition 29 and 18; with the later bench (`b98bbc8`), top 29 and 18 | sign-off, both levels; `signoff run --only` for the later bench |
+| mutants caught | 26 of 30, 14 of 20 control | top 27 and 18, partition 29 and 18; with the later benches, top 29 and 18 (`b98bbc8`), partition 29 and 20 (`47a5520`, with the port testbench) | sign-off, both levels; `signoff run --only` for the later benches |
 | coverage, lines and branches | 90% | top 97.5% and 97.2%; partition 98.8% and 98.1% | sign-off |
 
 ## Release 1.0
@@ -71,16 +71,21 @@ recorded figures compared (`runs/fld_sector/release_b143e0f.log`,
 of both levels (`doc/integration.rst`), and the strict antenna deck found 0 markers on the top's
 GDS (`runs/signoff_b143e0f.rst`).
 
-Commits after the release change the bench, its cases and the documents, and no input of the
-flow. The bench gained the `mac_edges` run and register accesses in a capture cycle at the end of
-the `ahb` run. `signoff run --only` on the b143e0f run's databases passed bench, gate simulation,
-coverage and mutants at both levels with them.
+Commits after the release change the benches, their cases, the partition's sign-off
+configuration (an extra bench) and the documents, and no input of the flow. The top-level bench
+gained the `mac_edges` run and register accesses in a capture cycle at the end of the `ahb` run,
+and `signoff run --only` on the b143e0f run's databases passed bench, gate simulation, coverage and
+mutants at both levels with them. The partition gained a testbench at its own ports
+(`tb/fld_sector_port_tb.sv`), which its sign-off runs as an extra bench for coverage and mutants
+(`signoff run --only design,bench,coverage,mutants` passed). An extra bench does not count at a
+release.
 
 ## What is closed and what is open
 
 Closed:
 - specification, reference model, RTL of both levels and the self-checking bench (twelve runs,
-  bit-exact against the model), with directed runs for surviving mutants;
+  bit-exact against the model), with directed runs for surviving mutants, and a testbench at the
+  partition's ports;
 - bench, coverage and mutants at both levels, and `--early` at both levels, in CI;
 - both levels signed off (SIGNOFF PASS, lock compared) and the own checks passed in one clean
   `make signoff` of the release commit (the b143e0f run), with `signoff/pending` empty, and
@@ -103,11 +108,14 @@ Open:
 - Mutant survivors. The b143e0f run left at the top `u_sector3.u_slotbuf.show_valid` set in a
   hold, the `hclk` root mux's test clock pin and a combiner bit, and two control mutants that
   `tb/README.rst` argues equivalent (`u_pn.start` stuck at 0, `next_seen` never reset), and in the
-  partition `u_store.raw_valid` never reset, `show_last_now` and `read_pending`. The later bench
-  catches the clock pin and the combiner bit. `tb/README.rst` argues that the three partition
-  mutants change no output of `fld_top` (two of them change partition ports, which only a bench at
-  the partition's ports could see), and that `show_valid` shows only in a capture cycle, where
-  the block itself stalls. These arguments were worked by hand, with no formal proof.
+  partition `u_store.raw_valid` never reset, `show_last_now` and `read_pending`. The later top
+  bench catches the clock pin and the combiner bit, and the partition's port testbench catches
+  `show_last_now` and `read_pending`. `tb/README.rst` argues that `raw_valid` changes no output and
+  that `show_valid` shows only in a capture cycle, where the block itself stalls. These arguments
+  were worked by hand, with no formal proof.
+- Bench time. The top-level bench's eleven runs took 26.4 s together in the b143e0f run. Its
+  twelve runs took 32.3 to 42.9 s in the later `--only` runs, which shared the machine with other
+  jobs, against the 40 s that the sign-off command asks for (over it, the command prints a note).
 
 ## Tools
 
