@@ -96,8 +96,8 @@ Closed:
   (`runs/fld_top/eco_closure.rst`);
 - hand-off views (`make handoff`), the crossing report and its excerpt, the strict antenna check,
   spare cells at both levels (`doc/integration.rst`);
-- CI (`.ci/run` with an empty HOME) passed on a clean clone of `b98bbc8`, the last commit that
-  changed the bench, in 13.3 minutes.
+- CI (`.ci/run` with an empty HOME) passed on a clean clone of `cd79915`, with both benches and
+  the partition's port testbench, in 13.4 minutes.
 
 Open:
 - The top's Liberty views have no arcs on the `dclk2` and `dclk4` ports, since
