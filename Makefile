@@ -288,3 +288,4 @@ include ci.mk
 -include scripts/checks.mk
 -include model/model.mk
 -include scripts/handoff.mk
+include eco/eco.mk

@@ -384,8 +384,9 @@ Register map
 
 AHB-Lite accesses are 32-bit (``hsize`` = 2) and word-aligned. Any other size, an unaligned address,
 an unmapped address or a ``dclk``-side register while the ``hclk`` synchronizer of ``rst_n`` is low
-gives the two-cycle ERROR response, after one wait state. The unmapped addresses are 0x014 to
-0x040, 0x07C, 0x090 to 0x0FC and 0x500 to 0xFFF. The slave decodes a registered address phase, so
+gives the two-cycle ERROR response, after one wait state. The unmapped addresses are 0x018 to
+0x040, 0x07C, 0x090 to 0x0FC and 0x500 to 0xFFF (in release 1.0, 0x014 to 0x040, since
+``DRC_LIMIT`` is new in release 1.1). The slave decodes a registered address phase, so
 every transfer has at least one wait state, and an access to a ``dclk``-side register has more
 while the handshake runs (about ten at the nominal clock frequencies, varying with the phase of
 ``hclk`` to ``dclk``). The order of AHB accesses is kept. An IDLE or BUSY transfer gets a zero-wait
@@ -419,6 +420,10 @@ OKAY.
      - ``SLOT_COUNT``
      - RO
      - ``[15:0]`` slots streamed, ``[31:16]`` slots skipped, both wrapping (0)
+   * - 0x014
+     - ``DRC_LIMIT``
+     - RW
+     - ``[3:0]`` ``DRC_MAX``, the DRC ceiling (14); from release 1.1
    * - 0x040 + 4i
      - ``THRESH[i]``, i = 1 to 14
      - RW
@@ -493,9 +498,17 @@ An update is a new SINR of an active sector, or the loss of a valid ``F``. Each 
 valid. After any update, among the active sectors with a valid ``F``, the candidate ``c`` is the one with
 the largest ``F`` (the lowest index on a tie). If no sector is serving, or the serving sector is
 inactive or has no valid ``F``, ``c`` becomes serving. Otherwise ``c`` replaces the serving sector
-only if ``F[c] > F[serving] + hysteresis``. Then ``DRC`` is the number of ``i`` (1 to 14) with
-``F[serving] >= THRESH[i]``, the cover is ``serving + 1``, and ``mac_valid`` pulses. With no valid
-sector the DRC is 0 and the cover 0, and ``mac_valid`` pulses only when that output changes.
+only if ``F[c] > F[serving] + hysteresis``. Then ``DRC`` is ``min(count, DRC_MAX)``, where
+``count`` is the number of ``i`` (1 to 14) with ``F[serving] >= THRESH[i]``, the cover is
+``serving + 1``, and ``mac_valid`` pulses. With no valid sector the DRC is 0 and the cover 0, and
+``mac_valid`` pulses only when that output changes.
+
+``DRC_MAX`` is the ceiling that the reverse-link MAC sets on the requested rate, for example to
+keep the handset below what its SINR allows for thermal or capability reasons. Every value from 0
+to 15 can be written and reads back as written. At 14 and 15 it never binds, since ``count`` is at
+most 14, so with its reset value the DRC is the count alone, as in release 1.0. At 0 every
+evaluation with a valid serving sector gives DRC 0 with the cover ``serving + 1``, which differs
+from the null cover.
 
 The predictor is a pipeline of three ``dclk4`` stages. When a new SINR is captured on a ``dclk4``
 edge, ``F`` is updated on the next ``dclk4`` edge, the serving sector is chosen on the edge after
@@ -505,10 +518,14 @@ the capture. Events of several sectors in one ``dclk4`` cycle are handled togeth
 The predictor copies ``PRED_CFG`` into ``dclk4`` registers of its own on every ``dclk4`` edge and
 works from the copy, to keep the ``dclk`` register out of the serving choice. A write of
 ``PRED_CFG`` therefore counts from the second ``dclk4`` edge after the ``dclk`` edge that writes it,
-for ``k`` and the hysteresis alike. ``THRESH[i]`` is read by the DRC stage directly and counts from
-the first ``dclk4`` edge after its write. A read of either register returns the new value at
-once. A write starts no evaluation, so a new setting first shows at the DRC port with the next
-update.
+for ``k`` and the hysteresis alike. ``THRESH[i]`` and ``DRC_MAX`` are read by the DRC stage
+directly and count from the first ``dclk4`` edge after their write. A read of any of these
+registers returns the new value at once. A write starts no evaluation, so a new setting first shows
+at the DRC port with the next update. In particular, lowering ``DRC_MAX`` below the DRC that the
+port holds leaves the port unchanged until the next evaluation.
+
+``DRC_LIMIT`` is a ``dclk``-side register like ``THRESH[i]``. ``rst_n`` sets it to 14, and an
+``hresetn`` pulse alone leaves it unchanged.
 
 A new ``pcb_toggle`` of an active sector copies its ``pcb_rpc`` and ``pcb_drclock`` to
 ``mac_rpc[s]`` and ``mac_drclock[s]`` and pulses ``mac_pcb_valid[s]`` for one ``dclk4`` cycle.

@@ -1,0 +1,50 @@
+# ECOs on release 1.0
+
+# Each ECO applies its patches in eco/<name>/ to a copy of the sources, synthesizes the patched
+# RTL as it stands, and changes the routed release database by its own script. Release 1.0 stays
+# in rtl/, tb/, model/ and tests/, and make rebuilds it unchanged.
+ECO ?= drc_max
+ECO_DIR := build/eco/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_OUT := $(ECO_DIR)/fld_top
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_TREES := rtl tb model tests
+ECO_TREE_FILES = $(sort $(shell find $(ECO_TREES) -type f -not -name '*.pyc' -not -path '*/__pycache__/*'))
+ECO_TOP_FILES = $(addprefix $(ECO_SRC)/,$(filter-out rtl/fld_sector.sv rtl/fld_sec_%,$(RTL_FILES)))
+
+.PHONY: eco-src eco-synth
+
+# The top's settings hold for every ECO target, so they run under LEVEL=fld_top
+eco-src:
+	$(MAKE) LEVEL=fld_top $(ECO_SRC)/applied
+
+eco-synth:
+	$(MAKE) LEVEL=fld_top $(ECO_OUT)/1_synth.v
+
+# Copy the trees and apply the patches in name order
+$(ECO_DIR)/src.inputs: FORCE
+	@mkdir -p $(ECO_DIR)
+	@sha256sum $(ECO_PATCHES) $(ECO_TREE_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of the $(ECO) copy changed"; fi
+
+$(ECO_SRC)/applied: $(ECO_DIR)/src.inputs
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_TREES) $(ECO_SRC)/
+	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(ECO_PATCHES); do \
+	  echo "Applying $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	@touch $@
+
+# Synthesize the patched top against the release's partition views
+$(ECO_OUT)/1_synth.inputs: $(ECO_SRC)/applied FORCE $(ABSTRACT)
+	@mkdir -p $(ECO_OUT)
+	$(call inputs,$(ECO_TOP_FILES) flow/synth.tcl $(CFG) $(filter %.lib,$(ABSTRACT)))
+
+$(ECO_OUT)/1_synth.v: $(ECO_OUT)/1_synth.inputs
+	@mkdir -p $(ECO_OUT)
+	env BUILD_DIR=$(ECO_OUT) SYNTH_FILES="$(ECO_TOP_FILES)" \
+	  yosys -c flow/synth.tcl > $(ECO_OUT)/1_synth.log 2>&1 || (tail -20 $(ECO_OUT)/1_synth.log; exit 1)
+	@grep -A1 'Chip area for top module' $(ECO_OUT)/synth_stat.rpt; cat $(ECO_OUT)/synth_cells.rpt
