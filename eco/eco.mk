@@ -48,3 +48,18 @@ $(ECO_OUT)/1_synth.v: $(ECO_OUT)/1_synth.inputs
 	env BUILD_DIR=$(ECO_OUT) SYNTH_FILES="$(ECO_TOP_FILES)" \
 	  yosys -c flow/synth.tcl > $(ECO_OUT)/1_synth.log 2>&1 || (tail -20 $(ECO_OUT)/1_synth.log; exit 1)
 	@grep -A1 'Chip area for top module' $(ECO_OUT)/synth_stat.rpt; cat $(ECO_OUT)/synth_cells.rpt
+
+# ECO synthesis under the release's register names
+# Yosys numbers the flops that reset to 1, and the numbers differ between the release's synthesis and the
+# ECO's, so equiv would pair the wrong registers. Each takes the name of its register in the base netlist.
+.PHONY: eco-names
+eco-names:
+	$(MAKE) LEVEL=fld_top $(ECO_OUT)/1_synth_names.v
+
+$(ECO_OUT)/1_synth_names.inputs: $(ECO_OUT)/1_synth.v build/fld_top/7_eco.v FORCE
+	$(call inputs,$(ECO_OUT)/1_synth.v build/fld_top/7_eco.v scripts/eco_register_names.py)
+
+$(ECO_OUT)/1_synth_names.v: $(ECO_OUT)/1_synth_names.inputs
+	python3 scripts/eco_register_names.py build/fld_top/7_eco.v $(ECO_OUT)/1_synth.v $@ \
+	  > $(ECO_OUT)/1_synth_names.log 2>&1 || (cat $(ECO_OUT)/1_synth_names.log; exit 1)
+	@cat $(ECO_OUT)/1_synth_names.log
