@@ -375,3 +375,109 @@ crossing register pair between ``dclk`` and a divided clock. The built tree meet
      - 0.304 ns
 
 At the fast corner every figure is within the limit as well.
+
+DRC ceiling ECO
+---------------
+
+Release 1.1 adds the ``DRC_LIMIT`` register (0x014, ``DRC_MAX`` with reset value 14) and clamps the
+predictor's DRC to ``min(count, DRC_MAX)`` (``doc/interface.rst``). The change is made on the routed
+release 1.0 top (``build/fld_top/7_eco.odb``) by ``flow/eco_drc_max.tcl``. No cell of the release
+is moved or removed, and release 1.0 itself is rebuilt unchanged by ``make``. The RTL change is
+``eco/drc_max/1_rtl.patch``.
+
+Logic
+~~~~~
+
+The change touches three places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Cells
+   * - ``u_ahb``
+     - The slave maps top words 0 to 4 through ``~((a2 | a3) & a4) & ~a5 & ~a6`` (gate
+       ``u_ahb/_316_``). Its ``a2`` input is moved to ``a3``, which gives ``~(a3 & a4)`` and maps
+       word 5. Words 32 to 35 keep their own term.
+     - none, one pin moved
+   * - ``u_registers``
+     - Word-5 decode of ``cfg_addr[7:2]``, write enable with ``top_wr``, four flops with hold
+       muxes, and a read mux in each of ``top_rdata[3:0]``, whose only load is the read-data
+       register's input. Bits 1 to 3 reset to 1, so their flops hold the inverted value and give the
+       true one on ``Q_N``.
+     - 18
+   * - ``u_predictor``
+     - The clamp is ``serving_changed & (D > DRC_MAX)``, where ``D`` is the existing input of each
+       ``mac_drc`` flop. ``D`` equals the count whenever the stage evaluates a valid serving sector,
+       is 0 for the null cover and holds ``mac_drc`` otherwise, so a lowered ``DRC_MAX`` never
+       changes the port between evaluations. A clamp replaces ``D`` with ``DRC_MAX`` in four
+       output muxes.
+     - 16
+
+The compare follows the carry of ``D + ~DRC_MAX``. The count's bits arrive last, ``D[3]`` first
+of all, so ``D[3]`` and ``D[2]`` drive the selects of a mux4 whose four inputs are precomputed from
+``serving_changed``, ``DRC_MAX`` and the carry of the low bits, and ``D[1]`` drives the select of
+the carry mux. ``D[3]`` then passes two cells to the flop and ``D[0]`` five. The equations were
+checked over every value of ``D``, ``DRC_MAX`` and ``serving_changed`` before the script was
+written, and the sign-off's ``equiv`` and ``rtl`` checks compare the result with the patched RTL.
+
+Spare cells
+~~~~~~~~~~~
+
+The change needs four flops and 30 gates, among them a four-input NOR, an AND3, a mux4 and
+AND-OR cells. The spare sites hold one ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_inv_2``,
+``sg13g2_buf_2``, ``sg13g2_mux2_2`` and ``sg13g2_sdfrbpq_1`` each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare sites
+     - Location (um)
+     - Distance from the DRC flops
+   * - ``spare_00``, ``spare_15``, ``spare_16`` (west region)
+     - x 205 to 230, y 219, 650 and 1,077
+     - 110 to 600 um
+   * - ``spare_01``, ``spare_17`` (nearest channel sites)
+     - x 632 to 657, y 144 and 1,225
+     - over 600 um
+   * - the other 26 sites
+     - channels, at about 430 um pitch
+     - over 1 mm
+
+The three west sites give three flops and 15 gates, so the change can't be made from them alone.
+Timing rules out the wider mapping too. The count reaches the ``mac_drc`` flops on a one-``dclk``
+crossing from ``THRESH`` (``dclk`` to ``dclk4``), with setup slack at the slow corner of 1.06,
+1.18, 1.40 and 1.59 ns at bits 3 to 0 (release 1.0's crossing report, from ``thresh[49]``).
+Built from two-input NAND, NOR and mux cells, the compare becomes a ripple chain in which ``D[0]``
+passes nine cells, about 1.8 ns at the slow corner before any wire, and every mux but three would
+come from a channel site at least 600 um away. The ECO therefore places new cells in the west
+region instead, leaves every spare free for later changes, and is signed off with ``placement``
+frozen in place of ``base_layers``.
+
+Placement, clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new cell is put at the mean of the cells that it connects, and only the new cells are
+legalized. Fill is taken out first and put back afterwards.
+
+The four ``DRC_MAX`` flops join ``clknet_leaf_15_clock_tap_west_10_net``, a leaf of the west
+``dclk`` tree beside the predictor with three sinks (seven afterwards, within the fanout limit of
+eight). Their reset is the ``rst_dclk_n`` branch that resets ``mac_drc[3]`` (four loads, eight
+afterwards). The crossing from ``DRC_MAX`` to ``mac_drc`` is a one-``dclk`` path like the one from
+``THRESH``, and its shortest branch (flop, output mux, ``mac_drc`` input) is the hold risk where the
+``dclk`` and ``dclk4`` edges coincide. Both are in the crossing report and in flat timing.
+
+The new flops are plain ``sg13g2_dfrbp_1`` cells and stay off the scan chains, so the chains and
+their lengths are those of release 1.0. In capture the clamp sees whatever ``DRC_MAX`` was last
+written, so its stuck-at faults can be tested only after a functional write of ``DRC_MAX``; the
+34 new cells have about 200 such faults against about 66,000 in the top's own logic.
+
+Routing
+~~~~~~~
+
+The nets whose pins changed are routed again: the new nets, the ``D`` nets of the four
+``mac_drc`` flops, ``top_rdata[3:0]``, the address, data and write nets that gained a load, the
+clock leaf and the reset branch. The trunk and branch clock nets are held as special nets, and the
+other leaf clock nets are routed within guides made from their own wires, as in the release's
+ECO (``runs/fld_top/eco_closure.rst``). TopMetal2, which holds only the power grid, is frozen.

@@ -49,6 +49,36 @@ $(ECO_OUT)/1_synth.v: $(ECO_OUT)/1_synth.inputs
 	  yosys -c flow/synth.tcl > $(ECO_OUT)/1_synth.log 2>&1 || (tail -20 $(ECO_OUT)/1_synth.log; exit 1)
 	@grep -A1 'Chip area for top module' $(ECO_OUT)/synth_stat.rpt; cat $(ECO_OUT)/synth_cells.rpt
 
+# The ECO stage on the release's final top database
+ECO_START := build/fld_top/7_eco
+ECO_STAGE := 8_$(ECO)
+ECO_FLOW := flow/eco_$(ECO).tcl
+
+.PHONY: eco-layout eco-gds
+eco-layout:
+	$(MAKE) LEVEL=fld_top $(ECO_OUT)/$(ECO_STAGE).odb
+
+eco-gds:
+	$(MAKE) LEVEL=fld_top $(ECO_OUT)/$(ECO_STAGE).gds
+
+$(ECO_OUT)/$(ECO_STAGE).inputs: FORCE
+	@mkdir -p $(ECO_OUT)
+	$(call inputs,$(ECO_START).odb $(ECO_START).spef flow/common.tcl $(ECO_FLOW) flow/eco_top.tcl flow/extract_top.tcl $(CFG) $(SDC))
+
+$(ECO_OUT)/$(ECO_STAGE).odb: $(ECO_OUT)/$(ECO_STAGE).inputs
+	env BUILD_DIR=$(ECO_OUT) CORNERS=slow ECO_START=$(ECO_START).odb ECO_STAGE=$(ECO_STAGE) \
+	  $(OPENROAD) -log $(ECO_OUT)/$(ECO_STAGE).log $(ECO_FLOW)
+
+$(ECO_OUT)/$(ECO_STAGE).def $(ECO_OUT)/$(ECO_STAGE).v $(ECO_OUT)/$(ECO_STAGE).spef: $(ECO_OUT)/$(ECO_STAGE).odb
+
+# gds.py streams <BUILD_DIR>/6_final.def, so it reads the ECO's DEF through a link of that name
+$(ECO_OUT)/$(ECO_STAGE).gds: $(ECO_OUT)/$(ECO_STAGE).odb flow/gds.py
+	@mkdir -p $(ECO_OUT)/gds
+	ln -sf $(abspath $(ECO_OUT)/$(ECO_STAGE).def) $(ECO_OUT)/gds/6_final.def
+	env BUILD_DIR=$(ECO_OUT)/gds klayout -b -zz -r flow/gds.py > $(ECO_OUT)/$(ECO_STAGE)_gds.log 2>&1 || (tail -20 $(ECO_OUT)/$(ECO_STAGE)_gds.log; exit 1)
+	mv $(ECO_OUT)/gds/6_final.gds $@
+	@tail -3 $(ECO_OUT)/$(ECO_STAGE)_gds.log
+
 # ECO synthesis under the release's register names
 # Yosys numbers the flops that reset to 1, and the numbers differ between the release's synthesis and the
 # ECO's, so equiv would pair the wrong registers. Each takes the name of its register in the base netlist.

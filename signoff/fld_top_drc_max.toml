@@ -6,10 +6,34 @@ patience = 4
 [vars]
 views = "build/fld_sector"
 
+# The ECO's synthesis is the patched RTL as it stands, with its flops under the release's names
 [files]
-synth = "build/eco/drc_max/fld_top/1_synth.v"
-odb = "build/fld_top/7_eco.odb"
-gds = "build/fld_top/7_eco.gds"
+synth = "build/eco/drc_max/fld_top/1_synth_names.v"
+odb = "build/eco/drc_max/fld_top/8_drc_max.odb"
+gds = "build/eco/drc_max/fld_top/8_drc_max.gds"
+
+# Release 1.0's top stays as routed, but for the new cells and the nets that they join
+# The 34 new cells are placed in free sites of the west region beside the predictor and the
+# registers, because the spare cells can't meet the count's one-dclk path (doc/plan.rst, DRC
+# ceiling ECO). TopMetal2 holds only the power grid, which the ECO leaves alone.
+[frozen]
+start = "build/fld_top/7_eco.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+layers = ["TopMetal2"]
+reason = "metal and new-cell ECO of release 1.0 for the DRC ceiling"
+
+# ECO targets
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 34
 
 # Design rules
 # The top holds about 11,000 cells of its own beside four partitions, whose own runs check the kit's
