@@ -29,7 +29,7 @@ HANDOFF_ENV = env LEVEL=$(HANDOFF_LEVEL) BUILD_DIR=$(handoff_out) ABSTRACT_DIR=$
 handoff_step = @$(HANDOFF_RUN) $(handoff_log)/$(1).log $(HANDOFF_TIMEOUT) $(2) > /dev/null \
   || { grep -h '^FAIL' $(handoff_log)/$(1).log; exit 1; }; grep -h '^Note:\|^PASS' $(handoff_log)/$(1).log
 
-.PHONY: handoff handoff-level handoff-fault
+.PHONY: handoff handoff-level handoff-fault views-check
 
 handoff:
 	@for level in $(HANDOFF_LEVELS); do \
@@ -54,14 +54,18 @@ handoff-level:
 	$(call handoff_step,timing_slow,$(HANDOFF_ENV) CORNERS=slow $(HANDOFF_OPENROAD) scripts/handoff_timing.tcl)
 	$(call handoff_step,timing_typ,$(HANDOFF_ENV) CORNERS=typ $(HANDOFF_OPENROAD) scripts/handoff_timing.tcl)
 	$(call handoff_step,timing_fast,$(HANDOFF_ENV) CORNERS=fast $(HANDOFF_OPENROAD) scripts/handoff_timing.tcl)
+	$(call handoff_step,arcs_slow,$(HANDOFF_ENV) HANDOFF_LIB=$(handoff_out)/$(HANDOFF_LEVEL)_slow.lib tclsh scripts/handoff_arcs.tcl)
+	$(call handoff_step,arcs_typ,$(HANDOFF_ENV) HANDOFF_LIB=$(handoff_out)/$(HANDOFF_LEVEL)_typ.lib tclsh scripts/handoff_arcs.tcl)
+	$(call handoff_step,arcs_fast,$(HANDOFF_ENV) HANDOFF_LIB=$(handoff_out)/$(HANDOFF_LEVEL)_fast.lib tclsh scripts/handoff_arcs.tcl)
 	$(call handoff_step,sdc_func,$(HANDOFF_ENV) CORNERS=slow MODE=func $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl)
 	$(call handoff_step,sdc_shift,$(HANDOFF_ENV) CORNERS=slow MODE=shift $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl)
 	$(call handoff_step,sdc_func_check,$(HANDOFF_ENV) HANDOFF_SDC=$(handoff_out)/$(HANDOFF_LEVEL)_func.sdc $(HANDOFF_STA) scripts/handoff_sdc_check.tcl)
 	$(call handoff_step,sdc_shift_check,$(HANDOFF_ENV) HANDOFF_SDC=$(handoff_out)/$(HANDOFF_LEVEL)_shift.sdc $(HANDOFF_STA) scripts/handoff_sdc_check.tcl)
 
-# Show that the hand-off fails on a missing database and on an SDC name that matches nothing
-# The second case reads the partition's written SDC, so it needs a finished hand-off of fld_sector.
-HANDOFF_FAULTS := build/faults/handoff
+# Show that the hand-off fails on a missing database, on an SDC name that matches nothing and on
+# a top view without the decoder and MAC arcs
+# The later cases read the written SDC and views, so they need a finished hand-off.
+HANDOFF_FAULTS ?= build/faults/handoff
 
 handoff-fault:
 	@mkdir -p $(HANDOFF_FAULTS)
@@ -84,4 +88,47 @@ handoff-fault:
 	@grep -q "^FAIL: handoff, fld_sector: .*unmatched.sdc gave [0-9]* warnings" $(HANDOFF_FAULTS)/unmatched.log \
 	  || { echo "FAIL: the read-back did not report the unmatched pin"; grep -h '^FAIL' $(HANDOFF_FAULTS)/unmatched.log; exit 1; }
 	@grep -h '^Warning\|^FAIL' $(HANDOFF_FAULTS)/unmatched.log
-	@echo "PASS: handoff rejected the missing database and the unmatched pin"
+	@echo "Arc check of a top view whose dec_ and mac_ pins lost their arcs"
+	@awk '/^ *pin\(/ { pin = ($$0 ~ /pin\("(dec|mac)_/) } \
+	  pin && /^ *timing\(\) *\{/ { depth = 0; dropping = 1 } \
+	  dropping { depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) dropping = 0; next } \
+	  { print }' $(HANDOFF_DIR)/fld_top/fld_top_slow.lib > $(HANDOFF_FAULTS)/no_divided_arcs.lib
+	@if $(HANDOFF_RUN) $(HANDOFF_FAULTS)/no_divided_arcs.log $(HANDOFF_TIMEOUT) env HANDOFF_LEVEL=fld_top \
+	    HANDOFF_LIB=$(HANDOFF_FAULTS)/no_divided_arcs.lib tclsh scripts/handoff_arcs.tcl > /dev/null; then \
+	  echo "FAIL: the arc check passed a view without the dec_ and mac_ arcs"; exit 1; \
+	fi
+	@grep -q "^FAIL: handoff, fld_top: .*no_divided_arcs.lib has no arc against dclk on dec_" $(HANDOFF_FAULTS)/no_divided_arcs.log \
+	  || { echo "FAIL: the arc check did not name the dec_ pins"; grep -h '^FAIL' $(HANDOFF_FAULTS)/no_divided_arcs.log; exit 1; }
+	@grep -h '^FAIL' $(HANDOFF_FAULTS)/no_divided_arcs.log
+	@echo "PASS: handoff rejected the missing database, the unmatched pin and the view without divided-clock arcs"
+
+# Compare the top's port timing from its view with flat timing of the same hand-off
+# Each corner takes a flat session and then a session of the view alone. Both read the netlists
+# and SPEF of HANDOFF_DIR, and the view session takes the flat session's mean clock arrivals.
+VIEWS_DIR ?= build/views_check
+VIEWS_CORNERS ?= slow fast
+VIEWS_COMMIT ?= $(shell git rev-parse --short HEAD)
+VIEWS_SOURCE ?= $(or $(HANDOFF_SOURCE),build/fld_top/7_eco and build/fld_sector/7_eco)
+VIEWS_RECORD ?= runs/fld_top/views_vs_flat_$(VIEWS_COMMIT).rst
+VIEWS_ENV = env REPORT_DIR=$(VIEWS_DIR) MODE=func \
+  TOP_NETLIST=$(HANDOFF_DIR)/fld_top/fld_top.v SECTOR_NETLIST=$(HANDOFF_DIR)/fld_sector/fld_sector.v \
+  TOP_SPEF_SLOW=$(HANDOFF_DIR)/fld_top/fld_top_slow.spef SECTOR_SPEF_SLOW=$(HANDOFF_DIR)/fld_sector/fld_sector_slow.spef \
+  TOP_SPEF_FAST=$(HANDOFF_DIR)/fld_top/fld_top_fast.spef SECTOR_SPEF_FAST=$(HANDOFF_DIR)/fld_sector/fld_sector_fast.spef
+
+views-check:
+	@mkdir -p $(VIEWS_DIR)
+	@status=0; pids=""; \
+	for corner in $(VIEWS_CORNERS); do \
+	  { $(HANDOFF_RUN) $(VIEWS_DIR)/flat_$$corner.log $(HANDOFF_TIMEOUT) $(VIEWS_ENV) CORNER=$$corner \
+	      $(HANDOFF_STA) scripts/port_timing_flat.tcl > /dev/null && \
+	    $(HANDOFF_RUN) $(VIEWS_DIR)/view_$$corner.log $(HANDOFF_TIMEOUT) $(VIEWS_ENV) CORNER=$$corner \
+	      VIEW_LIB=$(HANDOFF_DIR)/fld_top/fld_top_$$corner.lib $(HANDOFF_STA) scripts/port_timing_view.tcl > /dev/null; } & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^PASS:\|^FAIL:' $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/flat_$(corner).log $(VIEWS_DIR)/view_$(corner).log) 2>/dev/null; \
+	if [ $$status -ne 0 ]; then echo "FAIL: views check"; exit 1; fi
+	@env REPORT_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_RECORD=$(VIEWS_RECORD) \
+	  VIEWS_COMMIT=$(VIEWS_COMMIT) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  VIEWS_SOURCE="$(VIEWS_SOURCE)" \
+	  tclsh scripts/views_vs_flat.tcl

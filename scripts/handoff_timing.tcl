@@ -42,10 +42,40 @@ proc ::set_driving_cell {args} {
     sdc_set_driving_cell {*}[lrange $args 0 end-1] $driven
   }
 }
+
+# Drop the reference pins of the port budgets
+# write_timing_model sets every port delay aside, so the reference pins change no arc. OpenSTA
+# crashes in the next update when a port delay with a reference pin loses its clock, which the
+# divided clocks do below.
+foreach command {set_input_delay set_output_delay} {
+  rename ::$command ::sdc_$command
+  proc ::$command {args} [string map [list COMMAND $command] {
+    set index [lsearch -exact $args -reference_pin]
+    if {$index >= 0} {
+      set args [lreplace $args $index [expr {$index + 1}]]
+    }
+    uplevel 1 [list ::sdc_COMMAND {*}$args]
+  }]
+}
 puts "Reading $sdc_func"
 read_sdc $sdc_func
-rename ::set_driving_cell {}
-rename ::sdc_set_driving_cell ::set_driving_cell
+foreach command {set_driving_cell set_input_delay set_output_delay} {
+  rename ::$command {}
+  rename ::sdc_$command ::$command
+}
+
+# Clock the divided registers by dclk through their gates
+# write_timing_model writes arcs only against clocks defined at ports. The divided clocks are gated
+# dclk pulses, and each gate's GCLK has an arc from CLK alone, so with the generated clocks deleted
+# dclk reaches their registers with the same latency. Their ports then get arcs against dclk,
+# which the chip times with the multicycles of the integration notes.
+set generated [lmap clock [all_clocks] {
+  expr {[$clock is_generated] ? [get_name $clock] : [continue]}
+}]
+if {[llength $generated]} {
+  delete_generated_clock [get_clocks $generated]
+  puts "Note: $corner view of $level, generated clocks [join $generated {, }] deleted, so that their registers take their master clock"
+}
 
 # Keep the scan arcs and leave the derates to the integrator
 # scan_mode stays at 0, because at the top it switches the root clock muxes to scan_clk.
@@ -85,31 +115,4 @@ set lib $handoff/${level}_$corner.lib
 puts "Writing $lib"
 write_timing_model -library_name ${level}_$corner -cell_name $level $lib
 
-# List the signal pins that the view gives no arc
-# write_timing_model writes no arc for a port on a clock generated inside the level (dclk2 and
-# dclk4 at the top), so those ports must be timed from the netlist, SPEF and SDC.
-set arcs {}
-set file [open $lib]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-    dict set arcs $pin 0
-  } elseif {[regexp {^\s*timing\(\)} $line]} {
-    dict set arcs $pin 1
-  }
-}
-close $file
-set groups {}
-set bare 0
-dict for {pin count} $arcs {
-  if {!$count && $pin ni {VDD VSS}} {
-    dict lappend groups [regsub {\[\d+\]$} $pin {[*]}] $pin
-    incr bare
-  }
-}
-if {$bare} {
-  set names [lmap {group members} $groups {
-    expr {[llength $members] > 1 ? "$group ([llength $members])" : [lindex $members 0]}
-  }]
-  puts "Note: $corner view of $level, pins without an arc ($bare): [join $names {, }]"
-}
 puts "PASS: $corner view of $level"
