@@ -110,6 +110,8 @@ VIEWS_CORNERS ?= slow fast
 VIEWS_COMMIT ?= $(shell git rev-parse --short HEAD)
 VIEWS_SOURCE ?= $(or $(HANDOFF_SOURCE),build/fld_top/7_eco and build/fld_sector/7_eco)
 VIEWS_RECORD ?= runs/fld_top/views_vs_flat_$(VIEWS_COMMIT).rst
+# A hand-off folder with earlier views, whose untimed ports the record lists beside the new ones
+VIEWS_BEFORE_DIR ?=
 VIEWS_ENV = env REPORT_DIR=$(VIEWS_DIR) MODE=func \
   TOP_NETLIST=$(HANDOFF_DIR)/fld_top/fld_top.v SECTOR_NETLIST=$(HANDOFF_DIR)/fld_sector/fld_sector.v \
   TOP_SPEF_SLOW=$(HANDOFF_DIR)/fld_top/fld_top_slow.spef SECTOR_SPEF_SLOW=$(HANDOFF_DIR)/fld_sector/fld_sector_slow.spef \
@@ -128,7 +130,15 @@ views-check:
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -h '^PASS:\|^FAIL:' $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/flat_$(corner).log $(VIEWS_DIR)/view_$(corner).log) 2>/dev/null; \
 	if [ $$status -ne 0 ]; then echo "FAIL: views check"; exit 1; fi
+	@if [ -n "$(VIEWS_BEFORE_DIR)" ]; then \
+	  corner=$(firstword $(VIEWS_CORNERS)); mkdir -p $(VIEWS_DIR)/before; \
+	  $(VIEWS_ENV) REPORT_DIR=$(VIEWS_DIR)/before FLAT_RESULT=$(VIEWS_DIR)/flat_$$corner.txt CORNER=$$corner \
+	    VIEW_LIB=$(VIEWS_BEFORE_DIR)/fld_top/fld_top_$$corner.lib $(HANDOFF_STA) scripts/port_timing_view.tcl \
+	    > $(VIEWS_DIR)/before/view_$$corner.log 2>&1; \
+	  grep -h '^PASS:\|^FAIL:' $(VIEWS_DIR)/before/view_$$corner.log | sed 's/^/Earlier view, /'; \
+	  test -s $(VIEWS_DIR)/before/view_$$corner.txt || { echo "FAIL: views check, no result for the earlier view"; exit 1; }; \
+	fi
 	@env REPORT_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_RECORD=$(VIEWS_RECORD) \
 	  VIEWS_COMMIT=$(VIEWS_COMMIT) HANDOFF_DIR=$(HANDOFF_DIR) \
-	  VIEWS_SOURCE="$(VIEWS_SOURCE)" \
+	  VIEWS_SOURCE="$(VIEWS_SOURCE)" VIEWS_BEFORE=$(if $(VIEWS_BEFORE_DIR),$(VIEWS_DIR)/before) \
 	  tclsh scripts/views_vs_flat.tcl

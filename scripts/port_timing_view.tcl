@@ -160,6 +160,7 @@ foreach {group label patterns direction budget_clock multicycle outside_max outs
     if {[llength $untimed]} {
       puts "FAIL: view port timing, $corner: $check of $label leaves [llength $untimed] of\
         [llength $ports] ports untimed ([lrange $untimed 0 3] ...)"
+      dict set result group $group $check [dict create paths [llength $timed] untimed [llength $untimed]]
       set failed 1
       continue
     }

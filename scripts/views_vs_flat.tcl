@@ -19,6 +19,13 @@ proc read_result {path} {
   return $result
 }
 
+proc label_text {label} {
+  set words [lmap word [split $label " "] {
+    expr {[regexp {^([^,]*_[^,]*)(,?)$} $word -> name comma] ? "``$name``$comma" : $word}
+  }]
+  return [join $words { }]
+}
+
 proc cell {value} {
   return [format %.3f $value]
 }
@@ -59,10 +66,7 @@ foreach corner $corners {
     append text [expr {$column eq "Ports" ? "   * - " : "     - "}]$column\n
   }
   foreach {group label patterns direction budget_clock multicycle outside_max outside_min} $port_groups {
-    set words [lmap word [split $label " "] {
-      expr {[regexp {^([^,]*_[^,]*)(,?)$} $word -> name comma] ? "``$name``$comma" : $word}
-    }]
-    append text "   * - [join $words { }]\n"
+    append text "   * - [label_text $label]\n"
     append text "     - $direction\n     - ``$budget_clock``\n"
     append text "     - [dict get $view group $group setup paths]\n"
     foreach check {setup hold} {
@@ -75,6 +79,25 @@ foreach corner $corners {
   }
   append text "\nMean clock arrivals that the budgets count from:\
     [join [lmap {clock time} [dict get $flat arrival] {string cat "``$clock`` " [format %.3f $time] " ns"}] {, }].\n"
+}
+
+# Ports that an earlier view left untimed
+if {[info exists ::env(VIEWS_BEFORE)] && $::env(VIEWS_BEFORE) ne ""} {
+  set corner [lindex $corners 0]
+  set before [read_result $::env(VIEWS_BEFORE)/view_$corner.txt]
+  set heading "Ports timed from the $corner view"
+  append text "\n$heading\n[string repeat - [string length $heading]]\n\n"
+  append text "The earlier view is ``[dict get $before view]``, timed by the same session.\n\n"
+  append text ".. list-table::\n   :header-rows: 1\n\n   * - Ports\n     - Earlier view\n     - These views\n"
+  set view [read_result $report_dir/view_$corner.txt]
+  foreach {group label patterns direction budget_clock multicycle outside_max outside_min} $port_groups {
+    append text "   * - [label_text $label]\n"
+    foreach result [list $before $view] {
+      set setup [dict get $result group $group setup]
+      set total [expr {[dict get $setup paths] + ([dict exists $setup untimed] ? [dict get $setup untimed] : 0)}]
+      append text "     - [dict get $setup paths] of $total\n"
+    }
+  }
 }
 
 # Range of the differences
