@@ -531,12 +531,9 @@ Nothing here is committed, since each view is rebuilt.
    * - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
      - Timing views at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
        corners. Each is written in a session with its corner alone, from an SDC without a driving
-       cell on the clock port, so that no arc includes a driver of the block's own. You time the
-       chip with them, except at the top's ports that registers on ``dclk2`` or ``dclk4`` launch
-       or capture: ``write_timing_model`` models only the clocks defined at ports, so the top's
-       views have no arcs on those ports (the decoder port ``dec_*`` on ``dclk2`` and the DRC
-       and power-control port ``mac_*`` on ``dclk4``). Time those ports from ``fld_top.v``, the
-       SPEF and ``fld_top_func.sdc``, or with the budgets of `Port budgets`_.
+       cell on the clock port, so that no arc includes a driver of the block's own. At the top
+       the ``dec_`` and ``mac_`` ports carry arcs against ``dclk``, which need the multicycles of
+       `Divided-clock ports`_. You time the chip with them, with propagated clocks.
    * - ``<level>.v``
      - The final netlist without physical-only cells. You use it for simulation, equivalence and
        timing.
@@ -553,6 +550,142 @@ Nothing here is committed, since each view is rebuilt.
 
 The crossing report of `Crossing report`_ is handed over with these views.
 
+Divided-clock ports
+~~~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` writes arcs only against clocks that are defined at ports, and ``dclk2``
+and ``dclk4`` are generated inside the block. The session that writes the top's views therefore
+deletes both generated clocks, so that ``dclk`` reaches their registers through the clock gates
+with the latency that the tree gives them. Every ``dec_`` and ``mac_`` pin of the top's views
+then has arcs against ``dclk``. ``make handoff`` checks each view for them
+(``scripts/handoff_arcs.tcl``) and fails a view in which one of these pins has none.
+
+A view cannot tell the edges of a divided clock from the other ``dclk`` edges, so by itself it
+times these ports as if they changed on every ``dclk`` edge. Your SDC must give them back the
+cycle of their own clock with the multicycles below, counted in ``dclk`` cycles. The hold
+multicycle moves the hold check back to the launching edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Registers in the block
+     - Setup multicycle
+     - Hold multicycle
+   * - ``dec_data``, ``dec_valid``, ``dec_last``, ``dec_abort``, ``dec_slot``, ``dec_sector``
+     - ``dclk2``
+     - 2
+     - 1
+   * - ``dec_ready``
+     - ``dclk2``
+     - 2
+     - 1
+   * - ``mac_drc``, ``mac_drc_cover``, ``mac_valid``, ``mac_rpc``, ``mac_drclock``,
+       ``mac_pcb_valid``
+     - ``dclk4``
+     - 4
+     - 3
+   * - ``dec_phase``, ``mac_phase``
+     - ``dclk2``, ``dclk4``
+     - none
+     - none
+
+These multicycles hold only if your side of each port moves on the edges of the divided clock
+alone. A register of yours that captures a ``dec_`` output must load only on ``dclk2`` edges,
+the register that drives ``dec_ready`` must change only on them, and a register that captures a
+``mac_`` output must load only on ``dclk4`` edges. You find these edges from ``dec_phase`` and
+``mac_phase`` as described in `Phase outputs`_. A register that loads on every ``dclk`` edge gets
+no multicycle. ``dec_phase`` and ``mac_phase`` themselves are sampled on every ``dclk`` edge and
+keep their single-cycle ``dclk`` budget. For an instance ``u_fld`` the exceptions are:
+
+.. code-block:: tcl
+
+   set decoder_outputs [get_pins {u_fld/dec_data[*] u_fld/dec_valid u_fld/dec_last u_fld/dec_abort
+     u_fld/dec_slot[*] u_fld/dec_sector[*]}]
+   set mac_outputs [get_pins {u_fld/mac_drc[*] u_fld/mac_drc_cover[*] u_fld/mac_valid
+     u_fld/mac_rpc[*] u_fld/mac_drclock[*] u_fld/mac_pcb_valid[*]}]
+   set_multicycle_path -setup 2 -through $decoder_outputs
+   set_multicycle_path -hold 1 -through $decoder_outputs
+   set_multicycle_path -setup 2 -to [get_pins u_fld/dec_ready]
+   set_multicycle_path -hold 1 -to [get_pins u_fld/dec_ready]
+   set_multicycle_path -setup 4 -through $mac_outputs
+   set_multicycle_path -hold 3 -through $mac_outputs
+
+Time the views with propagated clocks. With an ideal clock OpenSTA leaves the block's own clock
+latency out of the view's arcs, and every port slack is then wrong by about that latency. Sign-off gives these ports the setup uncertainty of their own clock (0.509 ns for
+``dclk2`` and 1.018 ns for ``dclk4``), while ``dclk`` carries 0.255 ns. To keep that margin, add
+the difference (0.254 ns and 0.763 ns) to the max outside time of the ``dec_`` and ``mac_`` ports.
+
+Views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-check`` times the top's ports at the slow and fast corners twice. The flat session
+links the hand-off netlists of both levels with their SPEF and the functional constraints. The
+view session links ``fld_top_<corner>.lib`` alone in a wrapper, with ``dclk`` and ``hclk`` at its
+ports, the multicycles above, the drivers, loads, derates and uncertainties of the functional
+constraints, and the budgets of `Port budgets`_ counted from the mean clock arrivals that the
+flat session measures. The record of the run is
+``runs/fld_top/views_vs_flat_dfc26d2.rst``. That run, at ``dfc26d2`` on the release 1.0 databases,
+gave these differences between the view's worst slack and the flat one (view less flat):
+
+.. list-table:: View less flat, worst slack of each group (ns), views-check run of dfc26d2
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``dec_`` outputs (``dclk2``)
+     - -0.257
+     - -0.126
+     - -0.108
+     - -0.050
+   * - ``dec_ready`` (``dclk2``)
+     - +0.214
+     - +0.112
+     - +0.084
+     - +0.043
+   * - ``mac_`` outputs (``dclk4``)
+     - -0.238
+     - -0.118
+     - -0.102
+     - -0.046
+   * - ``dec_phase``, ``mac_phase`` (``dclk``)
+     - -0.229
+     - -0.115
+     - -0.098
+     - -0.047
+   * - ``smp_`` inputs (``dclk``)
+     - +0.467
+     - +0.397
+     - +0.191
+     - +0.163
+   * - ``ahb_`` inputs (``hclk``)
+     - +0.188
+     - +0.166
+     - +0.077
+     - +0.066
+   * - ``ahb_`` outputs (``hclk``)
+     - -0.112
+     - +0.009
+     - -0.048
+     - +0.006
+
+Every flat and view slack of the run is positive, and the new ``dec_`` and ``mac_`` rows differ
+from flat timing by as much as the ``smp_`` and ``ahb_`` rows, whose arcs are the same as in the
+release views. The differences come from the derates, not from the arcs. On outputs the view
+reads less slack, because your late derate scales the whole clock-to-output arc, the block's
+clock latency included, while the flat run counts each budget from a register on the same tree
+and takes back the common path. On inputs the view reads more slack, because its setup and hold
+arcs are timing checks, which the derates do not scale, so the view carries no OCV on the input
+paths and on the block's clock path to their registers.
+
+Note that this makes the views optimistic on inputs. The sample port shows it most: its hold
+slack is 0.084 ns flat and 0.481 ns from the view at the slow corner, and 0.031 ns against
+0.194 ns at the fast corner. Where an input's slack from the views is less than its difference in
+the table, time that port flat.
+
 Open items
 ----------
 
@@ -565,8 +698,9 @@ both levels. No miss is listed in ``signoff/pending``.
 
 Two limits remain:
 
-* The top's Liberty views have no arcs on the ``dclk2`` and ``dclk4`` ports, so you time
-  ``dec_*`` and ``mac_*`` from the netlist, SPEF and SDC (see `Hand-off views`_).
+* The top's Liberty views read up to 0.467 ns more setup slack and 0.397 ns more hold slack than
+  flat timing on the inputs, because their check arcs take no derate (see
+  `Views against flat timing`_).
 * The top's sign-off antenna check cannot see the partitions' inputs, because the partition
   abstract carries no gate area. ``make strict-antenna`` covers them with a copy of the kit's deck
   that counts no diode joined only through a higher metal. On the GDS of the routed top

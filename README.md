@@ -100,9 +100,10 @@ Closed:
   the partition's port testbench, in 13.4 minutes.
 
 Open:
-- The top's Liberty views have no arcs on the `dclk2` and `dclk4` ports, since
-  `write_timing_model` models only clocks defined at ports; those ports are timed from the
-  netlist, SPEF and SDC (`doc/integration.rst`).
+- The top's Liberty views carry arcs against `dclk` on the `dclk2` and `dclk4` ports, which the
+  chip times with multicycles, but their check arcs take no derate, so they read up to 0.47 ns
+  more slack than flat timing on inputs (`runs/fld_top/views_vs_flat_dfc26d2.rst`,
+  `doc/integration.rst`).
 - The partition's view gives `rst_n` one scalar setup time, so only flat timing sees the effect of
   the top's slew at that pin; the top's ECO holds it to 0.15 ns.
 - Mutant survivors. The b143e0f run left at the top `u_sector3.u_slotbuf.show_valid` set in a
@@ -132,6 +133,7 @@ IHP SG13G2 PDK under `$PDK_ROOT`. `rumur` (Debian package) runs the Murphi model
 | `make LEVEL=fld_top place` | the top through placement, on the partition's views |
 | `make signoff` | both levels from RTL to GDS, `signoff run` on the partition beside the top's layout, then on the top, then `make own-checks`; verdicts in `build/signoff/<level>.log` |
 | `make handoff` | hand-off views of both levels under `build/handoff/` (`doc/integration.rst`) |
+| `make views-check` | the top's port slack from its Liberty views against flat timing, as a record under `runs/fld_top/` |
 | `make strict-antenna` | the kit's antenna deck without diodes joined only by a higher metal, on the top's GDS (about 20 minutes) |
 | `make clock-branches` | clock arrivals of the top by branch, with the pairs that bind the skew |
 | `make pictures` | the layout pictures under `runs/` from the final databases |
