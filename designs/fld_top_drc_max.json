@@ -72,18 +72,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=handover",
-      "+test=backpressure",
-      "+test=backpressure_even",
-      "+test=hold",
-      "+test=rst_dclk",
-      "+test=rst_hclk",
-      "+test=ahb",
-      "+test=span",
-      "+test=finger_change",
-      "+test=pilot_edges",
-      "+test=mac_edges"
+      "+test=workload +cases=build/eco/drc_max/src/tests/cases",
+      "+test=handover +cases=build/eco/drc_max/src/tests/cases",
+      "+test=backpressure +cases=build/eco/drc_max/src/tests/cases",
+      "+test=backpressure_even +cases=build/eco/drc_max/src/tests/cases",
+      "+test=hold +cases=build/eco/drc_max/src/tests/cases",
+      "+test=rst_dclk +cases=build/eco/drc_max/src/tests/cases",
+      "+test=rst_hclk +cases=build/eco/drc_max/src/tests/cases",
+      "+test=ahb +cases=build/eco/drc_max/src/tests/cases",
+      "+test=span +cases=build/eco/drc_max/src/tests/cases",
+      "+test=finger_change +cases=build/eco/drc_max/src/tests/cases",
+      "+test=pilot_edges +cases=build/eco/drc_max/src/tests/cases",
+      "+test=mac_edges +cases=build/eco/drc_max/src/tests/cases"
     ]
   },
   "spec": "doc/interface.rst",
