@@ -79,7 +79,6 @@
       "+test=hold",
       "+test=rst_dclk",
       "+test=rst_hclk",
-      "+test=ahb",
       "+test=span",
       "+test=finger_change",
       "+test=pilot_edges",

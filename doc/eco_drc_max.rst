@@ -67,7 +67,8 @@ Release runs on the patched RTL
 -------------------------------
 
 ``designs/fld_top_drc_max_release.json`` binds the patched RTL to release 1.0's bench, vectors
-and twelve runs. Eleven of them pass. The ``ahb`` run fails, and must, because release 1.0
+and eleven of its twelve runs, which pass on the RTL and, in ``make signoff``, on the ECO's
+netlists. The ``ahb`` run is left out. It fails, and must, because release 1.0
 expects ERROR at 0x014 in its bus checks and in one of its actions, a write of 5 at about pair
 1,700. Release 1.1 answers OKAY and takes the 5 as ``DRC_MAX``, which caps every later DRC::
 

@@ -628,10 +628,11 @@ means a ``dclk`` edge unless a clock is named.
        SINR captured on ``dclk4`` edge T, the update of ``F`` uses the new ``k`` if the write is on
        an edge before T, and the serving choice uses the new hysteresis if the write is on an edge
        before the first ``dclk4`` edge after T.
-   * - ``THRESH[i]``, ``OUT_CTRL``
+   * - ``THRESH[i]``, ``DRC_LIMIT``, ``OUT_CTRL``
      - an AHB write and a ``dclk4`` evaluation
      - The new value counts for every ``dclk4`` edge after the edge that writes it. The DRC stage
-       uses a threshold written on any edge before its own ``dclk4`` edge.
+       uses a threshold or a ``DRC_MAX`` written on any edge before its own ``dclk4`` edge.
+       ``DRC_LIMIT`` is from release 1.1.
    * - ``OUT_CTRL.enable``
      - a write of 0 while a slot is streamed
      - The slot ends normally. The sequencer reads ``enable`` only when it decides on the next

@@ -411,22 +411,27 @@ The change touches three places.
      - The clamp is ``serving_changed & (D > DRC_MAX)``, where ``D`` is the existing input of each
        ``mac_drc`` flop. ``D`` equals the count whenever the stage evaluates a valid serving sector,
        is 0 for the null cover and holds ``mac_drc`` otherwise, so a lowered ``DRC_MAX`` never
-       changes the port between evaluations. A clamp replaces ``D`` with ``DRC_MAX`` in four
-       output muxes.
-     - 16
+       changes the port between evaluations. The clamp takes over the ``mac_drc`` flops' scan
+       mux: ``SCE`` is ``scan_en | clamp``, and ``SCD`` is the chain in shift and ``DRC_MAX``
+       otherwise.
+     - 21
 
-The compare follows the carry of ``D + ~DRC_MAX``. The count's bits arrive last, ``D[3]`` first
-of all, so ``D[3]`` and ``D[2]`` drive the selects of a mux4 whose four inputs are precomputed from
-``serving_changed``, ``DRC_MAX`` and the carry of the low bits, and ``D[1]`` drives the select of
-the carry mux. ``D[3]`` then passes two cells to the flop and ``D[0]`` five. The equations were
-checked over every value of ``D``, ``DRC_MAX`` and ``serving_changed`` before the script was
-written, and the sign-off's ``equiv`` and ``rtl`` checks compare the result with the patched RTL.
+The count's bits arrive last, ``D[3]`` latest, with 1.06, 1.18, 1.40 and 1.59 ns of setup slack
+at bits 3 to 0 in release 1.0. ``D`` therefore keeps its direct path into each flop, and only the
+clamp is added. ``D[3]`` and ``D[2]`` select one of four terms in a mux4. Each term is
+``A + B & (D[1:0] > DRC_MAX[1:0])``, with ``A`` and ``B`` made from ``serving_changed`` and
+``DRC_MAX[3:2]`` alone, and the low compare is two levels of NAND gates. ``D[3]`` and ``D[2]`` then
+pass two cells to the flop's ``SCE`` pin, and ``D[1]`` and ``D[0]`` five. A first version with four
+output muxes after the clamp missed setup by 0.32 ns, through the carry of ``D[1]`` and a mux4
+driving four selects. The equations were checked over every value of ``D``, ``DRC_MAX``,
+``serving_changed`` and ``scan_en`` before the script was written, and the sign-off's ``equiv`` and
+``rtl`` checks compare the result with the patched RTL in the functional mode.
 
 Spare cells
 ~~~~~~~~~~~
 
-The change needs four flops and 30 gates, among them a four-input NOR, an AND3, a mux4 and
-AND-OR cells. The spare sites hold one ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_inv_2``,
+The change needs four flops and 35 gates, among them a four-input NOR, an AND3, NAND3 gates, a mux4
+and AND-OR cells. The spare sites hold one ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_inv_2``,
 ``sg13g2_buf_2``, ``sg13g2_mux2_2`` and ``sg13g2_sdfrbpq_1`` each.
 
 .. list-table::
@@ -445,7 +450,8 @@ AND-OR cells. The spare sites hold one ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``
      - channels, at about 430 um pitch
      - over 1 mm
 
-The three west sites give three flops and 15 gates, so the change can't be made from them alone.
+The three west sites give three flops and 15 gates of five kinds, so the change can't be made from
+them alone.
 Timing rules out the wider mapping too. The count reaches the ``mac_drc`` flops on a one-``dclk``
 crossing from ``THRESH`` (``dclk`` to ``dclk4``), with setup slack at the slow corner of 1.06,
 1.18, 1.40 and 1.59 ns at bits 3 to 0 (release 1.0's crossing report, from ``thresh[49]``).
@@ -465,19 +471,21 @@ The four ``DRC_MAX`` flops join ``clknet_leaf_15_clock_tap_west_10_net``, a leaf
 ``dclk`` tree beside the predictor with three sinks (seven afterwards, within the fanout limit of
 eight). Their reset is the ``rst_dclk_n`` branch that resets ``mac_drc[3]`` (four loads, eight
 afterwards). The crossing from ``DRC_MAX`` to ``mac_drc`` is a one-``dclk`` path like the one from
-``THRESH``, and its shortest branch (flop, output mux, ``mac_drc`` input) is the hold risk where the
-``dclk`` and ``dclk4`` edges coincide. Both are in the crossing report and in flat timing.
+``THRESH``, and its shortest branch (flop, ``SCD`` mux, ``mac_drc`` scan input) is the hold risk
+where the ``dclk`` and ``dclk4`` edges coincide. Both are in the crossing report and in flat timing.
 
 The new flops are plain ``sg13g2_dfrbp_1`` cells and stay off the scan chains, so the chains and
-their lengths are those of release 1.0. In capture the clamp sees whatever ``DRC_MAX`` was last
-written, so its stuck-at faults can be tested only after a functional write of ``DRC_MAX``; the
-34 new cells have about 200 such faults against about 66,000 in the top's own logic.
+their lengths are those of release 1.0. In shift, ``scan_en`` forces ``SCE`` high and selects the
+chain on ``SCD``, so the ``mac_drc`` flops shift as before. In capture the clamp sees whatever
+``DRC_MAX`` was last written, so the faults in the ``DRC_MAX`` logic can be tested only after a
+functional write of ``DRC_MAX``. The 39 new cells have about 250 stuck-at faults, against about
+66,000 in the top's own logic.
 
 Routing
 ~~~~~~~
 
-The nets whose pins changed are routed again: the new nets, the ``D`` nets of the four
-``mac_drc`` flops, ``top_rdata[3:0]``, the address, data and write nets that gained a load, the
+The nets whose pins changed are routed again: the new nets, the ``D``, ``SCD`` and scan-enable
+nets of the four ``mac_drc`` flops, ``top_rdata[3:0]``, the address, data and write nets that gained a load, the
 clock leaf and the reset branch. The trunk and branch clock nets are held as special nets, and the
 other leaf clock nets are routed within guides made from their own wires, as in the release's
 ECO (``runs/fld_top/eco_closure.rst``). TopMetal2, which holds only the power grid, is frozen.

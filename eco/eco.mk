@@ -93,3 +93,25 @@ $(ECO_OUT)/1_synth_names.v: $(ECO_OUT)/1_synth_names.inputs
 	python3 scripts/eco_register_names.py build/fld_top/7_eco.v $(ECO_OUT)/1_synth.v $@ \
 	  > $(ECO_OUT)/1_synth_names.log 2>&1 || (cat $(ECO_OUT)/1_synth_names.log; exit 1)
 	@cat $(ECO_OUT)/1_synth_names.log
+
+# Everything that the ECO's sign-off reads
+.PHONY: eco-build signoff-eco
+eco-build:
+	$(MAKE) LEVEL=fld_top $(ECO_SRC)/applied
+	$(MAKE) LEVEL=fld_top $(ECO_OUT)/1_synth_names.v $(ECO_OUT)/$(ECO_STAGE).gds
+
+# The partition's own run under build/signoff stands for the levels check
+signoff-eco:
+	@mkdir -p $(SIGNOFF_DIR)
+	-signoff run signoff/fld_top_$(ECO).toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/fld_top_$(ECO) > $(SIGNOFF_DIR)/fld_top_$(ECO).log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/fld_top_$(ECO).status
+	@tail -1 $(SIGNOFF_DIR)/fld_top_$(ECO).log
+
+# Release 1.0's bench on the ECO's RTL and netlists, without its ahb run, which expects ERROR at 0x014
+.PHONY: eco-release-bench
+eco-release-bench:
+	@mkdir -p $(SIGNOFF_DIR)
+	-signoff run signoff/fld_top_$(ECO).toml -D bench=$(ECO)_release --only design,bench,gatesim -j $(SIGNOFF_TOP_JOBS) \
+	  --out $(SIGNOFF_DIR)/fld_top_$(ECO)_release > $(SIGNOFF_DIR)/fld_top_$(ECO)_release.log 2>&1
+	@tail -1 $(SIGNOFF_DIR)/fld_top_$(ECO)_release.log
+	@grep -q '^SIGNOFF PARTIAL' $(SIGNOFF_DIR)/fld_top_$(ECO)_release.log && ! grep -q '^FAIL' $(SIGNOFF_DIR)/fld_top_$(ECO)_release.log

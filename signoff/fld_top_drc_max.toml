@@ -1,10 +1,12 @@
 include = "signoff/fld_top.limits.toml"
-design = "designs/fld_top_drc_max.json"
+design = "designs/fld_top_$bench.json"
 patience = 4
 
 # Partition views: the routed partition's, or a placed one's for the early check in CI
 [vars]
 views = "build/fld_sector"
+# -D bench=drc_max_release runs release 1.0's bench on the ECO (doc/eco_drc_max.rst)
+bench = "drc_max"
 
 # The ECO's synthesis is the patched RTL as it stands, with its flops under the release's names
 [files]
@@ -13,7 +15,7 @@ odb = "build/eco/drc_max/fld_top/8_drc_max.odb"
 gds = "build/eco/drc_max/fld_top/8_drc_max.gds"
 
 # Release 1.0's top stays as routed, but for the new cells and the nets that they join
-# The 34 new cells are placed in free sites of the west region beside the predictor and the
+# The 41 new cells are placed in free sites of the west region beside the predictor and the
 # registers, because the spare cells can't meet the count's one-dclk path (doc/plan.rst, DRC
 # ceiling ECO). TopMetal2 holds only the power grid, which the ECO leaves alone.
 [frozen]
@@ -33,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 34
+max = 41
 
 # Design rules
 # The top holds about 11,000 cells of its own beside four partitions, whose own runs check the kit's
