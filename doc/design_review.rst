@@ -243,3 +243,62 @@ The fixes below are still to be made.
      - Set ``global_setup_margin`` to 0.2 ns with that reason, or correct the comment and leave the
        gap to the ECO.
      - ``5_1_global_slack.rpt`` against the top's sign-off slack in the release run
+
+DRC ceiling ECO
+---------------
+
+The change for release 1.1 (``DRC_LIMIT`` and the ceiling, :doc:`interface`) and its ECO plan
+(:doc:`plan`, DRC ceiling ECO) were reviewed against the requirements and the plan while the ECO
+script was being brought up. The review timed the script's first two mappings in sessions of its
+own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The clamp missed setup at ``mac_drc[3:0]`` at the slow corner in both mappings: -0.32 ns
+       in the first (-0.49 ns with its parasitics read in full) and -0.22 ns in the second, where
+       ``D[0]`` passed five cells. The plan's path count followed ``D[3]`` alone.
+     - serious
+     - ``D`` keeps its direct path and the clamp drives the flops' ``SCE``, with ``D[3:2]`` on two
+       mux4s of precomputed terms and one AND-OR cell after the low compare, the late bits buffered
+       beside their drivers and the clamp placed between them and the flops. The plan counts the
+       cells of every bit.
+     - the ECO's slow and fast path reports, sign-off ``slack`` and ``crossings``, the crossing
+       report on the ECO database
+   * - E2
+     - Fourteen new nets had the names of their driving instances, and OpenSTA dropped their SPEF
+       nodes as pins (705 STA-1652 warnings), so the first mapping's slack was optimistic and the
+       nets read as unannotated.
+     - serious
+     - Instance names differ from net names, and the script stops on a clash.
+     - sign-off ``parasitics``, the ECO log
+   * - E3
+     - The ``DRC_MAX`` flops are off the chains, so in capture their unknown value reached every
+       ``mac_drc`` input through the clamp, and the count's cone (about 540 cells) could not be
+       observed. The plan gave only the new cells' faults.
+     - serious
+     - ``scan_mode`` holds the clamp off, so capture takes ``D`` as in release 1.0. The plan says
+       what test loses and gives no fault figure, since no ATPG is run.
+     - ``make own-checks-eco`` (scan shift through every chain of the ECO database), ``equiv``
+       with ``scan_mode`` held at 0
+   * - E4
+     - The plan's cell counts, spare distances and the claim that words 32 to 35 keep a term of
+       their own did not match the script. Word 37 passes the moved gate's term and is rejected
+       only by the ``a4 & (a7 | a2 & a3 & a5)`` gate, and the bench probed neither 0x01C nor 0x094.
+     - minor
+     - Counts and distances from the final script, the decode text corrected. The bench's probes
+       of unmapped addresses are left as they are.
+     - ``cells_added`` goal, the ``ahb`` run
+   * - E5
+     - The specification did not say from which edge a ``DRC_LIMIT`` write counts relative to other
+       requests, so the bench had to choose a reading.
+     - minor
+     - ``DRC_LIMIT`` joins ``THRESH[i]`` in the table of requests that meet.
+     - the ``rst_dclk`` run's timed ``DRC_LIMIT`` writes

@@ -399,7 +399,8 @@ The change touches three places.
    * - ``u_ahb``
      - The slave maps top words 0 to 4 through ``~((a2 | a3) & a4) & ~a5 & ~a6`` (gate
        ``u_ahb/_316_``). Its ``a2`` input is moved to ``a3``, which gives ``~(a3 & a4)`` and maps
-       word 5. Words 32 to 35 keep their own term.
+       word 5. Words 6 and 7 stay unmapped, and so do words 36 to 39, which the gate for
+       ``a4 & (a7 | a2 & a3 & a5)`` rejects as before.
      - none, one pin moved
    * - ``u_registers``
      - Word-5 decode of ``cfg_addr[7:2]``, write enable with ``top_wr``, four flops with hold
@@ -414,24 +415,31 @@ The change touches three places.
        changes the port between evaluations. The clamp takes over the ``mac_drc`` flops' scan
        mux: ``SCE`` is ``scan_en | clamp``, and ``SCD`` is the chain in shift and ``DRC_MAX``
        otherwise.
-     - 21
+     - 25
 
 The count's bits arrive last, ``D[3]`` latest, with 1.06, 1.18, 1.40 and 1.59 ns of setup slack
 at bits 3 to 0 in release 1.0. ``D`` therefore keeps its direct path into each flop, and only the
-clamp is added. ``D[3]`` and ``D[2]`` select one of four terms in a mux4. Each term is
-``A + B & (D[1:0] > DRC_MAX[1:0])``, with ``A`` and ``B`` made from ``serving_changed`` and
-``DRC_MAX[3:2]`` alone, and the low compare is two levels of NAND gates. ``D[3]`` and ``D[2]`` then
-pass two cells to the flop's ``SCE`` pin, and ``D[1]`` and ``D[0]`` five. A first version with four
-output muxes after the clamp missed setup by 0.32 ns, through the carry of ``D[1]`` and a mux4
-driving four selects. The equations were checked over every value of ``D``, ``DRC_MAX``,
+clamp is added. The clamp selects one of four terms by ``D[3:2]``. Each term is
+``A + B & (D[1:0] > DRC_MAX[1:0])``, where ``A`` and ``B`` come from ``serving_changed``,
+``scan_en`` and ``DRC_MAX[3:2]`` alone, so it is split into a mux4 of the ``A`` values and a mux4
+of the ``B`` values, joined by one AND-OR cell with the low compare (two levels of NAND gates).
+``D[3]`` and ``D[2]`` pass a buffer beside their drivers, a mux4 and the AND-OR cell to ``SCE``,
+and ``D[1]`` and ``D[0]`` three NAND levels and the AND-OR cell.
+
+Three earlier mappings missed setup at the slow corner. Four output muxes after a rippled compare
+missed by 0.32 ns through the carry of ``D[1]``. With the low bits on the selects of two mux4s,
+``D[0]`` passed five cells and missed by 0.22 ns. With the clamp on ``SCE`` but the mux4s placed by
+their connections alone, the wire to them loaded the driver of ``D[2]`` with 36 fF and missed by
+0.13 ns, which the buffers and the placement of the clamp between the drivers and the DRC flops
+remove. The equations were checked over every value of ``D``, ``DRC_MAX``,
 ``serving_changed`` and ``scan_en`` before the script was written, and the sign-off's ``equiv`` and
 ``rtl`` checks compare the result with the patched RTL in the functional mode.
 
 Spare cells
 ~~~~~~~~~~~
 
-The change needs four flops and 35 gates, among them a four-input NOR, an AND3, NAND3 gates, a mux4
-and AND-OR cells. The spare sites hold one ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_inv_2``,
+The change needs four flops and 39 gates, among them a four-input NOR, an AND3, NAND3 gates, two
+mux4s and an AND-OR cell. The spare sites hold one ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_inv_2``,
 ``sg13g2_buf_2``, ``sg13g2_mux2_2`` and ``sg13g2_sdfrbpq_1`` each.
 
 .. list-table::
@@ -442,10 +450,10 @@ and AND-OR cells. The spare sites hold one ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
      - Distance from the DRC flops
    * - ``spare_00``, ``spare_15``, ``spare_16`` (west region)
      - x 205 to 230, y 219, 650 and 1,077
-     - 110 to 600 um
+     - 270 to 700 um (Manhattan)
    * - ``spare_01``, ``spare_17`` (nearest channel sites)
      - x 632 to 657, y 144 and 1,225
-     - over 600 um
+     - over 880 um
    * - the other 26 sites
      - channels, at about 430 um pitch
      - over 1 mm
@@ -457,7 +465,7 @@ crossing from ``THRESH`` (``dclk`` to ``dclk4``), with setup slack at the slow c
 1.18, 1.40 and 1.59 ns at bits 3 to 0 (release 1.0's crossing report, from ``thresh[49]``).
 Built from two-input NAND, NOR and mux cells, the compare becomes a ripple chain in which ``D[0]``
 passes nine cells, about 1.8 ns at the slow corner before any wire, and every mux but three would
-come from a channel site at least 600 um away. The ECO therefore places new cells in the west
+come from a channel site at least 880 um away. The ECO therefore places new cells in the west
 region instead, leaves every spare free for later changes, and is signed off with ``placement``
 frozen in place of ``base_layers``.
 
@@ -476,10 +484,12 @@ where the ``dclk`` and ``dclk4`` edges coincide. Both are in the crossing report
 
 The new flops are plain ``sg13g2_dfrbp_1`` cells and stay off the scan chains, so the chains and
 their lengths are those of release 1.0. In shift, ``scan_en`` forces ``SCE`` high and selects the
-chain on ``SCD``, so the ``mac_drc`` flops shift as before. In capture the clamp sees whatever
-``DRC_MAX`` was last written, so the faults in the ``DRC_MAX`` logic can be tested only after a
-functional write of ``DRC_MAX``. The 39 new cells have about 250 stuck-at faults, against about
-66,000 in the top's own logic.
+chain on ``SCD``, so the ``mac_drc`` flops shift as before. In capture, ``scan_mode`` holds the
+clamp off, so the ``mac_drc`` flops take ``D`` and the count's cone (about 540 cells) stays
+observable as in release 1.0, although the ``DRC_MAX`` flops hold unknown values. What test loses
+is the ``DRC_MAX`` logic itself: the flops, their hold muxes, the read muxes' ``DRC_MAX`` inputs
+and the clamp, which can only be tested functionally. No ATPG is run in this project, so the fault
+count is not given.
 
 Routing
 ~~~~~~~

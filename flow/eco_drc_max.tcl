@@ -2,11 +2,15 @@
 
 source flow/common.tcl
 set corner [lindex $corners 0]
-if {$corners ne "slow"} {
+set stage $::env(ECO_STAGE)
+set report_only [expr {[info exists ::env(ECO_REPORT)] && $::env(ECO_REPORT)}]
+if {$corners ne "slow" && !$report_only} {
   error "The DRC ceiling ECO runs at the slow corner, not $corners"
 }
+if {[llength $corners] != 1} {
+  error "The DRC ceiling ECO times one corner a session, not $corners"
+}
 set start $::env(ECO_START)
-set stage $::env(ECO_STAGE)
 
 # Take the clock-holding procedures of the release's ECO from flow/eco_top.tcl itself, so that both
 # ECOs route with one copy of them
@@ -73,31 +77,44 @@ proc load_count {net} {
   return $loads
 }
 
-# Read the release's top
-puts "Reading $start"
-read_db $start
+# Read the release's top, or the ECO's own in a session that only reports
+if {$report_only} {
+  set database $out/$stage.odb
+  set phase after
+} else {
+  set database $start
+  set phase before
+}
+puts "Reading $database"
+read_db $database
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
-read_corner_parasitics [file rootname $start].spef
+read_corner_parasitics [file rootname $database].spef
 
-# Report the paths that the ECO changes, before it
-set changed_endpoints {u_predictor/mac_drc[*]_reg/D u_regbus/rdata[*]_reg/D u_ahb/state*_reg/D
-  u_ahb/ahb_hresp_reg/D}
+# Report the paths that the ECO changes
+set changed_endpoints {u_predictor/mac_drc[*]_reg/D u_predictor/mac_drc[*]_reg/SCD u_predictor/mac_drc[*]_reg/SCE
+  u_regbus/rdata[*]_reg/D u_ahb/state*_reg/D u_ahb/ahb_hresp_reg/D}
 proc report_changed_paths {name} {
-  global out changed_endpoints
+  global out changed_endpoints corner
+  set delay [expr {$corner eq "slow" ? "max" : "min"}]
   set report $out/${name}_paths.rpt
-  if {[llength [get_pins $changed_endpoints]] != 43} {
-    error "The changed endpoints match [llength [get_pins $changed_endpoints]] pins, not 43"
+  if {[llength [get_pins $changed_endpoints]] != 51} {
+    error "The changed endpoints match [llength [get_pins $changed_endpoints]] pins, not 51"
   }
-  report_checks -path_delay max -to [get_pins $changed_endpoints] -group_path_count 12 \
+  report_checks -path_delay $delay -to [get_pins $changed_endpoints] -group_path_count 12 \
     -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 > $report
-  report_checks -path_delay max -to [get_pins {u_predictor/mac_drc[*]_reg/D}] -format end > $report.ends
+  report_checks -path_delay $delay -through [get_pins {u_predictor/mac_drc[*]_reg/D u_predictor/mac_drc[*]_reg/SCD u_predictor/mac_drc[*]_reg/SCE}] \
+    -group_path_count 12 -format end > $report.ends
   puts "Writing $report"
   puts [exec cat $report.ends]
 }
-report_changed_paths ${stage}_before
+report_changed_paths ${stage}_${phase}_$corner
+if {$report_only} {
+  write_slack_summary ${stage}_${phase}_$corner
+  exit
+}
 
 # Record the clock nets' wires
 set clock_wires [dict create]
@@ -138,9 +155,25 @@ foreach bit {0 1 2 3} {
   lappend drc_d [[[find_inst u_predictor/mac_drc\[$bit\]_reg] findITerm D] getNet]
 }
 set serving_changed [find_net u_predictor/serving_changed]
+set scan_enable [[[find_inst u_predictor/mac_drc\[0\]_reg] findITerm SCE] getNet]
+set scan_mode [[$block findBTerm scan_mode] getNet]
+set buffers {}
+foreach iterm [$scan_mode getITerms] {
+  if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    lappend buffers [$iterm getInst]
+  }
+}
+if {[llength $buffers] != 1} {
+  error "Expected one input buffer on scan_mode, found [llength $buffers]"
+}
+set scan_mode [[[lindex $buffers 0] findITerm X] getNet]
+set chains {}
+foreach bit {0 1 2 3} {
+  lappend chains [[[find_inst u_predictor/mac_drc\[$bit\]_reg] findITerm SCD] getNet]
+}
 set register_clock [find_net clknet_leaf_15_clock_tap_west_10_net]
 set register_reset [[[find_inst u_predictor/mac_drc\[3\]_reg] findITerm RESET_B] getNet]
-foreach {net added} [list $register_clock 4 $register_reset 4 $serving_changed 3] {
+foreach {net added} [list $register_clock 4 $register_reset 4 $serving_changed 1 $scan_mode 1] {
   if {[load_count $net] + $added > 8} {
     error "[$net getName] has [load_count $net] loads and cannot take $added more within the fanout limit"
   }
@@ -148,14 +181,18 @@ foreach {net added} [list $register_clock 4 $register_reset 4 $serving_changed 3
 
 # New cells: name, master, then pin and net pairs
 # Nets in angle brackets are made here. Bits 1 to 3 of DRC_MAX reset to 1, so their flops hold the
-# inverted value (Q) and give the true one on Q_N. The clamp follows the carry of D + ~DRC_MAX: with
-# the late D[3] and D[2] on the selects of a mux4 and D[1] on a mux2, the count's bits reach the
-# DRC flops through three cells. Every value of count, DRC_MAX and serving_changed gives
-# min(count, DRC_MAX) when the stage evaluates and holds otherwise.
+# inverted value (Q) and give the true one on Q_N. The clamp is serving_changed & (D > DRC_MAX), where
+# D is the present input of each DRC flop, and it takes the flops' scan mux: SCE rises with the
+# clamp or scan_en, and SCD carries DRC_MAX outside shift. D keeps its direct path. D[3] and D[2]
+# select one of four terms A + B & (D[1:0] > DRC_MAX[1:0]), whose A and B come from DRC_MAX and
+# serving_changed alone, so every bit of the count passes three cells to SCE. scan_mode holds the
+# clamp off, so that capture sees the count. Every value of count, DRC_MAX, serving_changed,
+# scan_mode and scan_en gives min(count, DRC_MAX) when the stage evaluates, the held value
+# otherwise, D in capture and the chain in shift.
 set cells {
-  u_registers/drc_limit_high sg13g2_nor4_1 {A cfg_addr[3] B cfg_addr[5] C cfg_addr[6] D cfg_addr[7] Y <u_registers/drc_limit_high>}
-  u_registers/drc_limit_word sg13g2_and3_1 {A <u_registers/drc_limit_high> B cfg_addr[2] C cfg_addr[4] X <u_registers/drc_limit_word>}
-  u_registers/drc_limit_write sg13g2_and2_1 {A <u_registers/drc_limit_word> B top_wr X <u_registers/drc_limit_write>}
+  u_registers/drc_limit_high_gate sg13g2_nor4_1 {A cfg_addr[3] B cfg_addr[5] C cfg_addr[6] D cfg_addr[7] Y <u_registers/drc_limit_high>}
+  u_registers/drc_limit_word_gate sg13g2_and3_1 {A <u_registers/drc_limit_high> B cfg_addr[2] C cfg_addr[4] X <u_registers/drc_limit_word>}
+  u_registers/drc_limit_write_gate sg13g2_and2_1 {A <u_registers/drc_limit_word> B top_wr X <u_registers/drc_limit_write>}
   u_registers/drc_max_load[0] sg13g2_mux2_1 {S <u_registers/drc_limit_write> A0 <drc_max[0]> A1 cfg_wdata[0] X <u_registers/drc_max_next[0]>}
   u_registers/drc_max_data[1] sg13g2_inv_1 {A cfg_wdata[1] Y <u_registers/drc_max_data_n[1]>}
   u_registers/drc_max_data[2] sg13g2_inv_1 {A cfg_wdata[2] Y <u_registers/drc_max_data_n[2]>}
@@ -171,25 +208,36 @@ set cells {
   u_registers/drc_limit_read[1] sg13g2_mux2_1 {S <u_registers/drc_limit_word> A0 top_rdata[1] A1 <drc_max[1]> X <u_registers/drc_limit_rdata[1]>}
   u_registers/drc_limit_read[2] sg13g2_mux2_1 {S <u_registers/drc_limit_word> A0 top_rdata[2] A1 <drc_max[2]> X <u_registers/drc_limit_rdata[2]>}
   u_registers/drc_limit_read[3] sg13g2_mux2_1 {S <u_registers/drc_limit_word> A0 top_rdata[3] A1 <drc_max[3]> X <u_registers/drc_limit_rdata[3]>}
-  u_predictor/drc_clamp_high[3] sg13g2_and2_1 {A @serving_changed B <u_registers/drc_max_n[3]> X <u_predictor/drc_clamp_high[3]>}
-  u_predictor/drc_clamp_high[2] sg13g2_and2_1 {A @serving_changed B <u_registers/drc_max_n[2]> X <u_predictor/drc_clamp_high[2]>}
-  u_predictor/drc_clamp_either sg13g2_or2_1 {A <u_predictor/drc_clamp_high[3]> B <u_predictor/drc_clamp_high[2]> X <u_predictor/drc_clamp_either>}
-  u_predictor/drc_clamp_zero sg13g2_and2_1 {A <u_registers/drc_max_n[1]> B <u_registers/drc_max_n[0]> X <u_predictor/drc_clamp_zero>}
-  u_predictor/drc_carry_low[0] sg13g2_and2_1 {A @d0 B <u_predictor/drc_clamp_zero> X <u_predictor/drc_carry_low[0]>}
-  u_predictor/drc_carry_low[1] sg13g2_a21o_1 {A1 @d0 A2 <u_registers/drc_max_n[0]> B1 <u_registers/drc_max_n[1]> X <u_predictor/drc_carry_low[1]>}
-  u_predictor/drc_carry sg13g2_mux2_1 {S @d1 A0 <u_predictor/drc_carry_low[0]> A1 <u_predictor/drc_carry_low[1]> X <u_predictor/drc_carry>}
-  u_predictor/drc_clamp_term[0] sg13g2_nand3_1 {A <u_predictor/drc_clamp_high[3]> B <u_registers/drc_max_n[2]> C <u_predictor/drc_carry> Y <u_predictor/drc_clamp_term_n[0]>}
-  u_predictor/drc_clamp_term[1] sg13g2_o21ai_1 {A1 <u_registers/drc_max_n[2]> A2 <u_predictor/drc_carry> B1 <u_predictor/drc_clamp_high[3]> Y <u_predictor/drc_clamp_term_n[1]>}
-  u_predictor/drc_clamp_term[2] sg13g2_a21oi_1 {A1 <u_predictor/drc_clamp_high[2]> A2 <u_predictor/drc_carry> B1 <u_predictor/drc_clamp_high[3]> Y <u_predictor/drc_clamp_term_n[2]>}
-  u_predictor/drc_clamp_term[3] sg13g2_a21oi_1 {A1 @serving_changed A2 <u_predictor/drc_carry> B1 <u_predictor/drc_clamp_either> Y <u_predictor/drc_clamp_term_n[3]>}
-  u_predictor/drc_clamp sg13g2_mux4_1 {S0 @d2 S1 @d3 A0 <u_predictor/drc_clamp_term_n[0]> A1 <u_predictor/drc_clamp_term_n[1]> A2 <u_predictor/drc_clamp_term_n[2]> A3 <u_predictor/drc_clamp_term_n[3]> X <u_predictor/drc_clamp_n>}
-  u_predictor/drc_limited[0] sg13g2_mux2_1 {S <u_predictor/drc_clamp_n> A0 <drc_max[0]> A1 @d0 X <u_predictor/drc_limited[0]>}
-  u_predictor/drc_limited[1] sg13g2_mux2_1 {S <u_predictor/drc_clamp_n> A0 <drc_max[1]> A1 @d1 X <u_predictor/drc_limited[1]>}
-  u_predictor/drc_limited[2] sg13g2_mux2_1 {S <u_predictor/drc_clamp_n> A0 <drc_max[2]> A1 @d2 X <u_predictor/drc_limited[2]>}
-  u_predictor/drc_limited[3] sg13g2_mux2_1 {S <u_predictor/drc_clamp_n> A0 <drc_max[3]> A1 @d3 X <u_predictor/drc_limited[3]>}
+  u_predictor/drc_clamp_inverter sg13g2_inv_1 {A @serving_changed Y <u_predictor/drc_serving_changed_n>}
+  u_predictor/drc_clamp_enable_gate sg13g2_nor2_1 {A <u_predictor/drc_serving_changed_n> B @scan_mode Y <u_predictor/drc_clamp_enable>}
+  u_predictor/drc_clamp_m3_gate sg13g2_and2_1 {A <u_predictor/drc_clamp_enable> B <u_registers/drc_max_n[3]> X <u_predictor/drc_clamp_m3>}
+  u_predictor/drc_clamp_m2_gate sg13g2_and2_1 {A <u_predictor/drc_clamp_enable> B <u_registers/drc_max_n[2]> X <u_predictor/drc_clamp_m2>}
+  u_predictor/drc_clamp_m32_gate sg13g2_and2_1 {A <u_predictor/drc_clamp_m3> B <u_registers/drc_max_n[2]> X <u_predictor/drc_clamp_m32>}
+  u_predictor/drc_clamp_m3_or_m2_gate sg13g2_or2_1 {A <u_predictor/drc_clamp_m3> B <u_predictor/drc_clamp_m2> X <u_predictor/drc_clamp_m3_or_m2>}
+  u_predictor/drc_scan_enable_buffer sg13g2_buf_1 {A @scan_enable X <u_predictor/drc_scan_enable>}
+  u_predictor/drc_scan_enable_inverter sg13g2_inv_1 {A <u_predictor/drc_scan_enable> Y <u_predictor/drc_scan_enable_n>}
+  u_predictor/drc_select_gate[1] sg13g2_or2_1 {A <u_predictor/drc_clamp_m32> B <u_predictor/drc_scan_enable> X <u_predictor/drc_select_fixed[1]>}
+  u_predictor/drc_select_gate[2] sg13g2_or2_1 {A <u_predictor/drc_clamp_m3> B <u_predictor/drc_scan_enable> X <u_predictor/drc_select_fixed[2]>}
+  u_predictor/drc_select_gate[3] sg13g2_or2_1 {A <u_predictor/drc_clamp_m3_or_m2> B <u_predictor/drc_scan_enable> X <u_predictor/drc_select_fixed[3]>}
+  u_predictor/drc_count_buffer[2] sg13g2_buf_2 {A @d2 X <u_predictor/drc_count[2]>}
+  u_predictor/drc_count_buffer[3] sg13g2_buf_2 {A @d3 X <u_predictor/drc_count[3]>}
+  u_predictor/drc_select_fixed_mux sg13g2_mux4_1 {S0 <u_predictor/drc_count[2]> S1 <u_predictor/drc_count[3]> A0 <u_predictor/drc_scan_enable> A1 <u_predictor/drc_select_fixed[1]> A2 <u_predictor/drc_select_fixed[2]> A3 <u_predictor/drc_select_fixed[3]> X <u_predictor/drc_select_fixed>}
+  u_predictor/drc_select_low_mux sg13g2_mux4_1 {S0 <u_predictor/drc_count[2]> S1 <u_predictor/drc_count[3]> A0 <u_predictor/drc_clamp_m32> A1 <u_predictor/drc_clamp_m3> A2 <u_predictor/drc_clamp_m2> A3 <u_predictor/drc_clamp_enable> X <u_predictor/drc_select_low>}
+  u_predictor/drc_low_m10_gate sg13g2_and2_1 {A <u_registers/drc_max_n[1]> B <u_registers/drc_max_n[0]> X <u_predictor/drc_low_m10>}
+  u_predictor/drc_low_term_gate[1] sg13g2_nand2_1 {A <u_registers/drc_max_n[1]> B @d1 Y <u_predictor/drc_low_term_n[1]>}
+  u_predictor/drc_low_term_gate[2] sg13g2_nand3_1 {A <u_registers/drc_max_n[0]> B @d0 C @d1 Y <u_predictor/drc_low_term_n[2]>}
+  u_predictor/drc_low_term_gate[3] sg13g2_nand2_1 {A <u_predictor/drc_low_m10> B @d0 Y <u_predictor/drc_low_term_n[3]>}
+  u_predictor/drc_low_over_gate sg13g2_nand3_1 {A <u_predictor/drc_low_term_n[1]> B <u_predictor/drc_low_term_n[2]> C <u_predictor/drc_low_term_n[3]> Y <u_predictor/drc_low_over>}
+  u_predictor/drc_select_gate sg13g2_a21o_2 {A1 <u_predictor/drc_low_over> A2 <u_predictor/drc_select_low> B1 <u_predictor/drc_select_fixed> X <u_predictor/drc_select>}
+  u_predictor/drc_limit_mux[0] sg13g2_mux2_1 {S <u_predictor/drc_scan_enable_n> A0 @chain0 A1 <drc_max[0]> X <u_predictor/drc_limit_data[0]>}
+  u_predictor/drc_limit_mux[1] sg13g2_mux2_1 {S <u_predictor/drc_scan_enable_n> A0 @chain1 A1 <drc_max[1]> X <u_predictor/drc_limit_data[1]>}
+  u_predictor/drc_limit_mux[2] sg13g2_mux2_1 {S <u_predictor/drc_scan_enable_n> A0 @chain2 A1 <drc_max[2]> X <u_predictor/drc_limit_data[2]>}
+  u_predictor/drc_limit_mux[3] sg13g2_mux2_1 {S <u_predictor/drc_scan_enable_n> A0 @chain3 A1 <drc_max[3]> X <u_predictor/drc_limit_data[3]>}
 }
 set aliases [dict create @clock $register_clock @reset $register_reset @serving_changed $serving_changed \
-  @d0 [lindex $drc_d 0] @d1 [lindex $drc_d 1] @d2 [lindex $drc_d 2] @d3 [lindex $drc_d 3]]
+  @d0 [lindex $drc_d 0] @d1 [lindex $drc_d 1] @d2 [lindex $drc_d 2] @d3 [lindex $drc_d 3] \
+  @scan_enable $scan_enable @scan_mode $scan_mode @chain0 [lindex $chains 0] @chain1 [lindex $chains 1] \
+  @chain2 [lindex $chains 2] @chain3 [lindex $chains 3]]
 
 # Make the new nets and cells, and connect them
 set db [ord::get_db]
@@ -224,6 +272,13 @@ foreach {name master_name pins} $cells {
 }
 puts "New cells: [llength $new_insts]"
 
+# Keep instance and net names apart, since SPEF names a net's nodes and an instance's pins alike
+foreach inst $new_insts {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    error "The new instance [$inst getName] has the name of a net"
+  }
+}
+
 # Feed the register read data through the DRC_LIMIT read muxes
 foreach bit {0 1 2 3} {
   set old [find_net top_rdata\[$bit\]]
@@ -243,11 +298,13 @@ foreach bit {0 1 2 3} {
   puts "Read data bit $bit now reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName] through u_registers/drc_limit_read\[$bit\]"
 }
 
-# Give the DRC flops the limited count
+# Hand the DRC flops' scan mux to the clamp
 foreach bit {0 1 2 3} {
-  set iterm [[find_inst u_predictor/mac_drc\[$bit\]_reg] findITerm D]
-  $iterm disconnect
-  $iterm connect [find_net u_predictor/drc_limited\[$bit\]]
+  set flop [find_inst u_predictor/mac_drc\[$bit\]_reg]
+  [$flop findITerm SCE] disconnect
+  [$flop findITerm SCE] connect [find_net u_predictor/drc_select]
+  [$flop findITerm SCD] disconnect
+  [$flop findITerm SCD] connect [find_net u_predictor/drc_limit_data\[$bit\]]
 }
 
 # Connect the supplies of the new cells
@@ -263,8 +320,18 @@ foreach inst $new_insts {
 # Place each new cell at the mean of the cells that it connects, then legalize only the new cells
 # Cells joined only to new cells take the mean of those, so the places settle over a few passes.
 proc mean_location {inst placed} {
+  global anchors
   set xs {}
   set ys {}
+  set name [$inst getName]
+  if {[dict exists $anchors $name]} {
+    foreach anchor [dict get $anchors $name] {
+      lassign [[find_inst $anchor] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    return [mean_of $xs $ys]
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -279,6 +346,10 @@ proc mean_location {inst placed} {
   if {![llength $xs]} {
     return {}
   }
+  return [mean_of $xs $ys]
+}
+
+proc mean_of {xs ys} {
   set x_sum 0.0
   set y_sum 0.0
   foreach x $xs y $ys {
@@ -287,6 +358,26 @@ proc mean_location {inst placed} {
   }
   return [list [expr {round($x_sum / [llength $xs])}] [expr {round($y_sum / [llength $ys])}]]
 }
+# The count's late bits are buffered beside their drivers, and the two mux4s and the SCE gate sit
+# between those drivers and the DRC flops. A first placement by connections alone put the mux4s
+# 50 um from the drivers of D[2] and D[3], and D[2] read 36 fF and 0.58 ns of slew.
+set count_drivers {}
+foreach bit {2 3} {
+  foreach iterm [[lindex $drc_d $bit] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend count_drivers [[$iterm getInst] getName]
+    }
+  }
+}
+set drc_flops [lmap bit {0 1 2 3} {string cat "u_predictor/mac_drc\[$bit\]_reg"}]
+set near_select [concat $count_drivers $drc_flops]
+set anchors [dict create \
+  [escaped {u_predictor/drc_count_buffer[2]}] [lindex $count_drivers 0] \
+  [escaped {u_predictor/drc_count_buffer[3]}] [lindex $count_drivers 1] \
+  u_predictor/drc_select_fixed_mux $near_select \
+  u_predictor/drc_select_low_mux $near_select \
+  u_predictor/drc_select_gate $near_select]
+
 set placed [dict create]
 foreach inst [$block getInsts] {
   if {$inst in $new_insts || ![$inst isPlaced]} continue
@@ -342,6 +433,11 @@ foreach net_name [dict keys $nets_after] {
     lappend clock_rerouted $net_name
   }
   lappend reroute $net
+}
+foreach net $reroute {
+  if {[load_count $net] > 8} {
+    error "[$net getName] has [load_count $net] loads, over the fanout limit of 8"
+  }
 }
 if {$clock_rerouted ne [list [$register_clock getName]]} {
   error "Clock nets with changed pins: $clock_rerouted; only [$register_clock getName] was to gain the new flops"
@@ -423,5 +519,9 @@ exec env EXTRACT_DB=$out/$stage.odb EXTRACT_SPEF=$out/$stage.spef \
   openroad -no_init -exit -threads $::env(NUM_THREADS) -log $out/${stage}_extract.log \
   flow/extract_top.tcl >@ stdout 2>@ stderr
 read_corner_parasitics $out/$stage.spef
-report_changed_paths ${stage}_after
-write_slack_summary ${stage}_after
+report_changed_paths ${stage}_after_$corner
+write_slack_summary ${stage}_after_$corner
+
+# Hold at the fast corner, in a session of its own
+exec env CORNERS=fast ECO_REPORT=1 openroad -no_init -exit -threads $::env(NUM_THREADS) \
+  -log $out/${stage}_fast.log flow/eco_drc_max.tcl >@ stdout 2>@ stderr

@@ -15,7 +15,7 @@ odb = "build/eco/drc_max/fld_top/8_drc_max.odb"
 gds = "build/eco/drc_max/fld_top/8_drc_max.gds"
 
 # Release 1.0's top stays as routed, but for the new cells and the nets that they join
-# The 41 new cells are placed in free sites of the west region beside the predictor and the
+# The 43 new cells are placed in free sites of the west region beside the predictor and the
 # registers, because the spare cells can't meet the count's one-dclk path (doc/plan.rst, DRC
 # ceiling ECO). TopMetal2 holds only the power grid, which the ECO leaves alone.
 [frozen]
@@ -35,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 41
+max = 43
 
 # Design rules
 # The top holds about 11,000 cells of its own beside four partitions, whose own runs check the kit's
