@@ -72,22 +72,77 @@ proc is_register {inst_name} {
   }
   return [expr {[get_pins -quiet [list $inst_name/CLK $inst_name/A_CLK]] ne ""}]
 }
+
+# Read each path end before asking for pin arrivals or other paths, which may free the path ends
+proc path_items {path_ends {with_clocks 0}} {
+  set items {}
+  foreach path_end $path_ends {
+    set start [[[$path_end path] start_path] pin]
+    if {[$start is_top_level_port] || [[$path_end pin] is_top_level_port]} {
+      continue
+    }
+    set item [list [get_full_name [$start instance]] [get_full_name [[$path_end pin] instance]] \
+      [expr {[$path_end margin] * 1e9}] [expr {[$path_end data_required_time] * 1e9}] \
+      [expr {[$path_end clk_skew] * 1e9}]]
+    if {$with_clocks} {
+      lappend item [get_name [get_property $path_end startpoint_clock]] [get_name [get_property $path_end endpoint_clock]]
+    }
+    lappend items $item
+  }
+  return $items
+}
+
+# Find the registers whose every pair is measured
+# Twenty paths to an endpoint can all start elsewhere (the mac_drc scan enables have hundreds
+# from THRESH), so these registers get one path to each endpoint of their own.
+set named_registers {}
+foreach pattern [setting SKEW_REGISTERS ""] {
+  set cells [get_cells -quiet $pattern]
+  if {$cells eq ""} {
+    error "SKEW_REGISTERS names $pattern, which matches no cell"
+  }
+  foreach cell $cells {
+    lappend named_registers [get_full_name $cell]
+  }
+}
+set named_pairs {}
+
+# Collect one path from each named register to every endpoint, and every path into it
+set named_limit 1000
+set named_ends {}
+foreach {check path_delay} {setup max hold min} {
+  foreach register $named_registers {
+    set items [path_items [find_timing_paths -path_delay $path_delay -from [get_cells $register] \
+                             -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] 1]
+    set path_ends [find_timing_paths -path_delay $path_delay -to [get_cells $register] \
+                     -group_path_count 1000000 -endpoint_path_count $named_limit -unique_paths_to_endpoint]
+    set per_pin {}
+    foreach path_end $path_ends {
+      dict incr per_pin [get_full_name [$path_end pin]]
+    }
+    dict for {pin count} $per_pin {
+      if {$count >= $named_limit} {
+        error "$pin has $named_limit or more paths, so its pairs can't all be taken"
+      }
+    }
+    lappend items {*}[path_items $path_ends 1]
+    foreach item $items {
+      dict lappend named_ends [list $check {*}[lrange $item 5 6]] [lrange $item 0 4]
+    }
+  }
+  puts "Paths of the named registers, $check: [llength [concat {*}[dict values $named_ends]]] so far"
+}
+
 foreach {launch capture} {dclk dclk dclk2 dclk2 dclk4 dclk4 hclk hclk dclk dclk2 dclk2 dclk dclk dclk4 dclk4 dclk} {
   # Edges within one clock fall on its own period, and every crossing edge on a dclk edge
   set period [expr {$launch eq $capture ? [get_property [get_clocks $capture] period] : $dclk_period}]
   foreach {check path_delay} {setup max hold min} {
-    # Read each path end before asking for pin arrivals, which may free the path ends
-    set ends {}
-    foreach path_end [find_timing_paths -path_delay $path_delay \
-                        -from [get_clocks $launch] -to [get_clocks $capture] \
-                        -group_path_count 1000000 -endpoint_path_count 20 -unique_paths_to_endpoint] {
-      set start [[[$path_end path] start_path] pin]
-      if {[$start is_top_level_port] || [[$path_end pin] is_top_level_port]} {
-        continue
-      }
-      lappend ends [list [get_full_name [$start instance]] [get_full_name [[$path_end pin] instance]] \
-        [expr {[$path_end margin] * 1e9}] [expr {[$path_end data_required_time] * 1e9}] \
-        [expr {[$path_end clk_skew] * 1e9}]]
+    set ends [path_items [find_timing_paths -path_delay $path_delay \
+                            -from [get_clocks $launch] -to [get_clocks $capture] \
+                            -group_path_count 1000000 -endpoint_path_count 20 -unique_paths_to_endpoint]]
+
+    if {[dict exists $named_ends [list $check $launch $capture]]} {
+      lappend ends {*}[dict get $named_ends [list $check $launch $capture]]
     }
 
     set pairs {}
@@ -135,6 +190,11 @@ foreach {launch capture} {dclk dclk dclk2 dclk2 dclk4 dclk4 hclk hclk dclk dclk2
     if {[dict size $pairs] == 0} {
       error "no $launch to $capture register pair found"
     }
+    dict for {pair skew} $pairs {
+      if {[lindex $pair 0] in $named_registers || [lindex $pair 1] in $named_registers} {
+        lappend named_pairs [list $launch $capture $check $skew {*}$pair]
+      }
+    }
     puts "Skew $launch to $capture, $check: [dict size $pairs] register pairs ($skipped checks at clock gates left out), worst [format %.3f $worst] ns ($worst_detail)"
     if {abs($worst) > $skew_limit} {
       incr failed
@@ -143,6 +203,23 @@ foreach {launch capture} {dclk dclk dclk2 dclk2 dclk4 dclk4 hclk hclk dclk dclk2
   }
 }
 lappend lines "limit $skew_limit ns"
+
+# List the pairs of the named registers
+if {[llength $named_registers]} {
+  lappend lines "" "Register pairs of [join [setting SKEW_REGISTERS ""] {, }]" ""
+  foreach register $named_registers {
+    set count [llength [lsearch -all -exact -index 4 $named_pairs $register]]
+    incr count [llength [lsearch -all -exact -index 5 $named_pairs $register]]
+    if {$count == 0} {
+      error "$register forms no register pair"
+    }
+  }
+  foreach item [lsort -index 5 [lsort -index 4 $named_pairs]] {
+    lassign $item launch capture check skew launch_name capture_name
+    lappend lines [format "%-6s %-6s %-6s %9.3f  %s %s" $launch $capture $check $skew $launch_name $capture_name]
+  }
+  puts "[llength $named_pairs] pair figures of the named registers"
+}
 
 # Write the report
 set report $report_dir/clock_check_$corner.txt

@@ -34,6 +34,8 @@ def main():
     parser.add_argument("--fast", required=True)
     parser.add_argument("--csv", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--require", action="append", default=[], metavar="LAUNCH:CAPTURE:ENDPOINT",
+                        help="an endpoint that the table must hold")
     arguments = parser.parse_args()
 
     # Read both corners
@@ -51,6 +53,17 @@ def main():
     if not keys:
         sys.exit("FAIL: crossing report: no crossing endpoint")
     missing = []
+
+    # Count a required endpoint that no corner timed as missing at both
+    for required in arguments.require:
+        parts = required.split(":")
+        if len(parts) != 3 or not all(parts):
+            sys.exit(f"FAIL: crossing report: --require {required} is not LAUNCH:CAPTURE:ENDPOINT")
+        key = tuple(parts)
+        if key in keys:
+            print(f"Required endpoint found: {key[0]} to {key[1]} {key[2]}")
+        else:
+            missing.extend((key, corner, check) for corner in CORNERS for check in CHECKS)
     negative = []
     with open(arguments.csv, "w", newline="") as file:
         writer = csv.writer(file)

@@ -65,7 +65,8 @@ puts "Linked fld_top with [join [lmap sector $sectors {get_full_name $sector}] {
 set suffix [string toupper $corner]
 array set rc_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set signoff_dir [setting SIGNOFF_DIR build/signoff]
-set top_spef [require_file [setting TOP_SPEF_$suffix $signoff_dir/fld_top/parasitics/$rc_corner($corner).spef]]
+set top_signoff_dir [setting TOP_SIGNOFF_DIR $signoff_dir/fld_top]
+set top_spef [require_file [setting TOP_SPEF_$suffix $top_signoff_dir/parasitics/$rc_corner($corner).spef]]
 set sector_spef [require_file [setting SECTOR_SPEF_$suffix $signoff_dir/fld_sector/parasitics/$rc_corner($corner).spef]]
 puts "Reading $top_spef"
 if {![read_spef $top_spef]} {

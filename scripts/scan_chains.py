@@ -2,12 +2,14 @@
 """Scan chains traced through a gate-level netlist."""
 
 import argparse
+import fnmatch
 import json
 import re
 import sys
 
 BUFFER = re.compile(r"sg13g2_(buf|dlygate\w*|dlyb\w*)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
+MUX = re.compile(r"sg13g2_mux2_\d+$")
 STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]*)\s*\)")
 
@@ -58,14 +60,46 @@ def index_loads(module):
     return loads
 
 
-def trace(module, loads, start, sectors, limit=100000):
+def index_drivers(module):
+    """Input net and inversion of every buffer, inverter and alias output."""
+    drivers = {}
+    for cell, instance, pins in module["instances"]:
+        if BUFFER.match(cell) and "X" in pins:
+            drivers[pins["X"]] = (pins["A"], 0)
+        elif INVERTER.match(cell) and "Y" in pins:
+            drivers[pins["Y"]] = (pins["A"], 1)
+    for right, lefts in module["aliases"].items():
+        for left in lefts:
+            drivers[left] = (right, 0)
+    return drivers
+
+
+def scan_enable_parity(drivers, net, limit=64):
+    """0 or 1 if the net is scan_en or its inverse, None if it is anything else."""
+    parity = 0
+    for _ in range(limit):
+        if net == "scan_en":
+            return parity
+        if net not in drivers:
+            return None
+        net, inverted = drivers[net]
+        parity ^= inverted
+    return None
+
+
+def trace(module, loads, drivers, start, sectors, limit=100000):
     """Follow one chain from a scan input net to its scan_out port."""
     net = start
     flops = 0
     inverted = 0
+    names = []
+    muxes = []
     for _ in range(limit):
-        # Find the next chain element through buffers, inverters and port aliases
+        # Find the next chain element through buffers, inverters, port aliases and scan muxes
+        # A mux2 whose select is scan_en passes the chain only on the input that scan_en selects.
         targets = []
+        passed = []
+        deselected = []
         pending = [(net, 0)]
         seen = set()
         while pending:
@@ -86,15 +120,26 @@ def trace(module, loads, start, sectors, limit=100000):
                     pending.append((pins["X"], parity))
                 elif pin == "A" and INVERTER.match(cell):
                     pending.append((pins["Y"], parity ^ 1))
+                elif pin in ("A0", "A1") and MUX.match(cell):
+                    select = scan_enable_parity(drivers, pins.get("S"))
+                    if select is None:
+                        continue
+                    if pin == ("A0" if select else "A1"):
+                        passed.append(f"{instance} ({pin})")
+                        pending.append((pins["X"], parity))
+                    else:
+                        deselected.append(f"{instance} ({pin}, deselected by scan_en)")
         if len(targets) != 1:
-            names = ", ".join(target[1] for target in targets) or "nothing"
-            raise ValueError(f"chain from {start} forks or stops after {flops} flops at {net}: {names}")
+            found = ", ".join([target[1] for target in targets] + deselected) or "nothing"
+            raise ValueError(f"chain from {start} forks or stops after {flops} flops at {net}: {found}")
         kind, name, parity, detail = targets[0]
         inverted ^= parity
+        muxes.extend(passed)
         if kind == "port":
-            return {"length": flops, "inverted": inverted, "out": name}
+            return {"length": flops, "inverted": inverted, "out": name, "flops": names, "muxes": muxes}
         if kind == "flop":
             flops += 1
+            names.append(name)
             net = detail["Q"]
         else:
             cell, pin, pins = detail
@@ -112,6 +157,10 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--held", action="store_true",
                         help="also name the flops left off the chains, which shift must hold")
+    parser.add_argument("--off-chain", action="append", default=[], metavar="PATTERN",
+                        help="flops of the level that must be on no chain and that shift need not hold")
+    parser.add_argument("--base", action="append", default=[], metavar="NETLIST",
+                        help="netlist of the level whose chains these must repeat")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
@@ -124,23 +173,45 @@ def main():
         sys.exit(f"FAIL: scan chains: module {arguments.top} not found")
 
     # Trace every partition first, then the level itself
-    sectors = {}
-    for name, module in modules.items():
-        if name == arguments.top:
-            continue
+    def trace_level(modules):
+        sectors = {}
+        for name, module in modules.items():
+            if name == arguments.top:
+                continue
+            loads = index_loads(module)
+            drivers = index_drivers(module)
+            sectors[name] = {}
+            for net in loads:
+                if re.fullmatch(r"scan_in\[\d+\]", net):
+                    sectors[name][net] = trace(module, loads, drivers, net, {})
+        module = modules[arguments.top]
         loads = index_loads(module)
-        sectors[name] = {}
-        for net in loads:
-            if re.fullmatch(r"scan_in\[\d+\]", net):
-                sectors[name][net] = trace(module, loads, net, {})
+        drivers = index_drivers(module)
+        return [trace(module, loads, drivers, f"scan_in[{index}]", sectors) for index in range(arguments.chains)]
+
     module = modules[arguments.top]
-    loads = index_loads(module)
-    chains = []
-    for index in range(arguments.chains):
-        chain = trace(module, loads, f"scan_in[{index}]", sectors)
+    chains = trace_level(modules)
+    for index, chain in enumerate(chains):
         print(f"Chain {index}: {chain['length']} flops to {chain['out']}"
               f"{', inverted' if chain['inverted'] else ''}")
-        chains.append(chain)
+        for mux in chain["muxes"]:
+            print(f"  through scan mux {mux}")
+
+    # Compare with the chains of the base netlist, flop by flop at this level
+    if arguments.base:
+        base_modules = dict(modules)
+        for path in arguments.base:
+            print(f"Reading {path} as the base")
+            base = read_modules(path)
+            if arguments.top not in base:
+                raise ValueError(f"{path} holds no module {arguments.top}")
+            base_modules.update(base)
+        base_chains = trace_level(base_modules)
+        for index, (chain, base) in enumerate(zip(chains, base_chains)):
+            for key in ("length", "inverted", "out", "flops"):
+                if chain[key] != base[key]:
+                    raise ValueError(f"chain {index} differs from the base in its {key}")
+        print(f"The {len(chains)} chains repeat those of {', '.join(arguments.base)} flop by flop")
 
     # Check that the chains hold every scan flop of the level, spares aside
     def scan_flops(name):
@@ -160,6 +231,19 @@ def main():
     # Find the flops left off the chains
     held = sorted(instance for cell, instance, pins in module["instances"]
                   if "CLK" in pins and "Q" in pins and "SCD" not in pins)
+
+    # Check the flops that are off the chains by design, and leave them out of the watch
+    chained_names = {name for chain in chains for name in chain["flops"]}
+    for pattern in arguments.off_chain:
+        matched = sorted(instance for cell, instance, pins in module["instances"]
+                         if "CLK" in pins and fnmatch.fnmatchcase(instance, pattern))
+        if not matched:
+            raise ValueError(f"no flop of {arguments.top} matches {pattern}")
+        on_chain = [name for name in matched if name in chained_names]
+        if on_chain:
+            raise ValueError(f"{', '.join(on_chain)} should be on no chain")
+        print(f"On no chain, as intended: {', '.join(matched)}")
+        held = [name for name in held if name not in matched]
     if arguments.held:
         if not held:
             raise ValueError(f"{arguments.top} has no flop off the chains, so there is no divider to watch")
@@ -167,7 +251,7 @@ def main():
 
     # Write the chains for the testbench
     with open(arguments.output, "w") as file:
-        json.dump(chains, file, indent=1)
+        json.dump([{key: chain[key] for key in ("length", "inverted", "out")} for chain in chains], file, indent=1)
     header = arguments.output.rsplit(".", 1)[0] + ".svh"
     with open(header, "w") as file:
         file.write(f"localparam int CHAINS = {len(chains)};\n")

@@ -24,6 +24,18 @@ for file in "${netlists[@]}" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v"; do
   [ -r "$file" ] || fail "missing $file"
 done
 
+# Name the top's flops that are off the chains on purpose, and the netlist whose chains it keeps
+if [ "$level" = fld_top ]; then
+  read -ra patterns <<< "${OFF_CHAIN:-}"
+  for pattern in "${patterns[@]}"; do
+    held+=(--off-chain "$pattern")
+  done
+  if [ -n "${BASE_TOP_NETLIST:-}" ]; then
+    [ -r "$BASE_TOP_NETLIST" ] || fail "missing $BASE_TOP_NETLIST"
+    held+=(--base "$BASE_TOP_NETLIST")
+  fi
+fi
+
 # Trace the chains in the netlist
 echo "Tracing the scan chains of $level"
 python3 scripts/scan_chains.py --top "$level" --chains $chains "${held[@]}" --output "$work/chains.json" "${netlists[@]}" \
