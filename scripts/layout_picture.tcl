@@ -26,13 +26,33 @@ set dbu [$block getDbUnitsPerMicron]
 set width [expr {double([$die dx]) / $dbu}]
 set height [expr {double([$die dy]) / $dbu}]
 
-# Aim at about 1,600 pixels across
-set resolution [expr {$width / 1600.0}]
+# Aim at about 1,600 pixels across the die or the given area (x1 y1 x2 y2 in um)
+set area [setting PICTURE_AREA [list 0 0 $width $height]]
+lassign $area x1 y1 x2 y2
+set resolution [expr {($x2 - $x1) / 1600.0}]
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
-puts [format "Writing %s, %.0f x %.0f um at %.3f um a pixel" $image $width $height $resolution]
-save_image -resolution $resolution -area [list 0 0 $width $height] $image
+
+# Mark the instances that PICTURE_MARK matches, such as an ECO's cells
+set marks [setting PICTURE_MARK ""]
+if {$marks ne ""} {
+  set marked 0
+  foreach pattern $marks {
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        gui::highlight_inst [$inst getName] 0
+        incr marked
+      }
+    }
+  }
+  if {!$marked} {
+    error "PICTURE_MARK matches no instance"
+  }
+  puts "Marked instances: $marked"
+}
+puts [format "Writing %s, %.0f x %.0f um at %.3f um a pixel" $image [expr {$x2 - $x1}] [expr {$y2 - $y1}] $resolution]
+save_image -resolution $resolution -area $area $image
 if {![file exists $image]} {
   error "no picture was written"
 }
