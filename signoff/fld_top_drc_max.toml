@@ -133,3 +133,9 @@ scheme = "static"
 from = ["scan_in"]
 to = ["u_sector*.scan_in"]
 reason = "scan_in is read only in shift, and the partitions' scan path is deselected in the functional mode"
+
+# The ECO changes the pins of 78 nets. The router may also move neighbours of new wires, so the bound
+# allows half as many again.
+[[goal]]
+figure = "nets_rerouted"
+max = 117
