@@ -15,17 +15,18 @@ the west region with the clocks, the AHB-Lite slave, the predictor and the seque
 partitions in a row, and the 155 um south channel with the sector interfaces and the output bank.
 The partition alone is in `runs/fld_sector/layout.png`.
 
-**Status: signed off.** "The b143e0f run" is one `make signoff` from a clean checkout of
-`b143e0f` (release 1.0, tag `v1.0`) with an empty `build/`, which ran without a break in 1 hour
-27 minutes. It gave **SIGNOFF PASS** at `fld_sector` (30 passed) and at `fld_top` (31 passed),
-with the lock and the recorded figures compared at both levels
-(`runs/fld_sector/signoff_b143e0f.log`, `runs/fld_top/signoff_b143e0f.log`), and the project's
-own checks all passed: flat timing, the crossing report, insertion delay and skew, floorplan
-figures, scan shift and the four-state simulation (`runs/fld_top/own_checks_b143e0f.log`).
-`signoff/pending` is empty. The run is recorded in `runs/signoff_b143e0f.rst`. Its figures,
-netlists and own-check reports equal those of the earlier a33c8df run, which had been assembled
-from a clone pulled to a newer commit before the top's ECO. How the top's ECO was closed is in
-`runs/fld_top/eco_closure.rst`.
+**Status.** Release 1.0 (commit `b143e0f`) is signed off: one `make signoff` from a clean
+checkout of that commit with an empty `build/` (the b143e0f run, 1 hour 27 minutes) gave
+**SIGNOFF PASS** at `fld_sector` (30 passed) and `fld_top` (31 passed) with the lock and the
+recorded figures compared, and the own checks passed (`runs/signoff_b143e0f.rst`).
+**Release 1.1 is not signed off yet.** It adds the `DRC_LIMIT` register and the DRC ceiling
+(`doc/interface.rst`) as an ECO on release 1.0's routed top: 43 new cells in the west region and
+one moved pin, no release cell moved or removed (`runs/fld_top_drc_max/eco_record.rst`). Its
+first sign-off run passed 28 checks, among them `equiv`, `rtl`, `frozen`, `gatesim`, `slack`,
+`crossings`, `routing`, `mutants` and the ECO's goals, and failed `drc`, `lvs`, `levels` and
+`record` for want of a partition run and a recorded row in that build folder. `make own-checks-eco`
+passed on the ECO's database. No single `make signoff` of one commit has yet built release 1.0 and
+then the ECO; see the open items below.
 
 **RTL.** The RTL was frozen at `84cef06`. `dd16ed1` and `3e7dabe` register `PRED_CFG` on `dclk4`
 in the predictor, to end the one-`dclk` crossing that missed setup by 0.145 ns
@@ -61,24 +62,46 @@ run. `runs/signoff.csv`, recorded by the a33c8df run, holds the same values.
 | mutants caught | 26 of 30, 14 of 20 control | top 27 and 18, partition 29 and 18; with the later benches, top 29 and 18 (`b98bbc8`), partition 29 and 20 (`47a5520`, with the port testbench) | sign-off, both levels; `signoff run --only` for the later benches |
 | coverage, lines and branches | 90% | top 97.5% and 97.2%; partition 98.8% and 98.1% | sign-off |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `b143e0f`, tagged `v1.0`. The b143e0f run is its clean `make signoff`, and
-`signoff run signoff/NAME.toml --release` on that run's databases, in the same checkout, gave
-**SIGNOFF PASS** at `fld_sector` (30 passed) and at `fld_top` (31 passed), with the lock and the
-recorded figures compared (`runs/fld_sector/release_b143e0f.log`,
-`runs/fld_top/release_b143e0f.log`). On the same databases `make handoff` built the hand-off views
-of both levels (`doc/integration.rst`), and the strict antenna deck found 0 markers on the top's
-GDS (`runs/signoff_b143e0f.rst`).
+The repository carries no tags, so each release is named by its commit.
 
-Commits after the release change the benches, their cases, the partition's sign-off
-configuration (an extra bench) and the documents, and no input of the flow. The top-level bench
-gained the `mac_edges` run and register accesses in a capture cycle at the end of the `ahb` run,
-and `signoff run --only` on the b143e0f run's databases passed bench, gate simulation, coverage and
-mutants at both levels with them. The partition gained a testbench at its own ports
-(`tb/fld_sector_port_tb.sv`), which its sign-off runs as an extra bench for coverage and mutants
-(`signoff run --only design,bench,coverage,mutants` passed). An extra bench does not count at a
-release.
+| Release | Commit | Change | Signed off by |
+|---|---|---|---|
+| 1.0 | `b143e0f` | first release | the b143e0f run: `make signoff` and `--release`, SIGNOFF PASS at both levels |
+| 1.1 | not yet cut | `DRC_LIMIT` (0x014) and `DRC = min(count, DRC_MAX)` as an ECO on 1.0's top (`eco/drc_max/`, `flow/eco_drc_max.tcl`); divided-clock arcs in the top's Liberty views | not yet: see the open items |
+
+Release 1.0's `signoff run signoff/NAME.toml --release` on the b143e0f run's databases gave
+SIGNOFF PASS at `fld_sector` (30 passed) and `fld_top` (31 passed)
+(`runs/fld_sector/release_b143e0f.log`, `runs/fld_top/release_b143e0f.log`), `make handoff` built
+its views, and the strict antenna deck found 0 markers on its GDS (`runs/signoff_b143e0f.rst`).
+Release 1.0 stays in `rtl/` (locked), `tb/`, `model/`, `tests/`, `flow/` and `constraints/`, and
+`make` rebuilds it.
+
+The ECO of release 1.1 is built by `make eco-build`: `eco/eco.mk` applies the patches in
+`eco/drc_max/` to a copy under `build/eco/drc_max/src/`, synthesizes the patched top
+(`files.synth`, with the release's register names, `scripts/eco_register_names.py`) and runs
+`flow/eco_drc_max.tcl` on `build/fld_top/7_eco.odb`. Its sign-off is
+`signoff/fld_top_drc_max.toml`, with a `[frozen]` table on release 1.0's top (ports, pins, pin
+order, outline and placement kept, TopMetal2 untouched) and the goals `cells_added` at most 43,
+`cells_moved` and `cells_removed` 0 and `nets_rerouted` at most 117. The plan, the spare-cell
+analysis and why new cells were placed instead are in `doc/plan.rst` (DRC ceiling ECO), the review
+in `doc/design_review.rst` (E1 to E5), and the ECO's testbench in `doc/eco_drc_max.rst`.
+
+ECO figures from the first sign-off run of `signoff/fld_top_drc_max.toml` on `8_drc_max.odb`
+(layout of `0b18bcf`) and from `make own-checks-eco`:
+
+| Target | Limit | Measured |
+|---|---|---|
+| top setup, every mode, slow corner | >= 0 ns | +0.169 ns (`u_predictor/mac_drc[*]_reg/SCE`, from `thresh[49]`) |
+| top hold, every mode and corner | >= 0 ns | +0.020 ns (shift, fast) |
+| cells added, moved, removed | 43, 0, 0 | 43, 0, 0 |
+| nets rerouted | <= 117 | 104 |
+| crossing report | no negative slack | 902 endpoints, worst setup +0.169 ns, hold +0.141 ns at fast |
+| skew at the new pairs (`drc_max` to `mac_drc`) | <= 0.8 ns | 0.177 ns setup, 0.093 ns hold (slow) |
+| scan shift | every chain | 10 of 10 chains, the four `DRC_MAX` flops on none |
+| bench on the patched RTL | 40 s | 12 of 12 runs, about 32 s |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 97.5% and 97.3%; 29 of 30, 18 of 20 |
 
 ## What is closed and what is open
 
@@ -100,6 +123,15 @@ Closed:
   the partition's port testbench, in 13.4 minutes.
 
 Open:
+- Release 1.1 has no clean `make signoff` yet. The ECO's first sign-off run found no partition run
+  in its build folder, so `levels` failed and `drc` and `lvs` looked inside the partition (10,240
+  `metal1_pin_Offgrid` markers in the SRAMs of `u_sector3`, whose shapes are release 1.0's), and
+  `runs/signoff.csv` has no row for `fld_top_drc_max` until a run with `--record` is committed.
+  `--release` of the ECO and its hand-off views have not been run to the end either.
+- The four `DRC_MAX` flops are off the scan chains. `scan_mode` holds the clamp off in capture, so
+  the count's cone stays testable, and the `DRC_MAX` logic itself can only be tested functionally.
+- Release 1.0's `ahb` run cannot pass on release 1.1, which maps 0x014, so the release bench on the
+  ECO (`make eco-release-bench`) runs its other eleven runs.
 - The top's Liberty views carry arcs against `dclk` on the `dclk2` and `dclk4` ports, which the
   chip times with multicycles, but their check arcs take no derate, so they read up to 0.47 ns
   more slack than flat timing on inputs (`runs/fld_top/views_vs_flat_dfc26d2.rst`,
@@ -128,10 +160,13 @@ IHP SG13G2 PDK under `$PDK_ROOT`. `rumur` (Debian package) runs the Murphi model
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, bench with coverage and mutants, the partition through global placement, the floorplan check and its failing input, early sign-off of both levels |
+| `make ci` | the test command: model tests, bench with coverage and mutants, the partition through global placement, the floorplan check and its failing input, early sign-off of both levels, and the ECO's bench on its patched copy |
 | `make LEVEL=fld_sector gds eco` | the partition from RTL to GDS, one checkpoint a stage, then the setup ECO |
 | `make LEVEL=fld_top place` | the top through placement, on the partition's views |
-| `make signoff` | both levels from RTL to GDS, `signoff run` on the partition beside the top's layout, then on the top, then `make own-checks`; verdicts in `build/signoff/<level>.log` |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on the partition beside the top's layout, then on the top beside the ECO's build, then on the ECO, then `make own-checks` and `make own-checks-eco`; verdicts in `build/signoff/<name>.log` |
+| `make eco-build` | the DRC ceiling ECO: patched copy, its synthesis and `8_drc_max` with its GDS under `build/eco/drc_max/` |
+| `make own-checks-eco` | the own checks on the ECO's database |
+| `make eco-release-bench` | release 1.0's bench, without its `ahb` run, on the ECO's RTL and netlists |
 | `make handoff` | hand-off views of both levels under `build/handoff/` (`doc/integration.rst`) |
 | `make views-check` | the top's port slack from its Liberty views against flat timing, as a record under `runs/fld_top/` |
 | `make strict-antenna` | the kit's antenna deck without diodes joined only by a higher metal, on the top's GDS (about 20 minutes) |
