@@ -1,34 +1,34 @@
 {
   "top": "fld_top",
   "files": [
-    "build/eco/drc_max/src/rtl/fld_sram_256x32.sv",
-    "build/eco/drc_max/src/rtl/fld_sram_512x64.sv",
-    "build/eco/drc_max/src/rtl/fld_clock_gate.sv",
-    "build/eco/drc_max/src/rtl/fld_clock_mux.sv",
-    "build/eco/drc_max/src/rtl/fld_sync.sv",
-    "build/eco/drc_max/src/rtl/fld_reset_sync.sv",
-    "build/eco/drc_max/src/rtl/fld_sec_combiner.sv",
-    "build/eco/drc_max/src/rtl/fld_sec_despread.sv",
-    "build/eco/drc_max/src/rtl/fld_sec_fingers.sv",
-    "build/eco/drc_max/src/rtl/fld_sec_mac.sv",
-    "build/eco/drc_max/src/rtl/fld_sec_packer.sv",
-    "build/eco/drc_max/src/rtl/fld_sec_pn.sv",
-    "build/eco/drc_max/src/rtl/fld_sec_regs.sv",
-    "build/eco/drc_max/src/rtl/fld_sec_sinr.sv",
-    "build/eco/drc_max/src/rtl/fld_sec_slotbuf.sv",
-    "build/eco/drc_max/src/rtl/fld_sec_store.sv",
-    "build/eco/drc_max/src/rtl/fld_sec_timing.sv",
-    "build/eco/drc_max/src/rtl/fld_sec_walsh.sv",
-    "build/eco/drc_max/src/rtl/fld_sector.sv",
+    "rtl/fld_sram_256x32.sv",
+    "rtl/fld_sram_512x64.sv",
+    "rtl/fld_clock_gate.sv",
+    "rtl/fld_clock_mux.sv",
+    "rtl/fld_sync.sv",
+    "rtl/fld_reset_sync.sv",
+    "rtl/fld_sec_combiner.sv",
+    "rtl/fld_sec_despread.sv",
+    "rtl/fld_sec_fingers.sv",
+    "rtl/fld_sec_mac.sv",
+    "rtl/fld_sec_packer.sv",
+    "rtl/fld_sec_pn.sv",
+    "rtl/fld_sec_regs.sv",
+    "rtl/fld_sec_sinr.sv",
+    "rtl/fld_sec_slotbuf.sv",
+    "rtl/fld_sec_store.sv",
+    "rtl/fld_sec_timing.sv",
+    "rtl/fld_sec_walsh.sv",
+    "rtl/fld_sector.sv",
     "build/eco/drc_max/src/rtl/fld_top_ahb.sv",
-    "build/eco/drc_max/src/rtl/fld_top_clocks.sv",
-    "build/eco/drc_max/src/rtl/fld_top_output.sv",
+    "rtl/fld_top_clocks.sv",
+    "rtl/fld_top_output.sv",
     "build/eco/drc_max/src/rtl/fld_top_predictor.sv",
-    "build/eco/drc_max/src/rtl/fld_top_regbus.sv",
+    "rtl/fld_top_regbus.sv",
     "build/eco/drc_max/src/rtl/fld_top_registers.sv",
-    "build/eco/drc_max/src/rtl/fld_top_sample.sv",
-    "build/eco/drc_max/src/rtl/fld_top_sector_if.sv",
-    "build/eco/drc_max/src/rtl/fld_top_sequencer.sv",
+    "rtl/fld_top_sample.sv",
+    "rtl/fld_top_sector_if.sv",
+    "rtl/fld_top_sequencer.sv",
     "build/eco/drc_max/src/rtl/fld_top.sv"
   ],
   "inc": [],
