@@ -115,3 +115,9 @@ eco-release-bench:
 	  --out $(SIGNOFF_DIR)/fld_top_$(ECO)_release > $(SIGNOFF_DIR)/fld_top_$(ECO)_release.log 2>&1
 	@tail -1 $(SIGNOFF_DIR)/fld_top_$(ECO)_release.log
 	@grep -q '^SIGNOFF PARTIAL' $(SIGNOFF_DIR)/fld_top_$(ECO)_release.log && ! grep -q '^FAIL' $(SIGNOFF_DIR)/fld_top_$(ECO)_release.log
+
+# Hand-off views of the ECO's top, beside the partition's own, under build/handoff_$(ECO)
+.PHONY: handoff-eco
+handoff-eco:
+	$(MAKE) handoff HANDOFF_DIR=build/handoff_$(ECO) HANDOFF_LEVELS=fld_sector
+	$(MAKE) handoff HANDOFF_DIR=build/handoff_$(ECO) HANDOFF_LEVELS=fld_top HANDOFF_SOURCE=$(ECO_OUT)/$(ECO_STAGE)

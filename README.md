@@ -166,6 +166,7 @@ IHP SG13G2 PDK under `$PDK_ROOT`. `rumur` (Debian package) runs the Murphi model
 | `make signoff` | both levels from RTL to GDS, `signoff run` on the partition beside the top's layout, then on the top beside the ECO's build, then on the ECO, then `make own-checks` and `make own-checks-eco`; verdicts in `build/signoff/<name>.log` |
 | `make eco-build` | the DRC ceiling ECO: patched copy, its synthesis and `8_drc_max` with its GDS under `build/eco/drc_max/` |
 | `make own-checks-eco` | the own checks on the ECO's database |
+| `make handoff-eco` | hand-off views of the ECO's top and of the partition under `build/handoff_drc_max/`, with the top's spares listed |
 | `make eco-release-bench` | release 1.0's bench, without its `ahb` run, on the ECO's RTL and netlists |
 | `make handoff` | hand-off views of both levels under `build/handoff/` (`doc/integration.rst`) |
 | `make views-check` | the top's port slack from its Liberty views against flat timing, as a record under `runs/fld_top/` |
