@@ -28,3 +28,18 @@ fld_top,setup_slack_ns,0.404462
 fld_top,synth_cells,6573
 fld_top,timed_endpoints,5286
 fld_top,wire_length_um,2.46557e+06
+fld_top_drc_max,bench_drc_latency_dclk4,7
+fld_top_drc_max,bench_sample_interval_dclk,48
+fld_top_drc_max,cell_area_um2,198778
+fld_top_drc_max,core_area_um2,8.09871e+06
+fld_top_drc_max,die_area_um2,8.2656e+06
+fld_top_drc_max,excepted_endpoints,196
+fld_top_drc_max,exceptions,12
+fld_top_drc_max,hold_slack_ns,0.019638
+fld_top_drc_max,max_delays_ns,38.477
+fld_top_drc_max,period_ns,8.477
+fld_top_drc_max,power_mw,64.0631
+fld_top_drc_max,setup_slack_ns,0.168864
+fld_top_drc_max,synth_cells,6569
+fld_top_drc_max,timed_endpoints,5302
+fld_top_drc_max,wire_length_um,2.46962e+06
