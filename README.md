@@ -19,14 +19,15 @@ The partition alone is in `runs/fld_sector/layout.png`.
 checkout of that commit with an empty `build/` (the b143e0f run, 1 hour 27 minutes) gave
 **SIGNOFF PASS** at `fld_sector` (30 passed) and `fld_top` (31 passed) with the lock and the
 recorded figures compared, and the own checks passed (`runs/signoff_b143e0f.rst`).
-**Release 1.1 is not signed off yet.** It adds the `DRC_LIMIT` register and the DRC ceiling
-(`doc/interface.rst`) as an ECO on release 1.0's routed top: 43 new cells in the west region and
-one moved pin, no release cell moved or removed (`runs/fld_top_drc_max/eco_record.rst`). Its
-first sign-off run passed 28 checks, among them `equiv`, `rtl`, `frozen`, `gatesim`, `slack`,
-`crossings`, `routing`, `mutants` and the ECO's goals, and failed `drc`, `lvs`, `levels` and
-`record` for want of a partition run and a recorded row in that build folder. `make own-checks-eco`
-passed on the ECO's database. No single `make signoff` of one commit has yet built release 1.0 and
-then the ECO; see the open items below.
+**Release 1.1 is not signed off as a release yet.** It adds the `DRC_LIMIT` register and the DRC
+ceiling (`doc/interface.rst`) as an ECO on release 1.0's routed top: 43 new cells in the west
+region and one moved pin, no release cell moved or removed (`runs/fld_top_drc_max/eco_record.rst`).
+`signoff run signoff/fld_top_drc_max.toml --record` on the ECO's database, at `707d3e4` and after
+the partition's own run in the same build folder (SIGNOFF PASS, 30 passed), gave **SIGNOFF PASS
+fld_top_drc_max** (31 passed, `runs/fld_top_drc_max/signoff_707d3e4.log`), and `make
+own-checks-eco` passed on that database. That build folder's release 1.0 databases come from the
+b143e0f run, not from a `make signoff` of the same commit, so the release's own requirement of
+one clean `make signoff` that builds release 1.0 and then the ECO is still open.
 
 **RTL.** The RTL was frozen at `84cef06`. `dd16ed1` and `3e7dabe` register `PRED_CFG` on `dclk4`
 in the predictor, to end the one-`dclk` crossing that missed setup by 0.145 ns
@@ -69,7 +70,7 @@ The repository carries no tags, so each release is named by its commit.
 | Release | Commit | Change | Signed off by |
 |---|---|---|---|
 | 1.0 | `b143e0f` | first release | the b143e0f run: `make signoff` and `--release`, SIGNOFF PASS at both levels |
-| 1.1 | not yet cut | `DRC_LIMIT` (0x014) and `DRC = min(count, DRC_MAX)` as an ECO on 1.0's top (`eco/drc_max/`, `flow/eco_drc_max.tcl`); divided-clock arcs in the top's Liberty views | not yet: see the open items |
+| 1.1 | not yet cut | `DRC_LIMIT` (0x014) and `DRC = min(count, DRC_MAX)` as an ECO on 1.0's top (`eco/drc_max/`, `flow/eco_drc_max.tcl`); divided-clock arcs in the top's Liberty views | ECO sign-off PASS at `707d3e4` in a build folder holding the b143e0f run's databases; no clean `make signoff` yet |
 
 Release 1.0's `signoff run signoff/NAME.toml --release` on the b143e0f run's databases gave
 SIGNOFF PASS at `fld_sector` (30 passed) and `fld_top` (31 passed)
@@ -88,7 +89,7 @@ order, outline and placement kept, TopMetal2 untouched) and the goals `cells_add
 analysis and why new cells were placed instead are in `doc/plan.rst` (DRC ceiling ECO), the review
 in `doc/design_review.rst` (E1 to E5), and the ECO's testbench in `doc/eco_drc_max.rst`.
 
-ECO figures from the first sign-off run of `signoff/fld_top_drc_max.toml` on `8_drc_max.odb`
+ECO figures from the sign-off run of `signoff/fld_top_drc_max.toml` at `707d3e4` on `8_drc_max.odb`
 (layout of `0b18bcf`) and from `make own-checks-eco`:
 
 | Target | Limit | Measured |
@@ -123,11 +124,12 @@ Closed:
   the partition's port testbench, in 13.4 minutes.
 
 Open:
-- Release 1.1 has no clean `make signoff` yet. The ECO's first sign-off run found no partition run
-  in its build folder, so `levels` failed and `drc` and `lvs` looked inside the partition (10,240
-  `metal1_pin_Offgrid` markers in the SRAMs of `u_sector3`, whose shapes are release 1.0's), and
-  `runs/signoff.csv` has no row for `fld_top_drc_max` until a run with `--record` is committed.
-  `--release` of the ECO and its hand-off views have not been run to the end either.
+- Release 1.1 has no clean `make signoff` of one commit yet, which would build release 1.0 and
+  then the ECO and sign off `fld_sector`, `fld_top` and `fld_top_drc_max` in one run (about 1.5
+  to 3.5 hours). The ECO's SIGNOFF PASS stands on a build folder whose release databases come
+  from the b143e0f run, whose flow inputs equal today's. A first ECO run there, before the
+  partition's own run was repeated in that folder, failed `levels`, and `drc` and `lvs` then
+  looked inside the partition (`runs/fld_top_drc_max/eco_record.rst`).
 - The four `DRC_MAX` flops are off the scan chains. `scan_mode` holds the clamp off in capture, so
   the count's cone stays testable, and the `DRC_MAX` logic itself can only be tested functionally.
 - Release 1.0's `ahb` run cannot pass on release 1.1, which maps 0x014, so the release bench on the
