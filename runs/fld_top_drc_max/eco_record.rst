@@ -113,3 +113,18 @@ The ``metal1_pin_Offgrid`` markers lie inside the SRAMs of ``u_sector3`` (cell
 folder was found, so the partition was not taken as a black box. The partition's shapes there are
 those of release 1.0's GDS. The partition's sign-off was run again in this build folder, and
 the ECO's with ``--record``, as the README records.
+
+Second sign-off run
+-------------------
+
+With ``signoff run signoff/fld_sector.toml`` repeated in the same build folder (SIGNOFF PASS, 30
+passed), and the ECO's design file naming the four patched RTL files from the copy and the rest
+from ``rtl/``, ``signoff run signoff/fld_top_drc_max.toml --record`` at ``707d3e4`` gave::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  drc          3 of 3 items passed, 853 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS fld_top_drc_max: 31 passed; not applicable: rebuilt, faults, record
+
+The record was written by that run (``runs/signoff.csv``), so it was not compared.
