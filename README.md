@@ -25,7 +25,11 @@ region and one moved pin, no release cell moved or removed (`runs/fld_top_drc_ma
 `signoff run signoff/fld_top_drc_max.toml --record` on the ECO's database, at `707d3e4` and after
 the partition's own run in the same build folder (SIGNOFF PASS, 30 passed), gave **SIGNOFF PASS
 fld_top_drc_max** (31 passed, `runs/fld_top_drc_max/signoff_707d3e4.log`), and `make
-own-checks-eco` passed on that database. That build folder's release 1.0 databases come from the
+own-checks-eco` passed on that database. `signoff run signoff/fld_top_drc_max.toml --release` on the
+same databases then gave SIGNOFF PASS (32 passed, the record compared,
+`runs/fld_top_drc_max/release_707d3e4.log`), and `make handoff-eco` built the ECO's views with
+every hand-off check passed. CI (`.ci/run` with an empty HOME, the ECO's bench included) passed on
+a clean clone of `1c26a0c` in 17.9 minutes. That build folder's release 1.0 databases come from the
 b143e0f run, not from a `make signoff` of the same commit, so the release's own requirement of
 one clean `make signoff` that builds release 1.0 and then the ECO is still open.
 
