@@ -51,6 +51,48 @@ if {$marks ne ""} {
   }
   puts "Marked instances: $marked"
 }
+# Mark the instances named in the first column of PICTURE_MARK_FILE (a header line, then one
+# instance a line, as the ECO's cell report), each of which must exist
+set mark_file [setting PICTURE_MARK_FILE ""]
+if {$mark_file ne ""} {
+  if {![file readable $mark_file]} {
+    error "missing $mark_file"
+  }
+  set stream [open $mark_file]
+  set lines [lrange [split [read $stream] "\n"] 1 end]
+  close $stream
+  set marked 0
+  foreach line $lines {
+    set name [lindex [regexp -inline {^\S+} $line] 0]
+    if {$name eq ""} {
+      continue
+    }
+    if {[$block findInst $name] eq "NULL"} {
+      error "PICTURE_MARK_FILE names $name, which is not in $db"
+    }
+    gui::highlight_inst $name 0
+    set box [[$block findInst $name] getBBox]
+    lappend mark_x [$box xMin] [$box xMax]
+    lappend mark_y [$box yMin] [$box yMax]
+    incr marked
+  }
+  if {!$marked} {
+    error "PICTURE_MARK_FILE names no instance"
+  }
+  puts "Marked instances from $mark_file: $marked"
+  # On a whole die the cells are smaller than a pixel: frame them, 20 um out, with rulers
+  if {[setting PICTURE_MARK_FRAME 0]} {
+    set fx1 [expr {double([tcl::mathfunc::min {*}$mark_x]) / $dbu - 20}]
+    set fx2 [expr {double([tcl::mathfunc::max {*}$mark_x]) / $dbu + 20}]
+    set fy1 [expr {double([tcl::mathfunc::min {*}$mark_y]) / $dbu - 20}]
+    set fy2 [expr {double([tcl::mathfunc::max {*}$mark_y]) / $dbu + 20}]
+    gui::add_ruler $fx1 $fy1 $fx2 $fy1
+    gui::add_ruler $fx2 $fy1 $fx2 $fy2
+    gui::add_ruler $fx2 $fy2 $fx1 $fy2
+    gui::add_ruler $fx1 $fy2 $fx1 $fy1
+    puts [format "Frame around the marked instances: %.1f %.1f %.1f %.1f um" $fx1 $fy1 $fx2 $fy2]
+  }
+}
 puts [format "Writing %s, %.0f x %.0f um at %.3f um a pixel" $image [expr {$x2 - $x1}] [expr {$y2 - $y1}] $resolution]
 save_image -resolution $resolution -area $area $image
 if {![file exists $image]} {
