@@ -1,7 +1,7 @@
 Clean sign-off of release 1.0
 =============================
 
-``make signoff`` ran once, without a break, from a clean checkout of ``b143e0f`` (``v1.0``) with an
+``make signoff`` ran once, without a break, from a clean checkout of ``b143e0f`` (release 1.0) with an
 empty ``build/``. Nothing was started by hand between its targets, so it is the first run in
 which one commit took both levels from RTL to GDS and through every check in one piece. Every
 stage ran with 8 threads, as the stage inputs pin it.
