@@ -123,12 +123,12 @@ handoff-eco:
 	$(MAKE) handoff HANDOFF_DIR=build/handoff_$(ECO) HANDOFF_LEVELS=fld_top HANDOFF_SOURCE=$(ECO_OUT)/$(ECO_STAGE)
 
 # Layout pictures of the ECO's top for runs/: the whole die with its new cells framed, and the
-# west region with each new cell marked (the cells named in the stage's cell report)
+# west region's cells without wires, each new cell marked (the cells named in the stage's cell report)
 .PHONY: pictures-eco
 pictures-eco:
 	env QT_QPA_PLATFORM=offscreen PICTURE_DB=$(ECO_OUT)/$(ECO_STAGE).odb PICTURE=runs/fld_top_$(ECO)/layout.png \
 	  PICTURE_MARK_FILE=$(ECO_OUT)/$(ECO_STAGE)_cells.rpt PICTURE_MARK_FRAME=1 \
 	  openroad -no_init -gui -exit scripts/layout_picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DB=$(ECO_OUT)/$(ECO_STAGE).odb PICTURE=runs/fld_top_$(ECO)/west.png \
-	  PICTURE_MARK_FILE=$(ECO_OUT)/$(ECO_STAGE)_cells.rpt PICTURE_AREA="40 380 230 560" \
+	  PICTURE_MARK_FILE=$(ECO_OUT)/$(ECO_STAGE)_cells.rpt PICTURE_AREA="40 380 230 560" PICTURE_CELLS_ONLY=1 \
 	  openroad -no_init -gui -exit scripts/layout_picture.tcl

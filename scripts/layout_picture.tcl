@@ -33,6 +33,11 @@ set resolution [expr {($x2 - $x1) / 1600.0}]
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
+# PICTURE_CELLS_ONLY hides the signal and clock wires too, so that marked cells stand out
+if {[setting PICTURE_CELLS_ONLY 0]} {
+  gui::set_display_controls "Nets/Signal" visible false
+  gui::set_display_controls "Nets/Clock" visible false
+}
 
 # Mark the instances that PICTURE_MARK matches, such as an ECO's cells
 set marks [setting PICTURE_MARK ""]
