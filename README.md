@@ -15,23 +15,24 @@ the west region with the clocks, the AHB-Lite slave, the predictor and the seque
 partitions in a row, and the 155 um south channel with the sector interfaces and the output bank.
 The partition alone is in `runs/fld_sector/layout.png`.
 
-**Status.** Release 1.0 (commit `b143e0f`) is signed off: one `make signoff` from a clean
-checkout of that commit with an empty `build/` (the b143e0f run, 1 hour 27 minutes) gave
-**SIGNOFF PASS** at `fld_sector` (30 passed) and `fld_top` (31 passed) with the lock and the
-recorded figures compared, and the own checks passed (`runs/signoff_b143e0f.rst`).
-**Release 1.1 is not signed off as a release yet.** It adds the `DRC_LIMIT` register and the DRC
-ceiling (`doc/interface.rst`) as an ECO on release 1.0's routed top: 43 new cells in the west
-region and one moved pin, no release cell moved or removed (`runs/fld_top_drc_max/eco_record.rst`).
-`signoff run signoff/fld_top_drc_max.toml --record` on the ECO's database, at `707d3e4` and after
-the partition's own run in the same build folder (SIGNOFF PASS, 30 passed), gave **SIGNOFF PASS
-fld_top_drc_max** (31 passed, `runs/fld_top_drc_max/signoff_707d3e4.log`), and `make
-own-checks-eco` passed on that database. `signoff run signoff/fld_top_drc_max.toml --release` on the
-same databases then gave SIGNOFF PASS (32 passed, the record compared,
-`runs/fld_top_drc_max/release_707d3e4.log`), and `make handoff-eco` built the ECO's views with
-every hand-off check passed. CI (`.ci/run` with an empty HOME, the ECO's bench included) passed on
-a clean clone of `1c26a0c` in 17.9 minutes. That build folder's release 1.0 databases come from the
-b143e0f run, not from a `make signoff` of the same commit, so the release's own requirement of
-one clean `make signoff` that builds release 1.0 and then the ECO is still open.
+**Status.** Release 1.1 (commit `608c97c`) is signed off: one `make signoff` from a clean
+checkout of that commit with an empty `build/` and the lock present (the 608c97c run, 2 hours 32
+minutes) built release 1.0 at both levels and then the DRC ceiling ECO on its top, and gave
+**SIGNOFF PASS** at `fld_sector` (30 passed), `fld_top` (31 passed) and `fld_top_drc_max` (32
+passed) with the lock and the recorded figures compared; `make own-checks` and `make
+own-checks-eco` passed on both top databases (`runs/signoff_608c97c.rst`). `signoff run
+signoff/fld_top_drc_max.toml --release` on that run's databases gave SIGNOFF PASS (32 passed), and
+`make handoff-eco` built the ECO's views with every hand-off check passed. Release 1.0 (commit
+`b143e0f`) was signed off by the b143e0f run (`runs/signoff_b143e0f.rst`), and the 608c97c run
+rebuilt it to the same figures and the same final netlist and DEF. Release 1.1 adds the
+`DRC_LIMIT` register and the DRC ceiling (`doc/interface.rst`) as an ECO on release 1.0's routed
+top: 43 new cells in the west region and one moved pin, no release cell moved or removed
+(`runs/fld_top_drc_max/eco_record.rst`), and divided-clock arcs in the top's Liberty views.
+
+![fld_top with the DRC ceiling ECO](runs/fld_top_drc_max/layout.png)
+
+The ECO's top from the 608c97c run (`make pictures-eco`): the 43 new cells lie in the frame at the
+west end, and `runs/fld_top_drc_max/west.png` shows that region's cells with each new cell marked.
 
 **RTL.** The RTL was frozen at `84cef06`. `dd16ed1` and `3e7dabe` register `PRED_CFG` on `dclk4`
 in the predictor, to end the one-`dclk` crossing that missed setup by 0.145 ns
@@ -40,20 +41,21 @@ in the predictor, to end the one-`dclk` crossing that missed setup by 0.145 ns
 
 ## Targets and results
 
-Figures come from the b143e0f run (its sign-off logs and own checks) unless a row names another
-run. `runs/signoff.csv`, recorded by the a33c8df run, holds the same values.
+Release 1.0's figures, from the 608c97c run (its sign-off logs and own checks), which equal the
+b143e0f run's, unless a row names another run. `runs/signoff.csv`, recorded by the a33c8df run,
+holds the same values, and both runs compared them (`PASS record`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| partition setup, slow corner, max RC | >= 0 ns | +0.028 ns: PASS | `runs/fld_sector/signoff_b143e0f.log` |
-| partition hold, fast corner, min RC | >= 0 ns | +0.014 ns: PASS | `runs/fld_sector/signoff_b143e0f.log` |
-| top setup, every mode, slow corner | >= 0 ns | +0.404 ns: PASS | `runs/fld_top/signoff_b143e0f.log` |
-| top hold, every mode and corner | >= 0 ns | +0.019 ns: PASS | `runs/fld_top/signoff_b143e0f.log` |
-| top slew, capacitance, fanout | 1 ns and the Liberty limits | electrical 19 of 19 items: PASS | `runs/fld_top/signoff_b143e0f.log` |
+| partition setup, slow corner, max RC | >= 0 ns | +0.028 ns: PASS | `runs/fld_sector/signoff_608c97c.log` |
+| partition hold, fast corner, min RC | >= 0 ns | +0.014 ns: PASS | `runs/fld_sector/signoff_608c97c.log` |
+| top setup, every mode, slow corner | >= 0 ns | +0.404 ns: PASS | `runs/fld_top/signoff_608c97c.log` |
+| top hold, every mode and corner | >= 0 ns | +0.019 ns: PASS | `runs/fld_top/signoff_608c97c.log` |
+| top slew, capacitance, fanout | 1 ns and the Liberty limits | electrical 19 of 19 items: PASS | `runs/fld_top/signoff_608c97c.log` |
 | router markers, antennas, opens, shorts | 0 | routing 6 of 6 items, both levels: PASS | sign-off logs |
 | DRC (kit's main rules), LVS | 0 | PASS at both levels | sign-off logs |
-| strict antenna deck, top | ratio <= 220 | 0 markers | `runs/fld_top/antenna_strict.rst` |
-| flat timing, both levels, both modes, slow and fast | >= 0 ns | worst setup +0.028 ns (func, slow), worst hold +0.014 ns (func and shift, fast): PASS | `make own-checks` |
+| strict antenna deck, top | ratio <= 220 | 0 markers on release 1.0's GDS (b143e0f run) and on the ECO's | `runs/fld_top/antenna_strict.rst`, `runs/fld_top_drc_max/eco_record.rst` |
+| flat timing, both levels, both modes, slow and fast | >= 0 ns | worst setup +0.028 ns (func, slow), worst hold +0.014 ns (func and shift, fast): PASS | `runs/fld_top/own_checks_608c97c.log` |
 | crossing report, every dclk, dclk2 and dclk4 endpoint | no negative slack | 895 endpoints at both corners, worst setup +0.704 ns, worst hold +0.076 ns: PASS | `make own-checks` |
 | insertion delay, dclk port to any flop or SRAM | <= 5.1 ns | 3.000 to 3.797 ns at slow, 1.258 to 1.637 ns at fast: PASS | `make own-checks` |
 | skew within a clock and at crossing pairs | <= 0.8 ns | within dclk 0.445 and 0.382 ns, within dclk4 0.527 and 0.526 ns, crossing pairs at most 0.491 ns (slow): PASS | `make own-checks` |
@@ -64,8 +66,8 @@ run. `runs/signoff.csv`, recorded by the a33c8df run, holds the same values.
 | power, bench workload | | 64.0 mW, of which 56.8 mW in the four partitions | sign-off figures |
 | sample interval (bench) | <= 48 dclk | 48 | sign-off bench, both levels |
 | DRC latency (bench) | <= 8 dclk4 | 7 | sign-off bench, both levels |
-| mutants caught | 26 of 30, 14 of 20 control | top 27 and 18, partition 29 and 18; with the later benches, top 29 and 18 (`b98bbc8`), partition 29 and 20 (`47a5520`, with the port testbench) | sign-off, both levels; `signoff run --only` for the later benches |
-| coverage, lines and branches | 90% | top 97.5% and 97.2%; partition 98.8% and 98.1% | sign-off |
+| mutants caught | 26 of 30, 14 of 20 control | top 29 and 18, partition 29 and 20 (with the port testbench) | sign-off, both levels (608c97c run) |
+| coverage, lines and branches | 90% | top 97.5% and 97.2%; partition 98.8% and 98.1% by its own bench (99.2% and 98.7% with the port testbench) | sign-off (608c97c run) |
 
 ## Releases
 
@@ -74,7 +76,7 @@ The repository carries no tags, so each release is named by its commit.
 | Release | Commit | Change | Signed off by |
 |---|---|---|---|
 | 1.0 | `b143e0f` | first release | the b143e0f run: `make signoff` and `--release`, SIGNOFF PASS at both levels |
-| 1.1 | not yet cut | `DRC_LIMIT` (0x014) and `DRC = min(count, DRC_MAX)` as an ECO on 1.0's top (`eco/drc_max/`, `flow/eco_drc_max.tcl`); divided-clock arcs in the top's Liberty views | ECO sign-off PASS at `707d3e4` in a build folder holding the b143e0f run's databases; no clean `make signoff` yet |
+| 1.1 | `608c97c` | `DRC_LIMIT` (0x014) and `DRC = min(count, DRC_MAX)` as an ECO on 1.0's top (`eco/drc_max/`, `flow/eco_drc_max.tcl`); divided-clock arcs in the top's Liberty views | the 608c97c run: `make signoff`, SIGNOFF PASS at `fld_sector`, `fld_top` and `fld_top_drc_max`, own checks on both tops, `--release` of the ECO and `make handoff-eco` |
 
 Release 1.0's `signoff run signoff/NAME.toml --release` on the b143e0f run's databases gave
 SIGNOFF PASS at `fld_sector` (30 passed) and `fld_top` (31 passed)
@@ -93,8 +95,8 @@ order, outline and placement kept, TopMetal2 untouched) and the goals `cells_add
 analysis and why new cells were placed instead are in `doc/plan.rst` (DRC ceiling ECO), the review
 in `doc/design_review.rst` (E1 to E5), and the ECO's testbench in `doc/eco_drc_max.rst`.
 
-ECO figures from the sign-off run of `signoff/fld_top_drc_max.toml` at `707d3e4` on `8_drc_max.odb`
-(layout of `0b18bcf`) and from `make own-checks-eco`:
+ECO figures from the 608c97c run (`runs/fld_top_drc_max/signoff_608c97c.log` and
+`own_checks_608c97c.log`), equal to those of the earlier sign-off at `707d3e4`:
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -105,8 +107,9 @@ ECO figures from the sign-off run of `signoff/fld_top_drc_max.toml` at `707d3e4`
 | crossing report | no negative slack | 902 endpoints, worst setup +0.169 ns, hold +0.141 ns at fast |
 | skew at the new pairs (`drc_max` to `mac_drc`) | <= 0.8 ns | 0.177 ns setup, 0.093 ns hold (slow) |
 | scan shift | every chain | 10 of 10 chains, the four `DRC_MAX` flops on none |
-| bench on the patched RTL | 40 s | 12 of 12 runs, about 32 s |
+| bench on the patched RTL | 40 s | 12 of 12 runs, 46 s (over 40 s: the command notes it) |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 97.5% and 97.3%; 29 of 30, 18 of 20 |
+| release 1.0's bench without `ahb`, RTL and gate level | pass | PASS (`make eco-release-bench`, `runs/fld_top_drc_max/release_bench_608c97c.log`) |
 
 ## What is closed and what is open
 
@@ -115,9 +118,13 @@ Closed:
   bit-exact against the model), with directed runs for surviving mutants, and a testbench at the
   partition's ports;
 - bench, coverage and mutants at both levels, and `--early` at both levels, in CI;
-- both levels signed off (SIGNOFF PASS, lock compared) and the own checks passed in one clean
-  `make signoff` of the release commit (the b143e0f run), with `signoff/pending` empty, and
+- release 1.0: both levels signed off (SIGNOFF PASS, lock compared) and the own checks passed in
+  one clean `make signoff` of its commit (the b143e0f run), with `signoff/pending` empty, and
   `--release` passed at both levels on its databases;
+- release 1.1: one clean `make signoff` of its commit (the 608c97c run) built release 1.0 and then
+  the ECO, and gave SIGNOFF PASS at `fld_sector`, `fld_top` and `fld_top_drc_max` with the lock
+  and the record compared, the own checks passed on both tops, `--release` of the ECO passed and
+  `make handoff-eco` built its views, with `signoff/pending` empty (`runs/signoff_608c97c.rst`);
 - the top's routing capacity (`runs/fld_top/route_capacity.rst`) and the ECO closure: trunk and
   branch clock nets held, leaf clock nets rerouted within guides from their wires, extraction in
   a session of its own, a last slow round that only sizes, and the partitions' `rst_n` slews
@@ -128,12 +135,6 @@ Closed:
   the partition's port testbench, in 13.4 minutes.
 
 Open:
-- Release 1.1 has no clean `make signoff` of one commit yet, which would build release 1.0 and
-  then the ECO and sign off `fld_sector`, `fld_top` and `fld_top_drc_max` in one run (about 1.5
-  to 3.5 hours). The ECO's SIGNOFF PASS stands on a build folder whose release databases come
-  from the b143e0f run, whose flow inputs equal today's. A first ECO run there, before the
-  partition's own run was repeated in that folder, failed `levels`, and `drc` and `lvs` then
-  looked inside the partition (`runs/fld_top_drc_max/eco_record.rst`).
 - The four `DRC_MAX` flops are off the scan chains. `scan_mode` holds the clamp off in capture, so
   the count's cone stays testable, and the `DRC_MAX` logic itself can only be tested functionally.
 - Release 1.0's `ahb` run cannot pass on release 1.1, which maps 0x014, so the release bench on the
@@ -144,17 +145,18 @@ Open:
   `doc/integration.rst`).
 - The partition's view gives `rst_n` one scalar setup time, so only flat timing sees the effect of
   the top's slew at that pin; the top's ECO holds it to 0.15 ns.
-- Mutant survivors. The b143e0f run left at the top `u_sector3.u_slotbuf.show_valid` set in a
-  hold, the `hclk` root mux's test clock pin and a combiner bit, and two control mutants that
-  `tb/README.rst` argues equivalent (`u_pn.start` stuck at 0, `next_seen` never reset), and in the
-  partition `u_store.raw_valid` never reset, `show_last_now` and `read_pending`. The later top
-  bench catches the clock pin and the combiner bit, and the partition's port testbench catches
-  `show_last_now` and `read_pending`. `tb/README.rst` argues that `raw_valid` changes no output and
+- Mutant survivors. The 608c97c run left at the top and on the ECO `u_sector3.u_slotbuf.show_valid`
+  set in a hold and two control mutants that `tb/README.rst` argues equivalent (`u_pn.start` stuck
+  at 0, `next_seen` never reset), and in the partition `u_store.raw_valid` never reset. The b143e0f
+  run had also left the `hclk` root mux's test clock pin and a combiner bit at the top, and
+  `show_last_now` and `read_pending` in the partition, which the later top bench and the
+  partition's port testbench catch. `tb/README.rst` argues that `raw_valid` changes no output and
   that `show_valid` shows only in a capture cycle, where the block itself stalls. These arguments
   were worked by hand, with no formal proof.
-- Bench time. The top-level bench's eleven runs took 26.4 s together in the b143e0f run. Its
-  twelve runs took 32.3 to 42.9 s in the later `--only` runs, which shared the machine with other
-  jobs, against the 40 s that the sign-off command asks for (over it, the command prints a note).
+- Bench time. In the 608c97c run, which shared the machine with other jobs, the benches' runs took
+  41 s at the top, 46 s on the ECO and 47 s at the partition, against the 40 s that the sign-off
+  command asks for (over it, the command prints a note). The top's eleven runs took 26.4 s in the
+  b143e0f run.
 
 ## Tools
 
@@ -179,6 +181,7 @@ IHP SG13G2 PDK under `$PDK_ROOT`. `rumur` (Debian package) runs the Murphi model
 | `make strict-antenna` | the kit's antenna deck without diodes joined only by a higher metal, on the top's GDS (about 20 minutes) |
 | `make clock-branches` | clock arrivals of the top by branch, with the pairs that bind the skew |
 | `make pictures` | the layout pictures under `runs/` from the final databases |
+| `make pictures-eco` | the ECO's top with its new cells framed, and its west region with each marked, under `runs/fld_top_drc_max/` |
 | `make own-checks` | the project's own checks (`doc/checks.rst`), on the final databases and the sign-off parasitics |
 | `make model` | Murphi models of the handover sequencer (outside CI) |
 | `make fingers` | the RTL workload at 3 and 6 fingers |
