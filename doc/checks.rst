@@ -297,7 +297,10 @@ Results
 
 The figures come from ``make own-checks-eco NUM_THREADS=4`` on the database that the sign-off run
 ``fld_top_drc_max`` read (``build/reports_drc_max/``), which passed every check. Slack and skew are in ns. The release
-column is release 1.0's own-checks run in ``build/reports/``.
+column is release 1.0's own-checks run in ``build/reports/``. The clean ``make signoff`` of
+``608c97c`` (``runs/signoff_608c97c.rst``) gave the same figures in its ``make own-checks`` and
+``make own-checks-eco`` (``runs/fld_top/own_checks_608c97c.log``,
+``runs/fld_top_drc_max/own_checks_608c97c.log``).
 
 .. list-table::
    :header-rows: 1

@@ -132,3 +132,8 @@ pictures-eco:
 	env QT_QPA_PLATFORM=offscreen PICTURE_DB=$(ECO_OUT)/$(ECO_STAGE).odb PICTURE=runs/fld_top_$(ECO)/west.png \
 	  PICTURE_MARK_FILE=$(ECO_OUT)/$(ECO_STAGE)_cells.rpt PICTURE_AREA="40 380 230 560" PICTURE_CELLS_ONLY=1 \
 	  openroad -no_init -gui -exit scripts/layout_picture.tcl
+
+# The strict antenna deck (scripts/strict_antenna.sh) on the ECO's GDS
+.PHONY: strict-antenna-eco
+strict-antenna-eco:
+	sh scripts/strict_antenna.sh $(ECO_OUT)/$(ECO_STAGE).gds fld_top build/reports_$(ECO)/strict_antenna

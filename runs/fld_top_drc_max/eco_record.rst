@@ -15,8 +15,9 @@ compare of the count with ``DRC_MAX`` lies on the one-``dclk`` crossing from ``T
 slack at the ``mac_drc`` flops was 1.06 to 1.59 ns at the slow corner. From NAND, NOR and mux2
 cells the compare is a ripple chain of nine cells for ``D[0]``. The ECO therefore places 43 new
 cells in free sites of the west region, with no release cell moved or removed. Their names,
-masters and places are in ``cells_0b18bcf.txt``, and ``west.png`` shows them marked (180 x 160 um
-at x 40, y 400). One pin of ``u_ahb/_316_`` moves from ``u_ahb/phase_addr[2]`` to
+masters and places are in ``cells_0b18bcf.txt``, and ``west.png`` shows them marked (190 x 180 um
+at x 40, y 380, cells without wires, drawn by ``make pictures-eco`` from the 608c97c run's
+database). One pin of ``u_ahb/_316_`` moves from ``u_ahb/phase_addr[2]`` to
 ``u_ahb/phase_addr[3]``, which maps word 5.
 
 .. list-table::
@@ -128,3 +129,31 @@ from ``rtl/``, ``signoff run signoff/fld_top_drc_max.toml --record`` at ``707d3e
     SIGNOFF PASS fld_top_drc_max: 31 passed; not applicable: rebuilt, faults, record
 
 The record was written by that run (``runs/signoff.csv``), so it was not compared.
+
+Clean run of release 1.1
+------------------------
+
+``make signoff`` of ``608c97c`` from a clean checkout (``runs/signoff_608c97c.rst``) rebuilt
+release 1.0 and then ran this stage on its ``7_eco.odb``. The stage wrote the same netlist, DEF,
+cell report and net report, byte for byte, as the run above, and its GDS differs only in date
+fields. The ECO's sign-off in that run compared the record too::
+
+    PASS  frozen       6 of 6 items passed, 143 s
+    PASS  drc          3 of 3 items passed, 839 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fld_top_drc_max: 32 passed; not applicable: rebuilt, faults
+
+``make pictures-eco`` drew ``layout.png`` (the whole die, the new cells framed by rulers, since at
+4 um a pixel they are smaller than a pixel) and ``west.png`` from that run's database.
+
+Strict antenna
+--------------
+
+``sh scripts/strict_antenna.sh build/eco/drc_max/fld_top/8_drc_max.gds fld_top DIR``, the command
+that ``make strict-antenna-eco`` (``eco/eco.mk``, added after this run) holds, on the GDS of the
+build that the 707d3e4 run signed off, whose geometry equals the 608c97c run's, ended in::
+
+    0 markers, worst cumulative ratio 0.0, limit 220
+    PASS: strict antenna

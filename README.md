@@ -179,6 +179,7 @@ IHP SG13G2 PDK under `$PDK_ROOT`. `rumur` (Debian package) runs the Murphi model
 | `make handoff` | hand-off views of both levels under `build/handoff/` (`doc/integration.rst`) |
 | `make views-check` | the top's port slack from its Liberty views against flat timing, as a record under `runs/fld_top/` |
 | `make strict-antenna` | the kit's antenna deck without diodes joined only by a higher metal, on the top's GDS (about 20 minutes) |
+| `make strict-antenna-eco` | the same deck on the ECO's GDS |
 | `make clock-branches` | clock arrivals of the top by branch, with the pairs that bind the skew |
 | `make pictures` | the layout pictures under `runs/` from the final databases |
 | `make pictures-eco` | the ECO's top with its new cells framed, and its west region with each marked, under `runs/fld_top_drc_max/` |
