@@ -46,7 +46,45 @@ nets were routed within guides from their own wires. The router's lines::
 
 Sign-off counted 104 nets rerouted (the goal allows 117), and ``frozen`` passed with
 ``ports``, ``pins``, ``pin_order``, ``outline`` and ``placement`` kept and TopMetal2 untouched.
-Which of Metal2 to TopMetal1 the new wires use was not tallied.
+The layers touched, as the net change of signal wire length between the two sign-off runs of
+the 608c97c run (``fld_top`` and ``fld_top_drc_max``, figures ``wire_length_*_um`` and ``vias``;
+a net change, so wires that moved within a layer do not show):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Release 1.0 (um)
+     - ECO (um)
+     - Change (um)
+   * - Metal2
+     - 209,215.8
+     - 210,581.4
+     - +1,365.6
+   * - Metal3
+     - 938,803.6
+     - 940,145.6
+     - +1,342.0
+   * - Metal4
+     - 303,610.8
+     - 304,401.5
+     - +790.6
+   * - Metal5
+     - 1,007,435.7
+     - 1,007,743.0
+     - +307.3
+   * - TopMetal1
+     - 6,504.8
+     - 6,748.4
+     - +243.6
+   * - TopMetal2
+     - 0
+     - 0
+     - 0
+   * - vias
+     - 88,725
+     - 89,191
+     - +466
 
 Timing before and after
 -----------------------
