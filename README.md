@@ -131,8 +131,8 @@ Closed:
   (`runs/fld_top/eco_closure.rst`);
 - hand-off views (`make handoff`), the crossing report and its excerpt, the strict antenna check,
   spare cells at both levels (`doc/integration.rst`);
-- CI (`.ci/run` with an empty HOME) passed on a clean clone of `cd79915`, with both benches and
-  the partition's port testbench, in 13.4 minutes.
+- CI (`.ci/run` with an empty HOME) passed on a clean clone of `526ec28`, with both benches, the
+  partition's port testbench and the ECO's bench on its patched copy, in 14.5 minutes.
 
 Open:
 - The four `DRC_MAX` flops are off the scan chains. `scan_mode` holds the clamp off in capture, so
