@@ -293,9 +293,10 @@ own.
        their own did not match the script. Word 37 passes the moved gate's term and is rejected
        only by the ``a4 & (a7 | a2 & a3 & a5)`` gate, and the bench probed neither 0x01C nor 0x094.
      - minor
-     - Counts and distances from the final script, the decode text corrected. The bench's probes
-       of unmapped addresses are left as they are.
-     - ``cells_added`` goal, the ``ahb`` run
+     - Counts and distances from the final script, the decode text corrected. After release 1.1
+       the ECO's ``ahb`` run also expects ERROR at 0x01C, 0x034, 0x094 and 0x814, the unmapped
+       addresses one bit from 0x014.
+     - ``cells_added`` goal, the ``ahb`` run (``runs/fld_top_drc_max/bench_probe.log``)
    * - E5
      - The specification did not say from which edge a ``DRC_LIMIT`` write counts relative to other
        requests, so the bench had to choose a reading.

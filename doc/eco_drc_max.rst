@@ -61,7 +61,9 @@ runs into one would have needed a bench that loads two cases.
      - every value from 0 to 15 written and read back in mid-traffic
 
 Every run also reads the reset value 14, and the ``ahb`` run walks two patterns through
-``DRC_LIMIT`` and expects ERROR at 0x018, now the first unmapped top address.
+``DRC_LIMIT`` and expects ERROR at 0x018, now the first unmapped top address, and at 0x01C,
+0x034, 0x094 and 0x814, the unmapped addresses that differ from 0x014 in one address bit (added
+after release 1.1, whose bench probed 0x018 and the release's other unmapped addresses only).
 
 Release runs on the patched RTL
 -------------------------------

@@ -67,7 +67,7 @@
  
  The ``ahb`` run also checks, before any traffic, zero-wait OKAY for IDLE and BUSY, ERROR for
 -byte, halfword and doubleword sizes, unaligned and unmapped addresses, reads of 0 from sector
-+byte, halfword and doubleword sizes, unaligned and unmapped addresses (0x018 the first of them), reads of 0 from sector
++byte, halfword and doubleword sizes, unaligned and unmapped addresses (0x018 the first of them, and 0x01C, 0x034, 0x094 and 0x814, one address bit from ``DRC_LIMIT``), reads of 0 from sector
  offsets outside the table and from ``FINGER[f]`` beyond ``NUM_FINGERS``, two patterns through
  every read-write register, and back-to-back transfers whose second address phase lies in the
  first data phase.
@@ -212,16 +212,17 @@
      ready = 1'b1;
    endtask
  
-@@ -707,7 +727,7 @@
+@@ -707,7 +727,8 @@
      // Try unaligned and unmapped addresses
      bus_access(1'b1, 12'h006, 3'd2, 32'h1, RespError, rdata);
      bus_access(1'b0, 12'h10A, 3'd2, 32'h0, RespError, rdata);
 -    unmapped = '{'h014, 'h03C, 'h040, 'h07C, 'h090, 'h0FC, 'h500, 'h800, 'hFFC};
-+    unmapped = '{'h018, 'h03C, 'h040, 'h07C, 'h090, 'h0FC, 'h500, 'h800, 'hFFC};
++    // 0x01C, 0x034, 0x094 and 0x814 differ from DRC_LIMIT (0x014) in one address bit
++    unmapped = '{'h018, 'h01C, 'h034, 'h03C, 'h040, 'h07C, 'h090, 'h094, 'h0FC, 'h500, 'h800, 'h814, 'hFFC};
      foreach (unmapped[i]) begin
        bus_access(1'b0, 12'(unmapped[i]), 3'd2, 32'h0, RespError, rdata);
        bus_access(1'b1, 12'(unmapped[i]), 3'd2, 32'hFFFF_FFFF, RespError, rdata);
-@@ -745,7 +765,7 @@
+@@ -745,7 +766,7 @@
      // Check that back-to-back transfers keep their order
      bus_pipelined(1'b1, 12'h044, 32'h0000_0123, 1'b0, 12'h044, 32'h0);
      bus_pipelined(1'b0, 12'h044, 32'h0, 1'b1, 12'h044, 32'h0000_0456);
@@ -230,7 +231,7 @@
      bus_pipelined(1'b0, 12'h000, 32'h0, 1'b0, 12'h148, 32'h0);
      bus_pipelined(1'b1, 12'h148, 32'h0000_0011, 1'b1, 12'h248, 32'h0000_0022);
      bus_pipelined(1'b0, 12'h148, 32'h0, 1'b0, 12'h248, 32'h0);
-@@ -938,6 +958,9 @@
+@@ -938,6 +959,9 @@
        if (race_seen) begin
          $display("run: DRC update %0d (cover %0d drc %0d) after a raced hold, not compared",
                   drc_index, mac_drc_cover, mac_drc);
@@ -240,7 +241,7 @@
        end else if (drc_index >= drc_list.size()) begin
          fail($sformatf("DRC update %0d (cover %0d drc %0d) beyond the %0d of drc.hex",
                         drc_index, mac_drc_cover, mac_drc, drc_list.size()));
-@@ -951,6 +974,7 @@
+@@ -951,6 +975,7 @@
        while (pending_takes.size() > 0 && pending_takes[0] < cycle) begin
          longint latency;
          latency = cycle - pending_takes.pop_front();
@@ -248,7 +249,7 @@
          marks_resolved++;
          if (latency > worst_latency_dclk)
            worst_latency_dclk = latency;
-@@ -1005,6 +1029,7 @@
+@@ -1005,6 +1030,7 @@
    // Record dec_ready at each edge, since the bench changes it on negedges
    always @(posedge dclk) begin
      cycle <= cycle + 1;
@@ -256,7 +257,7 @@
      ready_at_edge <= dec_ready;
    end
  
-@@ -1149,6 +1174,7 @@
+@@ -1149,6 +1175,7 @@
  
    task automatic start_segment();
      pairs_in_segment = 0;
@@ -264,7 +265,7 @@
      last_take = -1;
      segment_has_slot = 1'b0;
      streamed_in_segment = 0;
-@@ -1225,7 +1251,7 @@
+@@ -1225,7 +1252,7 @@
      ahb_response(12'h008, ResetNone, 0, response, rdata);
    endtask
  
@@ -273,7 +274,7 @@
      int response;
      logic [31:0] rdata;
      longint start;
-@@ -1258,11 +1284,18 @@
+@@ -1258,11 +1285,18 @@
        @(negedge dclk);
      #(1.913) rst_n = 1'b1;
  
@@ -294,7 +295,7 @@
      apply_setup();
    endtask
  
-@@ -1279,9 +1312,106 @@
+@@ -1279,9 +1313,106 @@
      repeat (hclk_cycles) @(posedge hclk);
      #(1.618) hresetn = 1'b1;
  
@@ -403,7 +404,7 @@
    endtask
  
    // Read one sector's SINR and follow it through its sinr.hex sequence. Each
-@@ -1348,13 +1478,19 @@
+@@ -1348,13 +1479,19 @@
          logic [31:0] value;
          if (race_busy)
            fail($sformatf("action %0d after pair %0d meets a held sector's access", action_index, k));
@@ -424,7 +425,7 @@
              restart = 1'b1;
            end
            32'hFFFF_0002:
-@@ -1367,12 +1503,19 @@
+@@ -1367,12 +1504,19 @@
            end
            32'hFFFF_0004:
              hold_race(int'(value[1:0]), int'(value[15:8]), due_take, k);
@@ -445,7 +446,7 @@
          if (error_count > ErrorLimit)
            finish_run();
        end
-@@ -1381,7 +1524,7 @@
+@@ -1381,7 +1525,7 @@
          due_take = -1;
          continue;
        end
@@ -454,7 +455,7 @@
          poll_sinr(k % 4);
        if ((k + 1) % 1024 == 0)
          $display("run: pair %0d, %0d decoder words, %0d DRC updates, %0d power-control events",
-@@ -1392,6 +1535,10 @@
+@@ -1392,6 +1536,10 @@
        fail($sformatf("%0d actions never reached their pair", action_list.size() - action_index));
      if (mark_pointer < mark_list.size())
        fail($sformatf("%0d latency marks never reached their pair", mark_list.size() - mark_pointer));
@@ -465,7 +466,7 @@
    endtask
  
    function automatic bit outputs_complete();
-@@ -1492,7 +1639,7 @@
+@@ -1492,7 +1640,7 @@
      // Arm the watchdog from the pairs that will be presented
      presented = sample_list.size();
      foreach (action_list[i])

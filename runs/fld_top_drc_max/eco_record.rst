@@ -191,7 +191,17 @@ Strict antenna
 
 ``sh scripts/strict_antenna.sh build/eco/drc_max/fld_top/8_drc_max.gds fld_top DIR``, the command
 that ``make strict-antenna-eco`` (``eco/eco.mk``, added after this run) holds, on the GDS of the
-build that the 707d3e4 run signed off, whose geometry equals the 608c97c run's, ended in::
+build that the 707d3e4 run signed off, whose geometry equals the 608c97c run's, and on the
+608c97c run's own GDS, ended each time in::
 
     0 markers, worst cumulative ratio 0.0, limit 220
     PASS: strict antenna
+
+Bench after release 1.1
+-----------------------
+
+The ECO's ``ahb`` run now also expects ERROR at 0x01C, 0x034, 0x094 and 0x814, the unmapped
+addresses one address bit from ``DRC_LIMIT``. ``signoff run signoff/fld_top_drc_max.toml --only
+lock,design,bench,gatesim,coverage,mutants`` with that bench, on the ECO's netlists (equal to the
+608c97c run's), passed all six checks with the same mutant survivors (``bench_probe.log``). No
+other check was rerun for it.

@@ -153,6 +153,10 @@ Open:
   partition's port testbench catch. `tb/README.rst` argues that `raw_valid` changes no output and
   that `show_valid` shows only in a capture cycle, where the block itself stalls. These arguments
   were worked by hand, with no formal proof.
+- The ECO's `ahb` run probes 0x01C, 0x034, 0x094 and 0x814 (one address bit from `DRC_LIMIT`)
+  only from the commit after release 1.1; that bench passed `signoff run --only
+  lock,design,bench,gatesim,coverage,mutants` on the ECO's netlists
+  (`runs/fld_top_drc_max/bench_probe.log`), not a whole sign-off.
 - Bench time. In the 608c97c run, which shared the machine with other jobs, the benches' runs took
   41 s at the top, 46 s on the ECO and 47 s at the partition, against the 40 s that the sign-off
   command asks for (over it, the command prints a note). The top's eleven runs took 26.4 s in the
