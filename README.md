@@ -159,7 +159,7 @@ Open:
   (`runs/fld_top_drc_max/bench_probe.log`), not a whole sign-off.
 - The four-state simulation of the ECO's netlist (`make own-checks-eco`) runs with `DRC_LIMIT` at
   its reset value and never writes it, and the ECO's own-check targets in `scripts/checks.mk`
-  name the ECO's new endpoints and flops by hand.
+  hold the names of the ECO's new endpoints and flops as fixed lists.
 - Bench time. In the 608c97c run, which shared the machine with other jobs, the benches' runs took
   41 s at the top, 46 s on the ECO and 47 s at the partition, against the 40 s that the sign-off
   command asks for (over it, the command prints a note). The top's eleven runs took 26.4 s in the
