@@ -156,6 +156,128 @@ for {set round 1} {$kind eq "partition" && $round <= 200} {incr round} {
 }
 puts [format "Trimmed %d delay buffers, register mean %.3f ns" $trimmed [mean_arrival $registers]]
 
+# Gather each leaf buffer's registers
+# The partition's slot buffers cover the rows where the tree builder puts some leaves of the
+# datapath register gate, and legalization moved those leaves to the row above the upper slot buffer,
+# 250 to 300 um from their registers in the channel between the slot buffers or in u_mac 300 um
+# above them. In the make signoff run of b447e35 sign-off read up to 233 ps of clock slew at those
+# registers (limit 150 ps, typical corner). Each leaf's registers are grouped, two joined while they
+# stand within 80 um of each other; the largest group keeps the leaf, moved to the group's centre
+# when it stands more than 60 um away, and each other group gets a copy of the leaf at its own
+# centre, driven from the leaf's input. The fanout split below then serves the parents. In a trial
+# on 0f45b14 the step moved 29 leaves and copied 29, and sign-off of the routed partition read no
+# clock slew over the limit (runs/signoff_0f45b14_trial.rst).
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc centre_of {points} {
+  set sx 0
+  set sy 0
+  foreach point $points {
+    lassign $point x y
+    incr sx $x
+    incr sy $y
+  }
+  return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+
+proc place_at_centre {inst centre} {
+  lassign $centre x y
+  set box [$inst getBBox]
+  $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc leaf_groups {loads join} {
+  # Single linkage: a load joins every group that holds a load within join of it
+  set groups {}
+  foreach load $loads {
+    lassign [pin_xy $load] x y
+    set merged [list [list $load $x $y]]
+    set kept {}
+    foreach group $groups {
+      set near 0
+      foreach member $group {
+        lassign $member - mx my
+        if {abs($mx - $x) + abs($my - $y) <= $join} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend merged {*}$group
+      } else {
+        lappend kept $group
+      }
+    }
+    set groups [concat $kept [list $merged]]
+  }
+  return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+}
+
+set leaf_join [microns 80.0]
+set leaf_reach [microns 60.0]
+set moved 0
+set copied 0
+foreach inst [$block getInsts] {
+  if {$kind ne "partition" || ![string match clkbuf_* [$inst getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set loads {}
+  set leaf 1
+  # A leaf drives register clock pins only; a buffer that drives clock gates stays where the tree
+  # builder balanced it
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] ne "CLK" || [$master isBlock] || [string match *lgcp* [$master getName]]} {
+      set leaf 0
+      break
+    }
+    lappend loads $iterm
+  }
+  if {!$leaf || ![llength $loads]} continue
+  set groups [leaf_groups $loads $leaf_join]
+  set box [$inst getBBox]
+  set here [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set centre [centre_of [lmap member [lindex $groups 0] {lrange $member 1 2}]]
+  set distance [expr {abs([lindex $centre 0] - [lindex $here 0]) + abs([lindex $centre 1] - [lindex $here 1])}]
+  if {$distance > $leaf_reach} {
+    place_at_centre $inst $centre
+    incr moved
+    puts [format "Leaf %s moved %.1f um to its %d registers" [$inst getName] [in_microns $distance] \
+      [llength [lindex $groups 0]]]
+  }
+  set input [[$inst findITerm A] getNet]
+  set part 0
+  foreach group [lrange $groups 1 end] {
+    incr part
+    set name [$inst getName]_part_$part
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    place_at_centre $copy [centre_of [lmap member $group {lrange $member 1 2}]]
+    [$copy findITerm A] connect $input
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$copy findITerm X] connect $net
+    foreach member $group {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr copied
+    puts [format "Leaf %s: %d of its registers moved to %s" [$inst getName] [llength $group] $name]
+  }
+}
+puts "Leaf buffers moved to their registers: $moved; copies for distant registers: $copied"
+estimate_parasitics -placement
+
 # Split tree buffers that drive more than the fanout limit
 # The tree builder gave the root buffer of a small gated tree 16 leaf buffers, against the Liberty
 # limit of 8. Each copy takes a group of eight loads, taken in order of x.

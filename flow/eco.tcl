@@ -59,8 +59,10 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 # Repair slew and capacitance on the extracted wires
 # With spare cells placed, the routed partition of d648726 kept five slot-buffer pins at 2.68 ns
 # behind u_slotbuf/_0705_ (Liberty limit 2.507 ns), which the global-route repair had read within
-# the limit.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# the limit. A margin of 10% left u_slotbuf/_0839_ (sg13g2_nor3_1, about 700 um from
+# slot_data[24]_reg) at 2.754 ns in a trial on fb42e33, which sign-off reads with its own
+# extraction: the margin is 20%.
+repair_design -slew_margin 20 -cap_margin 10 -verbose
 
 # Repair setup by sizing and pin swaps only
 # Buffering on these paths has strung long rebuffer chains before, and sizing the placement
