@@ -150,6 +150,13 @@ set global_slew_margin 20
 set global_cap_margin 20
 set global_setup_margin 0.0
 set route_pre_script flow/fld_top.route_pre.tcl
+# Route globally with the wires' resistance in view
+# On the tree stage of the aa13a83 run, the stock global router took the net from wire1333 to
+# u_sector1/cfg_addr[7] and wire1332 round a 4 to 5 mm detour (0.963 pF for an 860 um span), and
+# u_regbus/cfg_addr[7]_reg to u_sector3 read -1.29 ns at slow; repair on those routes stopped at
+# -0.876 ns. With -resistance_aware the same database read +0.030 ns worst setup before any repair,
+# that net at 0.219 pF.
+set global_route_args {-resistance_aware}
 
 # Detailed routing
 # Stop after 24 rounds. The south channel's middle kept one marker from round 14 to round 32

@@ -18,7 +18,12 @@ if {[info exists route_pre_script]} {
   source $route_pre_script
 }
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $out/5_route_congestion.rpt -verbose
+# A level may add options of its own (global_route_args)
+if {![info exists global_route_args]} {
+  set global_route_args {}
+}
+global_route -congestion_iterations 50 -congestion_report_file $out/5_route_congestion.rpt -verbose \
+  {*}$global_route_args
 
 # Repair antennas on the guides
 repair_antennas -iterations $antenna_iterations
