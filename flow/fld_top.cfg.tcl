@@ -157,6 +157,11 @@ set route_pre_script flow/fld_top.route_pre.tcl
 # -0.876 ns. With -resistance_aware the same database read +0.030 ns worst setup before any repair,
 # that net at 0.219 pF.
 set global_route_args {-resistance_aware}
+# With the trunk's double width and spacing (flow/clock_top.tcl), resistance-aware routing stopped
+# in the antenna repair's reroute with GRT-0183 (heap underflow during 3D maze routing) on
+# clock_branch_centre_0_net. With the rule taken off its 35 nets, the same database routed,
+# repaired its antennas and read +0.044 ns worst setup after slew repair on the global routes.
+set global_route_clear_ndr 1
 
 # Detailed routing
 # Stop after 24 rounds. The south channel's middle kept one marker from round 14 to round 32

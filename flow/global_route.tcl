@@ -17,6 +17,18 @@ foreach adjustment $route_layer_adjustments {
 if {[info exists route_pre_script]} {
   source $route_pre_script
 }
+# Take the clock trunk's non-default rule off where a level asks for it (global_route_clear_ndr)
+if {[info exists global_route_clear_ndr] && $global_route_clear_ndr} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "Non-default rules taken off $cleared nets"
+}
+
 pin_access
 # A level may add options of its own (global_route_args)
 if {![info exists global_route_args]} {
