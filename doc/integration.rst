@@ -120,7 +120,7 @@ clock tree must therefore bring the edge to the neighbours' port registers at th
 the block brings it to its own. A difference comes out of the budgets in `Port budgets`_. The
 Liberty views are written with the propagated tree, so their arcs include this latency.
 
-.. list-table:: Mean clock arrival at the port registers, from the clock port (sign-off figures ``clock_arrival_*``, a33c8df run)
+.. list-table:: Mean clock arrival at the port registers, from the clock port (sign-off figures ``clock_arrival_*``, 1210d82 run)
    :header-rows: 1
 
    * - Clock
@@ -128,30 +128,30 @@ Liberty views are written with the propagated tree, so their arcs include this l
      - Typical
      - Fast
    * - ``dclk``
-     - 3.425 ns
-     - 2.148 ns
-     - 1.437 ns
+     - 5.489 ns
+     - 3.406 ns
+     - 2.232 ns
    * - ``dclk2``
-     - 3.608 ns
-     - 2.240 ns
-     - 1.488 ns
+     - 5.422 ns
+     - 3.361 ns
+     - 2.229 ns
    * - ``dclk4``
-     - 3.387 ns
-     - 2.122 ns
-     - 1.409 ns
+     - 5.626 ns
+     - 3.488 ns
+     - 2.282 ns
    * - ``hclk``
-     - 0.864 ns
-     - 0.536 ns
-     - 0.351 ns
+     - 1.125 ns
+     - 0.691 ns
+     - 0.447 ns
    * - ``scan_clk`` (shift)
-     - 3.623 ns
-     - 2.265 ns
-     - 1.510 ns
+     - 5.664 ns
+     - 3.510 ns
+     - 2.307 ns
 
 The insertion delay from the ``dclk`` port to any flop or SRAM of the block, divided clocks
-included, is 3.000 to 3.797 ns at the slow corner and 1.258 to 1.637 ns at the fast corner
-(``make clock-check`` on the final databases of the a33c8df run). The specification allows
-5.1 ns.
+included, is 4.583 to 5.996 ns at the slow corner and 1.841 to 2.447 ns at the fast corner
+(``make clock-check`` on the final databases of the 1210d82 run). The specification allows
+5.1 ns, which the slow corner exceeds (``signoff/pending``, clock-check).
 
 Port budgets
 ------------
@@ -354,7 +354,7 @@ keep-out is required of them beyond the kit's spacing rules at the shared bounda
 DRC on the block alone and checked metal density at neither level, so the boundary and the density
 must be checked in the chip's DRC. Note what runs close to each long edge:
 
-* South edge, beside the decoder: the ``dclk`` trunk on Metal5 at y = 25 um from the west edge to
+* South edge, beside the decoder: the ``dclk`` trunk at y = 25 um from the west edge to
   the middle of the strip, its branches at y = 55 um, the ``dclk4`` sector interfaces, the
   ``dclk2`` output register bank at the centre, and the slot data buses in the south channel.
 * North edge, beside the RF front end: the sample registers at the centre of the north channel

@@ -70,3 +70,10 @@ trial_top_eco_margins,fld_top,eco,67e0d8f-trial,0.354,0.000,0.045,0,,,2026-12-26
 fld_sector_b447e35,fld_sector,signoff,b447e35,-0.037,-0.037,0.017,0,0,415322,2026-12-26
 fld_top_b447e35,fld_top,signoff,b447e35+5d17b31,0.229,0.000,0.042,0,0,199363,2026-12-26
 trial_sector_leaf_move,fld_sector,eco,fb42e33-trial,0.082,0.000,0.031,0,,,2026-12-26
+trial_sector_leaf_groups,fld_sector,eco,0f45b14-trial,0.021,0.000,0.002,0,,,2026-12-26
+fld_sector_aa13a83,fld_sector,signoff,aa13a83,0.021,0.000,0.002,0,0,416835,2026-12-26
+top_groute_aa13a83,fld_top,global_route,aa13a83,-0.876,-8.400,,0,,,2026-12-26
+top_groute_probe_resistance_aware,fld_top,global_route,aa13a83-probe,0.030,0.000,,0,,,2026-12-26
+trial_top_1210d82,fld_top,eco,1210d82-trial,0.245,0.000,0.035,0,,,2026-12-26
+fld_sector_1210d82,fld_sector,signoff,1210d82,0.021,0.000,0.002,0,0,416835,2026-12-26
+fld_top_1210d82,fld_top,signoff,1210d82,0.104,0.000,0.040,0,0,193326,2026-12-26

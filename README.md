@@ -10,78 +10,78 @@ the AHB-Lite register port. Slot-rate logic runs on `dclk2` and `dclk4`, divided
 
 ![fld_top, routed](runs/fld_top/layout.png)
 
-The picture is the routed top of the b447e35 run (6,435 x 1,285 um, `make pictures` on its
+The picture is the routed top of the 1210d82 run (6,435 x 1,285 um, `make pictures` on its
 `7_eco`): the west region with the clocks, the AHB-Lite slave, the predictor and the sequencer, the
 four partitions in a row, and the 155 um south channel with the sector interfaces and the output
 bank. The partition of the same run is in `runs/fld_sector/layout.png`.
 
-**Status.** Release 1.1 (commit `608c97c`) is the signed-off release (SIGNOFF PASS at
-`fld_sector`, `fld_top` and `fld_top_drc_max` in one clean `make signoff` of its commit,
-`runs/signoff_608c97c.rst`). Release 2.0 is a power revision of both levels: the DRC ceiling is in
-the RTL, clock gates stop a held sector's datapath and idle register banks, and the clock trees use
-smaller buffers. Since the d1a97b2 run it also carries three functional mends and one timing mend
-in the RTL: the MAC channel follows the forward-link subtypes of EV-DO Rev. A (MAC index to cover
-and phase, subtype 2 with indices to 127, DRCLock in place of RPC; new sector register `MAC`), an
+**Status.** Release 1.1 (commit `608c97c`) is the last release signed off with `--release`
+(SIGNOFF PASS at `fld_sector`, `fld_top` and `fld_top_drc_max` in one clean `make signoff` of its
+commit, `runs/signoff_608c97c.rst`). Release 2.0 is a power revision of both levels: the DRC
+ceiling is in the RTL, clock gates stop a held sector's datapath and idle register banks, and the
+clock trees use smaller buffers. It also carries three functional mends and one timing mend in the
+RTL: the MAC channel follows the forward-link subtypes of EV-DO Rev. A (MAC index to cover and
+phase, subtype 2 with indices to 127, DRCLock in place of RPC; new sector register `MAC`), an
 `rst_n` assertion can no longer leave the AHB-Lite slave in no state, the closing word keeps
 `dec_last` and `dec_abort`, and the predictor compares against `THRESH` on `dclk` a cycle ahead of
-the DRC port. The last `make signoff` is the b447e35 run (`runs/signoff_b447e35.rst`): **SIGNOFF
-FAIL at `fld_sector`** on setup (-0.037 ns inside the combiner) and clock slew (233 ps against 150
-at one leaf net), and **SIGNOFF FAIL at `fld_top` on `levels` alone**, which takes the partition's
-verdict; every other check of the top passed (setup +0.229 ns, hold +0.042 ns). The project's own
-flat timing, clock check, floorplan figures and views check missed (see What is closed and what is
-open), and each miss stands in `signoff/pending`. **Release 2.0 is not signed off.** The figures
-below are the b447e35 run's unless a row names another. That run was a clean `make signoff` of
-`b447e35` up to the top's ECO, which stopped with `EST-0104`. The top's ECO and every step after it
-ran again in the same checkout at `5d17b31`, whose only change to a build input is the shift
-sessions' round count, so the run is not one uninterrupted `make signoff` of one commit. Later
-commits change no build input.
+the DRC port. The last `make signoff` is the 1210d82 run (`runs/signoff_1210d82.rst`), one
+uninterrupted `make signoff SIGNOFF_ARGS=--record` in a clean checkout of `1210d82`:
+**SIGNOFF PASS at `fld_sector`** (setup +0.021 ns, hold +0.002 ns) and **SIGNOFF FAIL at
+`fld_top` on `antenna` alone**: one net, `slot_data[97]` from `u_sector1`, breaks the Metal3 rule at
+`u_output/_0937_/A2` (ratio 336.27 against 200), which neither the diode rounds nor the ECO's gate
+sizing mended; every other check of the top passed (setup +0.104 ns, hold +0.040 ns, `levels`).
+The project's own flat timing, crossing report, clock check, floorplan figures and views check
+missed (see What is closed and what is open), and each miss stands in `signoff/pending`.
+**Release 2.0 is not signed off.**
+The figures below are the 1210d82 run's unless a row names another. Later commits change no build
+input.
 
 ## Release 2.0 power
 
 Power from sign-off power checks with extracted parasitics, at the typical corner
 (`runs/power_baseline.rst`, `runs/power_steps.rst`).
 
-| Figure | Goal | Release 1.1 | b447e35 run | d1a97b2 run |
+| Figure | Goal | Release 1.1 | 1210d82 run | b447e35 run |
 |---|---|---|---|---|
-| running partition, workload run | at most 14.19 mW | 14.19 mW | 5.243 mW | 5.257 mW |
-| held partition, standby run | at most 10% of a running one | 20.15 mW | 0.387 mW, 7.4%: met | 0.374 mW, 7.1% |
-| top's own cells, workload run | | 7.31 mW | 3.525 mW | 3.290 mW |
-| block, workload run (four sectors running) | at most 57.6 mW | 64.06 mW | 24.50 mW: met | 24.32 mW |
-| block in standby (top, one running and three held partitions) | reported | 81.93 mW | 9.93 mW | 9.67 mW |
+| running partition, workload run | at most 14.19 mW | 14.19 mW | 5.077 mW | 5.243 mW |
+| held partition, standby run | at most 10% of a running one | 20.15 mW | 0.378 mW, 7.4%: met | 0.387 mW, 7.4% |
+| top's own cells, workload run | | 7.31 mW | 3.648 mW | 3.525 mW |
+| block, workload run (four sectors running) | at most 57.6 mW | 64.06 mW | 23.95 mW: met | 24.50 mW |
+| block in standby (top, one running and three held partitions) | reported | 81.93 mW | 9.86 mW | 9.93 mW |
 
 ## Targets and results
 
-Release 2.0's figures come from the b447e35 run (`runs/signoff_b447e35.rst`); release 1.1's from
+Release 2.0's figures come from the 1210d82 run (`runs/signoff_1210d82.rst`); release 1.1's from
 the 608c97c run.
 
-| Target | Limit | Release 2.0 (b447e35 run) | Release 1.1 |
+| Target | Limit | Release 2.0 (1210d82 run) | Release 1.1 |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | FAIL: slack, clocks (27 checks passed) | PASS |
-| partition setup, slow corner | >= 0 ns | -0.037 ns (`u_combiner/factors[20]_reg` to `u_combiner/product[17]_reg`, 1 endpoint): FAIL | +0.028 ns |
-| partition hold, every corner | >= 0 ns | +0.017 ns (slow) | +0.014 ns |
-| partition clock slew | 150 ps | 233 ps at `u_slotbuf/write_count[5]_reg/CLK` (typical corner, 28 pins): FAIL | PASS |
-| partition routing, antennas, LVS, DRC, IR | 0 markers, 2.0% drop | PASS (IR 0.074%) | PASS |
+| partition sign-off | SIGNOFF PASS | PASS (29 checks passed) | PASS |
+| partition setup, slow corner | >= 0 ns | +0.021 ns | +0.028 ns |
+| partition hold, every corner | >= 0 ns | +0.002 ns (fast) | +0.014 ns |
+| partition clock slew | 150 ps | PASS (clocks 10 of 10) | PASS |
+| partition routing, antennas, LVS, DRC, IR | 0 markers, 2.0% drop | PASS (IR 0.060%) | PASS |
 | partition mutants in sign-off | 85% and 70% | 86.7% and 95.0% | 29 and 20 |
 | partition coverage, lines and branches | 90% | 99.3%, 98.8% | 98.8%, 97.5% |
-| top sign-off | SIGNOFF PASS | FAIL: `levels` alone, the partition's verdict (29 checks passed) | PASS |
-| top setup, every mode and corner | >= 0 ns | +0.229 ns (func, slow) | +0.404 ns |
-| top hold, every mode and corner | >= 0 ns | +0.042 ns (fast, both modes) | +0.019 ns |
+| top sign-off | SIGNOFF PASS | FAIL: `antenna` alone, 1 net (`slot_data[97]`, Metal3 ratio 336.27 at `u_output/_0937_/A2`); 29 checks passed, `levels` among them | PASS |
+| top setup, every mode and corner | >= 0 ns | +0.104 ns (func, slow) | +0.404 ns |
+| top hold, every mode and corner | >= 0 ns | +0.040 ns (shift, fast) | +0.019 ns |
 | top port registers, clock spread | within 0.5 ns of the mean | clocks 19 of 19: PASS | PASS |
-| top antennas, slew, capacitance, fanout | ratio 200; Liberty limits, fanout 8 | PASS; electrical 19 of 19: PASS | PASS |
+| top antennas, slew, capacitance, fanout | ratio 200; Liberty limits, fanout 8 | antenna FAIL (above); electrical 19 of 19: PASS | PASS |
 | top crossings | every crossing listed, with its structure | 8 of 8: PASS | PASS |
 | top mutants, coverage | 85% and 70%; 90% | 90.0% and 80.0%; 97.8%, 97.6% | 29 and 18; 97.5% |
-| insertion delay, dclk family | <= 5.1 ns | `dclk` 5.452 ns at `u_sector3/u_slotbuf/g_buffer[1].read_word[3]_reg`, `dclk2` 5.401, `dclk4` 5.360 ns (own clock check, slow): FAIL | 3.797 ns |
-| skew, within each clock and at crossings | <= 0.8 ns | 1.101 ns within `dclk`, crossing pairs up to 0.977 ns (own clock check, slow): FAIL | PASS |
-| flat timing across the hierarchy | no negative slack | setup -0.067 ns (func, slow, the partition's combiner and `bad_finger` paths), hold -0.049 ns (`u_sample/pair_data[*]_reg`): FAIL | PASS |
-| crossing report | no negative slack | 881 endpoints at both corners, none negative: PASS | PASS |
+| insertion delay, dclk family | <= 5.1 ns | `dclk` and `dclk4` 5.996 ns at `u_predictor/filtered[9]_reg`, `dclk2` 5.707 ns (own clock check, slow): FAIL | 3.797 ns |
+| skew, within each clock and at crossings | <= 0.8 ns | 1.175 ns within `dclk`, crossing pairs up to 0.977 ns (own clock check, slow): FAIL | PASS |
+| flat timing across the hierarchy | no negative slack | setup -0.133 ns (func, slow, `u_sector3/u_regs/bad_finger_reg`), hold -0.080 ns (`scan_in[8]` to `u_predictor/filtered[26]_reg/SCD`, fast) and -0.078 ns in shift: FAIL | PASS |
+| crossing report | no negative slack | 881 endpoints, 2 negative: the `scan_in[8]` hold into `u_predictor/filtered[26]_reg/SCD` (dclk to dclk4), -0.080 ns at fast: FAIL | PASS |
 | outline, partition | <= 1.575 mm2 | 1.567 mm2 (1,478.72 x 1,059.5 um, held) | 1.567 mm2 |
-| partition utilization | 52% | 50.65% on the held outline: missed (own floorplan check) | 52.42% |
+| partition utilization | 52% | 50.75% on the held outline: missed (own floorplan check) | 52.42% |
 | outline, top | <= 8.3 mm2 | 8.266 mm2 (6,434.88 x 1,284.5 um) | 8.266 mm2 |
-| static IR drop, both levels | <= 3% | 0.171% (0.074% + 0.097%) | PASS |
-| cells | | partition 21,898 synthesized, 415,322 um2 placed; top 5,995, 199,363 um2 | 23,056, 442,064 um2; 198,062 um2 |
+| static IR drop, both levels | <= 3% | 0.155% (0.060% + 0.095%) | PASS |
+| cells | | partition 21,898 synthesized, 416,835 um2 placed; top 5,995, 193,326 um2 | 23,056, 442,064 um2; 198,062 um2 |
 | sample interval (bench) | <= 48 dclk | 48 | 48 |
 | DRC latency (bench) | <= 8 dclk4 | 7 | 7 |
-| hand-off views | written; never more optimistic than flat | `make handoff` PASS; `make views-check` FAIL: the view reads +0.021 ns (slow) and +0.011 ns (fast) more slack than flat at `ahb_*` input setup (`runs/fld_top/views_vs_flat_5d17b31.rst`) | up to 0.47 ns more |
+| hand-off views | written; never more optimistic than flat | `make handoff` PASS; `make views-check` FAIL: the view reads +0.002 ns more slack than flat at `ahb_*` input setup, fast (`runs/fld_top/views_vs_flat_5f44e67.rst`) | up to 0.47 ns more |
 
 ## Releases
 
@@ -91,7 +91,7 @@ The repository carries no tags, so each release is named by its commit.
 |---|---|---|---|
 | 1.0 | `b143e0f` | first release | the b143e0f run: `make signoff` and `--release`, SIGNOFF PASS at both levels |
 | 1.1 | `608c97c` | `DRC_LIMIT` (0x014) and `DRC = min(count, DRC_MAX)` as an ECO on 1.0's top; divided-clock arcs in the top's Liberty views | the 608c97c run: `make signoff`, SIGNOFF PASS at `fld_sector`, `fld_top` and `fld_top_drc_max`, own checks on both tops, `--release` of the ECO and its hand-off views |
-| 2.0 | not released | the DRC ceiling in the RTL, clock gates and smaller clock buffers for power; the Rev. A MAC channel per forward-link subtype, the AHB-Lite slave's `rst_n` race, the closing word's flags and the registered threshold compare | not signed off: the b447e35 run (`make signoff SIGNOFF_ARGS=--record` in a clean checkout of `b447e35`, its top's ECO and the later steps again at `5d17b31`) gave SIGNOFF FAIL at `fld_sector` on slack and clocks and at `fld_top` on `levels` (`runs/signoff_b447e35.rst`, `signoff/pending`); the d1a97b2 run failed the top on setup, the 2127b00 run on antenna, hold and port skew |
+| 2.0 | not released | the DRC ceiling in the RTL, clock gates and smaller clock buffers for power; the Rev. A MAC channel per forward-link subtype, the AHB-Lite slave's `rst_n` race, the closing word's flags and the registered threshold compare | not signed off: the 1210d82 run (`make signoff SIGNOFF_ARGS=--record` in a clean checkout of `1210d82`, uninterrupted) gave SIGNOFF PASS at `fld_sector` and SIGNOFF FAIL at `fld_top` on one antenna net (`runs/signoff_1210d82.rst`, `signoff/pending`); the b447e35 run failed the partition on slack and clocks, the d1a97b2 run the top on setup |
 
 Release 1.0's `signoff run signoff/NAME.toml --release` on the b143e0f run's databases gave
 SIGNOFF PASS at `fld_sector` (30 passed) and `fld_top` (31 passed)
@@ -142,13 +142,13 @@ ECO figures from the 608c97c run (`runs/fld_top_drc_max/signoff_608c97c.log` and
 
 ## What is closed and what is open
 
-The figures come from the b447e35 run unless an item names another.
+The figures come from the 1210d82 run unless an item names another.
 
 Closed:
 - the DRC ceiling folded into `rtl/`, `model/`, `tb/` and `tests/`; release 1.1's ECO files stay in
   the tree outside the build and CI;
-- the power goals: the block's workload 24.50 mW against 57.6 mW, the held partition 0.387 mW
-  (7.4% of a running one); the block's standby power is 9.93 mW against 81.93 mW in release 1.1;
+- the power goals: the block's workload 23.95 mW against 57.6 mW, the held partition 0.378 mW
+  (7.4% of a running one); the block's standby power is 9.86 mW against 81.93 mW in release 1.1;
 - the MAC channel of EV-DO Rev. A (`doc/interface.rst`, MAC channel; plan reviewed as M1 to M5 in
   `doc/design_review.rst`): register `MAC` at 0x40, cover and phase by MAC index, subtype 2, DRCLock
   slots; model, channel and regenerated cases, and the new case `mac_subtype2` in the extra bench
@@ -159,40 +159,41 @@ Closed:
 - the closing word keeps `dec_last` and `dec_abort` while `dec_valid` is 0; the extra bench
   `fld_top_port_rules_tb` fails on the earlier RTL and passes now;
 - the top's setup miss of the d1a97b2 run (-0.156 ns into `mac_drc`): the predictor registers its
-  threshold compares on `dclk` (`doc/plan.rst`, Threshold compare; review T1 to T3), and the top
-  passed setup by +0.229 ns, hold, antenna, clocks, electrical and crossings;
-- the top's ECO repairs hold with a margin in its fast and shift sessions and sizes a register's
-  large loads down for slew (`runs/closure_mac_top.rst`);
-- the crossing report (881 endpoints, none negative) and `make handoff`;
+  threshold compares on `dclk` (`doc/plan.rst`, Threshold compare; review T1 to T3);
+- the partition's setup and clock slew misses of the b447e35 run: the tree stage gathers each leaf
+  buffer to its registers (moved to the centre of its largest group, a copy for each distant group),
+  which took the datapath register gate's leaves off the row above the upper slot buffer, and the
+  ECO repairs slew to a 20% margin (`runs/signoff_0f45b14_trial.rst`); the partition passed sign-off
+  with setup +0.021 ns and hold +0.002 ns;
+- the top's global routing: resistance-aware, with the clock trunk's non-default rule taken off,
+  after the stock router detoured a `cfg_addr` net and the aa13a83 run's repair stalled at
+  -0.876 ns (`runs/closure_top_route.rst`);
+- one uninterrupted `make signoff` of one commit (`1210d82`) from a clean checkout;
 - pending rows keyed to the item that fails, one row for each own check's miss.
 
 Open:
-- Release 2.0 is not signed off. The partition failed sign-off on setup, -0.037 ns from
-  `u_combiner/factors[20]_reg` to `u_combiner/product[17]_reg` (+0.078 ns in the d1a97b2 run), and
-  on clock slew, 233 ps against 150 at `u_slotbuf/write_count[5]_reg/CLK` (typical corner,
-  28 pins), where the leaf `clkbuf_5_1_0_datapath_clk_regs` stands 250 to 300 um from its sinks.
-  Both came with the placement of the MAC change, and the partition's ECO sizes no cell for them.
-  A trial that moved far leaf buffers to their registers met setup (+0.082 ns) and cut the slew to
-  205 ps at 8 pins, but broke a data net's slew limit, and is not in the flow
-  (`runs/signoff_b447e35.rst`).
-  The top fails `levels` on the partition's verdict alone.
-- The b447e35 run was not one uninterrupted `make signoff`: the top's fast shift ECO session
-  stopped at the start of its second round with `EST-0104` (inconsistent parasitics state), and
-  after `5d17b31` (one round for the shift sessions) the top's ECO, sign-off, standby power, own
-  checks, hand-off and pictures ran again in the same checkout.
-- Own clock check at the slow corner: insertion 5.452 ns (`dclk`, a partition register; `dclk2`
-  5.401, `dclk4` 5.360 ns) against 5.1, skew within `dclk` 1.101 ns and crossing pairs up to
-  0.977 ns against 0.8. The partition's tree of this run is slower than the d1a97b2 run's (5.107 ns
-  then), and the top's register target, the latest partition pin plus the view's latency, lies
-  above the limit on its own.
-- Flat timing: setup -0.067 ns at slow inside the partitions (`bad_finger`, the combiner's
-  `product[17]`), hold -0.049 ns at slow and -0.020 ns at fast at `u_sample/pair_data[*]_reg`, and
-  -0.019 to -0.047 ns in shift at the sample and AHB port registers, where sign-off with the
-  partition's views passed.
-- The floorplan figures check missed the partition's utilization: 50.65% against 52% on the
+- Release 2.0 is not signed off. The top failed sign-off on one antenna net: `slot_data[97]`, a
+  partition output, runs on Metal3 to `u_output/_0937_/A2` (`sg13g2_a22oi_1`) at a ratio of 336.27
+  against 200. The diode rounds of the route and ECO stages left 18 diodes on the net without
+  mending it, and the ECO's gate sizing found no `sg13g2_a22oi` with the 0.454 um2 of gate that the
+  ratio needs; a buffer ahead of that pin, whose input has the gate area, is not in the flow. The
+  b447e35 run, before the resistance-aware global routing, had no such net.
+- Own clock check at the slow corner: insertion 5.996 ns (`dclk` and `dclk4` at
+  `u_predictor/filtered[9]_reg`; `dclk2` 5.707 ns) against 5.1, skew within `dclk` 1.175 ns and
+  crossing pairs up to 0.977 ns against 0.8. The top's register target, the latest partition pin
+  plus the view's latency, lies above the limit on its own, and the trunk and branches now route
+  at the default width.
+- Flat timing: setup -0.133 ns at slow at `u_sector3/u_regs/bad_finger_reg`, hold -0.080 ns (fast)
+  and -0.063 ns (slow) from `scan_in[8]` to `u_predictor/filtered[26]_reg/SCD` in func, and shift
+  hold -0.078 ns (fast, 7 endpoints) and -0.061 ns (slow), where sign-off with the partition's
+  views passed. The crossing report's two negative slacks are that `scan_in[8]` path.
+- The floorplan figures check missed the partition's utilization: 50.75% against 52% on the
   outline held from release 1.1.
-- Hand-off views: the top's view reads +0.021 ns (slow) and +0.011 ns (fast) more slack than flat
-  timing at `ahb_*` input setup.
+- Hand-off views: the top's view reads +0.002 ns more slack than flat timing at `ahb_*` input setup
+  at the fast corner.
+- The partition's hold at the fast corner passed by +0.002 ns, with no margin for a later change.
+- The top's clock trunk and branches route at the default width and spacing (the non-default rule
+  stopped resistance-aware global routing with `GRT-0183`).
 - The `dclk` end of the register handshake reads `state`, which `hresetn` clears at once through
   its reset synchronizer, in strobe registers that only `rst_n` resets. Cutting that with a
   synchronized flag failed the locked bench's `rst_dclk` run, which expects a strobe to be dropped
@@ -200,13 +201,13 @@ Open:
 - The subtype 2 rows of the MAC channel (symbols in slots with `x mod 4 = 0`, DRCLock period 8 or
   16) cite the standard's section, whose text is not on this machine; no test vector comes from it
   (review M4).
-- `--release` was not run at either level. The bench runs took 66 to 73 s against the 40 s that
-  the command notes.
-- Mutant survivors of the b447e35 run: partition `hold_settled` stuck at 1, a sum gate's clock
-  inverted at the slot buffer's read gate, the despreader's hold condition stuck at 0, `raw_valid`
-  never reset, a combined-sum gate enable with `hold` stuck at 0; top `step[4]` inverted, a constant
-  in `show_valid`'s hold branch, `cfg_addr` never reset, the AHB `load_rdata` condition stuck at 1,
-  the PN `start` stuck at 0, `next_seen` and `mac_low` never reset. They have no better test yet.
+- `--release` was not run at either level. The partition's bench runs took 95 s against the 40 s
+  that the command notes.
+- Mutant survivors: partition `hold_settled` stuck at 1, a sum gate's clock inverted at the slot
+  buffer's read gate, the despreader's hold condition stuck at 0, `raw_valid` never reset, a
+  combined-sum gate enable with `hold` stuck at 0; top `step[4]` inverted, a constant in `show_valid`'s hold branch, `cfg_addr` never reset, the AHB
+  `load_rdata` condition stuck at 1, the PN `start` stuck at 0, `next_seen` and `mac_low` never
+  reset. They have no better test yet.
 - The reset-race bench mixes five flops of the slave at one clock phase, and its mutant runs have
   no probe (the flattened copy), so they race the reset alone (`tb/README.rst`).
 - The partition's view gives `rst_n` one scalar setup time.
@@ -224,7 +225,7 @@ IHP SG13G2 PDK under `$PDK_ROOT`. `rumur` (Debian package) runs the Murphi model
 | `make ci` | the test command: model tests, bench with coverage and mutants, the partition through global placement, the floorplan check and its failing input, early sign-off of both levels |
 | `make LEVEL=fld_sector gds eco` | the partition from RTL to GDS, one checkpoint a stage, then the setup ECO |
 | `make LEVEL=fld_top place` | the top through placement, on the partition's views |
-| `make signoff` | both levels from RTL to GDS, `signoff run` on the partition and the held-partition power beside the top's layout, then on the top, then the standby power and `make own-checks`; verdicts in `build/signoff/<name>.log`, and a summary of both levels, the power runs and the own checks. Runs with `SIGNOFF_ARGS=--record` for a new revision, since its figures replace `runs/signoff.csv`; the b447e35 run used the defaults `NUM_THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_TOP_JOBS=12` (the thread count is among each stage's recorded inputs) |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on the partition and the held-partition power beside the top's layout, then on the top, then the standby power and `make own-checks`; verdicts in `build/signoff/<name>.log`, and a summary of both levels, the power runs and the own checks. Runs with `SIGNOFF_ARGS=--record` for a new revision, since its figures replace `runs/signoff.csv`; the 1210d82 run used the defaults `NUM_THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_TOP_JOBS=12` (the thread count is among each stage's recorded inputs) |
 | `make handoff` | hand-off views of both levels under `build/handoff/` (`doc/integration.rst`) |
 | `make views-check` | the top's port slack from its Liberty views against flat timing, as a record under `runs/fld_top/` |
 | `make strict-antenna` | the kit's antenna deck without diodes joined only by a higher metal, on the top's GDS (about 20 minutes) |
