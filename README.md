@@ -35,7 +35,7 @@ missed (see What is closed and what is open), and each miss stands in `signoff/p
 **Release 2.0 is not signed off.**
 The figures below are the 1210d82 run's unless a row names another. Later commits change no build
 input; they add the top's antenna miss and the own checks' figures of that run to
-`signoff/pending`, under which a sign-off of the same databases would read SIGNOFF OPEN at the top.
+`signoff/pending` (no sign-off has run with those rows).
 
 ## Release 2.0 power
 
