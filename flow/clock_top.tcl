@@ -82,7 +82,10 @@ proc tap_arrival {tap} {
 # The first pad of a chain stands beside the buffer that drives the branch net, so that the branch
 # net's loads stay beside its driver and each long wire drives one pad. With every pad at its tap,
 # the west branch net ran to five pad inputs up to 0.4 mm away, and in a trial the router's antenna
-# repair hung nine diodes on it: fanout 14 against the Liberty limit of 8.
+# repair hung nine diodes on it: fanout 14 against the Liberty limit of 8. A partition's pads go
+# ahead of the last branch buffer, and stand beside it: beside the buffer before it, the first pad
+# would drive the branch's last stage of wire (on a trial tree with two 1,288 um stages, one
+# sg13g2_buf_2 there added 0.39 ns).
 proc pad_tap {tap count} {
   global clock_pad_master clock_pad_count
   set block [ord::get_db_block]
@@ -95,7 +98,8 @@ proc pad_tap {tap count} {
   for {set index 0} {$index < $count} {incr index} {
     set pad_x $x
     set pad_y $y
-    if {$index == 0 && $source ne "NULL" && ![string match clock_pad_* [[$source getInst] getName]]} {
+    if {$index == 0 && [dict get $tap kind] ne "partition" && $source ne "NULL"
+        && ![string match clock_pad_* [[$source getInst] getName]]} {
       lassign [inst_centre [$source getInst]] pad_x pad_y
     }
     set pad [clock_buffer clock_pad_[incr clock_pad_count] $clock_pad_master $pad_x $pad_y $net]
@@ -197,12 +201,26 @@ if {![info exists clock_taps]} {
   set trunk_path [list [list $root_x $clock_trunk_y] [list $centre_x $clock_trunk_y]]
   set trunk_length [path_length $trunk_path]
   set trunk_stages [expr {int(ceil($trunk_length / $clock_trunk_distance))}]
+  # With clock_trunk_at_root, the trunk's first buffer stands beside the root mux, which then drives
+  # a short wire, and the later buffers divide the trunk into stages of at most clock_trunk_distance
+  set first_stage 1
+  if {[info exists clock_trunk_at_root] && $clock_trunk_at_root} {
+    set first_stage 0
+  }
   set net $root_net
-  for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
+  for {set stage $first_stage} {$stage <= $trunk_stages} {incr stage} {
     lassign [along_path $trunk_path [expr {$stage * $trunk_length / $trunk_stages}]] x y
+    if {$stage == 0} {
+      lassign [list $root_x $root_y] x y
+    }
     set master $clock_trunk_master
     if {$stage == $trunk_stages} {
       set master $clock_hub_master
+      # Without a hub master, the trunk's last stage of wire ends at the branches' first buffers
+      if {$master eq ""} {
+        set trunk_stages [expr {$stage - 1}]
+        break
+      }
     }
     set buffer [clock_buffer clock_trunk_$stage $master $x $y $net]
     set net [[$buffer findITerm X] getNet]
@@ -210,7 +228,7 @@ if {![info exists clock_taps]} {
   }
   set hub_net $net
   set trunk_nets [list [$root_net getName]]
-  for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
+  for {set stage $first_stage} {$stage <= $trunk_stages} {incr stage} {
     lappend trunk_nets clock_trunk_${stage}_net
   }
 
@@ -250,9 +268,19 @@ if {![info exists clock_taps]} {
   dict for {branch path} $branch_paths {
     set length [path_length $path]
     set net $hub_net
-    for {set stage 0} {$stage < $branch_stages} {incr stage} {
+    # With clock_branch_end_buffer, a last buffer stands at the branch's end, so that the net that
+    # reaches the taps is short and a tap's pads stand beside the buffer that drives them
+    set last_stage [expr {$branch_stages - 1}]
+    if {[info exists clock_branch_end_buffer] && $clock_branch_end_buffer} {
+      set last_stage $branch_stages
+    }
+    for {set stage 0} {$stage <= $last_stage} {incr stage} {
       lassign [along_path $path [expr {$stage * $length / $branch_stages}]] x y
-      set buffer [clock_buffer clock_branch_${branch}_$stage $clock_trunk_master $x $y $net]
+      set master $clock_trunk_master
+      if {[info exists clock_branch_master]} {
+        set master $clock_branch_master
+      }
+      set buffer [clock_buffer clock_branch_${branch}_$stage $master $x $y $net]
       set net [[$buffer findITerm X] getNet]
       lappend trunk_nets [$net getName]
     }
@@ -272,7 +300,8 @@ if {![info exists clock_taps]} {
       set name [[[$end getFirstOutput] getInst] getName]
       set net $end
     } else {
-      set master $clock_hub_master
+      # A register tap takes the hub's size, or the trunk's where there is no hub buffer
+      set master [expr {$clock_hub_master ne "" ? $clock_hub_master : $clock_trunk_master}]
       if {[dict get $tap kind] eq "gate"} {
         set master $clock_tap_master
       }

@@ -630,7 +630,37 @@ proc size_antenna_gates {report clock_cells} {
       }
     }
     if {$next eq ""} {
-      puts "Antenna: no size of $family gives $pin_name [format %.3f $need] um2 of gate"
+      # No size of the gate has the area: a buffer beside the pin takes the long wire on its input
+      # The 1210d82 run's top failed sign-off on slot_data[97], whose Metal3 wire reached
+      # u_output/_0937_/A2 (sg13g2_a22oi_1) at 336.27 against 200; no sg13g2_a22oi has the
+      # 0.454 um2 of gate that it needed, and 18 diodes on the net did not mend it.
+      set buffer_master ""
+      foreach candidate {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+        if {$candidate ni $dont_use && [dict exists $gate_area $candidate/A]
+            && [dict get $gate_area $candidate/A] >= $need} {
+          set buffer_master $candidate
+          break
+        }
+      }
+      if {$buffer_master eq ""} {
+        puts "Antenna: no size of $family and no buffer gives $pin_name [format %.3f $need] um2 of gate"
+        continue
+      }
+      set iterm [$inst findITerm $pin]
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [$inst getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+      }
+      set index [llength [$block getInsts]]
+      set buffer_name antenna_buffer_$index
+      insert_buffer -buffer_cell $buffer_master -load_pins [get_pins $pin_name] \
+        -location [list [in_microns $x] [in_microns $y]] -buffer_name $buffer_name \
+        -net_name ${buffer_name}_net
+      puts [format "Antenna: %s gets %s %s ahead of it (ratio %.2f times the rule, gate %.4f um2)" \
+        $pin_name $buffer_master $buffer_name $factor [dict get $gate_area $buffer_master/A]]
+      lappend sized $buffer_name
       continue
     }
     puts [format "Antenna: %s from %s to %s (ratio %.2f times the rule, gate %.4f to %.4f um2)" \

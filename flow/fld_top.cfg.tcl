@@ -91,16 +91,26 @@ set spare_masters {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_buf_2 sg13g2
 set spare_sites 32
 
 # Clock tree
-# The trunk keeps a buffer every 400 to 600 um. The branches are longer, since the padding at the
-# taps evens them out.
+# The trunk starts with a buffer beside the root mux and keeps one every 1,100 um at most; the
+# branches take two stages. In the 1210d82 run the mux drove 547 um to the first of six
+# sg13g2_buf_8 trunk stages (0.36 ns), each stage took 0.18 to 0.26 ns of cell delay against about
+# 0.03 ns of wire, and the far partition's clock pin arrived at 2.88 ns at slow (derated), against
+# the plan's 2.3 ns. With sg13g2_buf_16 stages of up to 1,100 um on the trunk and two on each branch,
+# the tree stage's estimate of the latest partition pin fell from 2.613 to 1.814 ns. Each branch
+# ends in a buffer beside its taps, and the trunk's last stage of wire drives the branches' first
+# buffers directly, without a hub buffer beside them: the estimate is then 1.931 ns, and the routed
+# pins arrived at 1.92 to 2.12 ns (make clock-branches on the trial's 6_final).
 set cts_pre_script flow/clock_top.tcl
 set cts_post_script flow/clock_top.tcl
 set clock_trunk_y 25.0
 set clock_branch_y 55.0
-set clock_trunk_distance 550.0
-set clock_branch_distance 1100.0
-set clock_trunk_master sg13g2_buf_8
-set clock_hub_master sg13g2_buf_16
+set clock_trunk_at_root 1
+set clock_trunk_distance 1100.0
+set clock_branch_distance 1700.0
+set clock_trunk_master sg13g2_buf_16
+set clock_branch_master sg13g2_buf_16
+set clock_branch_end_buffer 1
+set clock_hub_master ""
 set clock_tap_master sg13g2_buf_4
 set clock_ndr_width {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42}
 set clock_ndr_spacing {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42}
@@ -116,13 +126,27 @@ set clock_partition_derate 1.05
 set clock_pad_master sg13g2_buf_2
 set clock_pad_delay 0.15
 # Tap targets moved from the register target (ns)
-# The configuration tap aims at the register target, since the predictor compares against THRESH
-# on dclk a cycle ahead of mac_drc. The sample port's registers (the sample branch's register tap,
-# u_sample/pair_valid_reg, and the 53 registers behind u_sample/u_gate_pair) aim 0.15 ns early. At
-# the target they stood 0.12 ns above it after routing (insertion 5.230 ns against 5.1 in the
-# 2127b00 run), and at 0.3 ns early they set dclk's largest skew, 0.915 ns against 0.8, from the west
-# register tap (the d1a97b2 run).
-set clock_tap_offsets {sample_registers -0.15 u_sample/u_gate_pair/u_cell -0.15}
+# The register target is the latest partition pin plus the view's latest register, so the top's
+# registers stood at the partition's late end, 2.65 to 3.03 ns after the partition pins once routed
+# and derated (1210d82 run, make clock-branches), while the partition's registers span 1.97 (early)
+# to 2.93 ns (late) after its pin. Skew at every pair with a partition register stays within 0.8 ns
+# only while a top register stands 2.45 to 2.69 ns after the pins, so each tap aims at 2.57 ns: its
+# offset is 2.57 less the distance that it routed at in that run, the sample port's earlier 0.15 ns
+# included. The gates of the west region share the predictor gate's offset.
+set clock_tap_offsets {
+  west_registers -0.41
+  u_clocks/u_gate_dclk4_pred/u_cell -0.37
+  u_registers/u_gate_write/u_cell -0.37
+  u_regbus/u_gate_rdata/u_cell -0.37
+  u_regbus/u_gate_access/u_cell -0.37
+  u_clocks/u_gate_dclk4_sector0/u_cell -0.40
+  u_clocks/u_gate_dclk4_sector1/u_cell -0.43
+  u_clocks/u_gate_dclk4_sector2/u_cell -0.46
+  u_clocks/u_gate_dclk4_sector3/u_cell -0.14
+  u_clocks/u_gate_dclk2/u_cell -0.08
+  sample_registers -0.24
+  u_sample/u_gate_pair/u_cell -0.24
+}
 # In shift, pad the hclk root mux's scan_clk input to the dclk family's register arrival
 # (flow/hold_shift.tcl)
 set hclk_pad_port hclk
@@ -161,6 +185,9 @@ set global_route_args {-resistance_aware}
 # in the antenna repair's reroute with GRT-0183 (heap underflow during 3D maze routing) on
 # clock_branch_centre_0_net. With the rule taken off its 35 nets, the same database routed,
 # repaired its antennas and read +0.044 ns worst setup after slew repair on the global routes.
+# With the tree of two-stage branches and the rule kept, global routing stopped twice with GRT-0183
+# in repair_design's reroute of a signal net (u_output/net3754, u_output/net3763), and the stock
+# router with the rule left a clock pad input at 1.12 ns of slew.
 set global_route_clear_ndr 1
 
 # Detailed routing
