@@ -272,7 +272,11 @@ judged under 1 ns on estimated wires. The resizer has no parasitics for the nets
 (EST-0027), and the first run's ``sg13g2_buf_1`` stages left 21 slew misses once extracted.
 Keeping ``sg13g2_buf_1`` and ``_2`` out of repair was tried (commit ``325b177``) and made it worse:
 its ``sg13g2_buf_8`` and ``_16`` repeaters drove wires of up to 1.2 pF, slews reached 4.04 ns and a
-register-bus path missed setup by 1.094 ns, so repair keeps every buffer size. ``eco_rounds`` (default 1) sets how many rounds of
+register-bus path missed setup by 1.094 ns, so repair keeps every buffer size. Before setup repair
+the session sizes up each gate that ``check_antennas`` names over its ratio to a size with the gate
+area that the ratio needs; where no size of the gate has it, the smallest buffer that has it goes
+ahead of the pin (the 1210d82 run's top failed sign-off on one such pin, ``slot_data[97]`` at an
+``sg13g2_a22oi_1``). ``eco_rounds`` (default 1) sets how many rounds of
 repair, route and extraction a session runs; a second slow round would judge the first round's
 extracted wires, at the cost of another detailed route (25 to 70 minutes at the top).
 The second session (``CORNERS`` = fast, from ``7_eco``) repairs func hold at zero margin and then

@@ -120,7 +120,7 @@ clock tree must therefore bring the edge to the neighbours' port registers at th
 the block brings it to its own. A difference comes out of the budgets in `Port budgets`_. The
 Liberty views are written with the propagated tree, so their arcs include this latency.
 
-.. list-table:: Mean clock arrival at the port registers, from the clock port (sign-off figures ``clock_arrival_*``, 1210d82 run)
+.. list-table:: Mean clock arrival at the port registers, from the clock port (sign-off figures ``clock_arrival_*``, b9ec851 run)
    :header-rows: 1
 
    * - Clock
@@ -128,30 +128,31 @@ Liberty views are written with the propagated tree, so their arcs include this l
      - Typical
      - Fast
    * - ``dclk``
-     - 5.489 ns
-     - 3.406 ns
-     - 2.232 ns
+     - 4.352 ns
+     - 2.872 ns
+     - 2.024 ns
    * - ``dclk2``
-     - 5.422 ns
-     - 3.361 ns
-     - 2.229 ns
+     - 4.612 ns
+     - 2.971 ns
+     - 2.063 ns
    * - ``dclk4``
-     - 5.626 ns
-     - 3.488 ns
-     - 2.282 ns
+     - 4.409 ns
+     - 2.900 ns
+     - 2.026 ns
    * - ``hclk``
-     - 1.125 ns
-     - 0.691 ns
-     - 0.447 ns
+     - 1.122 ns
+     - 0.689 ns
+     - 0.446 ns
    * - ``scan_clk`` (shift)
-     - 5.664 ns
-     - 3.510 ns
-     - 2.307 ns
+     - 4.523 ns
+     - 2.943 ns
+     - 2.051 ns
 
 The insertion delay from the ``dclk`` port to any flop or SRAM of the block, divided clocks
-included, is 4.583 to 5.996 ns at the slow corner and 1.841 to 2.447 ns at the fast corner
-(``make clock-check`` on the final databases of the 1210d82 run). The specification allows
-5.1 ns, which the slow corner exceeds (``signoff/pending``, clock-check).
+included, is 3.748 to 5.137 ns at the slow corner and 1.680 to 2.325 ns at the fast corner
+(``make clock-check`` on the final databases of the b9ec851 run). The specification allows
+5.1 ns, which the slow corner exceeds at the far partition's latest registers
+(``signoff/pending``, clock-check).
 
 Port budgets
 ------------

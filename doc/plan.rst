@@ -343,13 +343,16 @@ top.
 Clock tree
 ----------
 
-The root muxes sit at the west edge, fixed beside the clock pins. The ``dclk`` trunk runs
-unloaded along the south channel at y = 25 um to the middle of the strip, 3.2 mm from the root,
-with a buffer every 550 um or less (``sg13g2_buf_8``, and an ``sg13g2_buf_16`` hub at the
-middle). Its wires and those of the branches have double width and spacing on Metal2 to Metal5.
+The root muxes sit at the west edge, fixed beside the clock pins. An ``sg13g2_buf_16`` stands
+beside the ``dclk`` root mux, and the ``dclk`` trunk runs unloaded along the south channel at
+y = 25 um to the middle of the strip, 3.2 mm from the root, with an ``sg13g2_buf_16`` every
+1,100 um or less. Its last stage of wire ends at the first buffers of the branches. The tree
+stage gives the trunk and branch nets double width and spacing on Metal2 to Metal5, and global
+routing takes that rule off again, since with it this OpenROAD's resistance-aware global routing
+stopped with GRT-0183 (``flow/fld_top.cfg.tcl``): they route at the default width.
 
-From the hub, branches at y = 55 um (``sg13g2_buf_8`` every 1,100 um or less) run east and west to
-the taps:
+From the middle, branches at y = 55 um, each of two ``sg13g2_buf_16`` stages and a last
+``sg13g2_buf_16`` beside its taps, run east and west to the taps:
 
 * each partition's clock pin;
 * each ``dclk4`` gate of a sector interface, in its region below that partition's clock pin;
@@ -359,9 +362,13 @@ the taps:
 
 ``flow/clock_top.tcl`` lays the trunk, the branches and the taps from the netlist before the
 tree builder runs, and afterwards pads each tap with ``sg13g2_buf_2`` stages. The partition pins
-are padded to the latest of them, and every other tap to that arrival plus the partitions' mean
-internal latency from their slow view. The tree builder makes the trees below the taps only, at a
-fanout of 8. ``hclk`` has an ordinary tree in the west region. In shift its root mux's
+are padded to the latest of them, with a partition's pads beside its last branch buffer. Every
+other tap is padded to that arrival plus the partitions' latest internal latency from their slow
+view, derated by 5%, and moved by its own offset (``clock_tap_offsets``): a partition's registers
+stand about 1.97 ns (early) to 2.93 ns (late) after its pin, derated, so the skew of a top
+register with any of them stays within 0.8 ns only while the top register stands about 2.45 to
+2.69 ns after the pins, and each top tap aims at 2.57 ns. The tree builder makes the trees below
+the taps only, at a fanout of 8. ``hclk`` has an ordinary tree in the west region. In shift its root mux's
 ``scan_clk`` input is padded to the arrival of the ``dclk`` family's registers
 (``flow/hold_shift.tcl``).
 
@@ -383,43 +390,45 @@ fanout of 8. ``hclk`` has an ordinary tree in the west region. In shift its root
    * - total (limit 5.1 ns)
      - 3.8 ns, 4.1 to 4.5 ns from release 2.0
 
-As built, the insertion delay is 3.000 to 3.797 ns at the slow corner and 1.258 to 1.637 ns at
-the fast corner (``make clock-check`` on the final databases of the a33c8df run).
+As built, the insertion delay is 3.748 to 5.137 ns at the slow corner and 1.680 to 2.325 ns at
+the fast corner (``make clock-check`` on the final databases of the b9ec851 run): the far
+partition's latest registers exceed the limit (``signoff/pending``, clock-check).
 
 The planned skew is 0.4 ns nominal against the 0.8 ns limit, which leaves 0.25 ns for 5% OCV on
 the unshared clock paths. Skew is measured as the difference of two registers' derated clock
 arrivals, net of common-path pessimism and without uncertainty, within each clock and at every
-crossing register pair between ``dclk`` and a divided clock. The built tree meets the limit.
+crossing register pair between ``dclk`` and a divided clock. The built tree misses the limit at
+three figures of the slow corner (below; ``signoff/pending``, clock-check).
 
-.. list-table:: Skew at the slow corner, ``make clock-check``, a33c8df run (limit 0.8 ns)
+.. list-table:: Skew at the slow corner, ``make clock-check``, b9ec851 run (limit 0.8 ns)
    :header-rows: 1
 
    * - Figure
      - Setup
      - Hold
    * - within ``dclk``
-     - 0.445 ns
-     - 0.382 ns
+     - 0.703 ns
+     - 0.939 ns
    * - within ``dclk2``
-     - 0.045 ns
-     - 0.046 ns
+     - 0.062 ns
+     - 0.056 ns
    * - within ``dclk4``
-     - 0.527 ns
-     - 0.526 ns
+     - 0.765 ns
+     - 0.751 ns
    * - ``dclk`` to ``dclk2`` pairs
-     - -0.065 ns
-     - 0.491 ns
+     - -0.241 ns
+     - 0.922 ns
    * - ``dclk`` to ``dclk4`` pairs
-     - 0.398 ns
-     - 0.358 ns
+     - 0.423 ns
+     - 0.748 ns
    * - ``dclk2`` to ``dclk`` pairs
-     - 0.481 ns
-     - -0.058 ns
+     - 0.920 ns
+     - -0.239 ns
    * - ``dclk4`` to ``dclk`` pairs
-     - 0.319 ns
-     - 0.304 ns
+     - 0.663 ns
+     - 0.258 ns
 
-At the fast corner every figure is within the limit as well.
+At the fast corner every figure is within the limit.
 
 Register bank gates
 ~~~~~~~~~~~~~~~~~~~

@@ -65,25 +65,29 @@ eight threads, in a checkout of its own.
    insertion delay, ``dclk4``                    5.996 ns     4.946 ns
    skew within ``dclk`` (setup, hold pairs)      1.175, 0.849 0.703, 0.939
    ``dclk`` to ``dclk2`` pairs (hold)            0.846 ns     0.922 ns
+   ``dclk2`` to ``dclk`` pairs (setup)           0.845 ns     0.920 ns
    ``dclk4`` to ``dclk`` pairs (setup)           0.977 ns     0.663 ns
    ============================================  ===========  =========
 
    The latest sink is ``u_sector3/u_packer/word[33]_reg``; the worst pairs are
    ``u_clocks/released_reg`` to that register (hold, 0.939 ns) and
-   ``u_sector1/u_regs/sec_active_reg`` to ``u_output/rd_next[2]_reg`` (hold, 0.922 ns). On the
+   ``u_sector1/u_regs/sec_active_reg`` to ``u_output/rd_next[2]_reg`` (hold, 0.922 ns), and
+   ``u_output/rd_next[1]_reg`` to ``u_sector1/u_slotbuf/next_sample_reg`` (setup, 0.920 ns). On the
    trial's ``6_final`` (the flow's own extraction), ``make clock-branches`` read the far
    partition's pin at 2.121 ns and the others at 1.923 to 1.975 ns: the tree stage's estimate,
    1.931 ns for each, was short on the far partition's two 1,288 um branch stages, whose wires
    took 0.165 ns each with 0.33 ns of slew at the next buffer. That 0.19 ns sets the insertion
-   delay and both hold pairs.
+   delay and the ``dclk`` hold pair.
 3. The trunk's and branches' non-default rule kept (double width and spacing), otherwise as 2:
    with resistance-aware routing, global routing stopped with GRT-0183 in ``repair_design`` on
    ``u_output/net3754``, and again on ``u_output/net3763`` with the antenna repair moved after the
    repairs; with the stock router it routed, but the global-route stage read 1.12 ns of slew at
    ``clock_pad_5/A`` and +0.011 ns worst setup, and the trial was stopped.
-4. The west register tap aimed 0.15 ns later and the output bank's gate 0.1 ns later, for the two
-   hold pairs of 2 (offsets -0.26 and +0.02, then -0.27 and +0.01): both stopped in global routing
-   with GRT-0183 on ``net3819``.
+4. The west register tap aimed 0.15 ns later, for the ``dclk`` hold pair of 2, and the output
+   bank's gate 0.1 ns later (offsets -0.26 and +0.02, then -0.27 and +0.01): both stopped in global
+   routing with GRT-0183 on ``net3819``. The output bank's move was the wrong way: its pairs with
+   ``u_sector1`` (0.922 and 0.920 ns) have the output bank late against that partition's early pin,
+   so it needs to aim earlier, or that pin later.
 
 GRT-0183 is a fault of this OpenROAD's global router in its incremental 3D maze routing,
 particularly with resistance-aware routing; the tree's forms that route here are those of

@@ -77,5 +77,7 @@ top_groute_probe_resistance_aware,fld_top,global_route,aa13a83-probe,0.030,0.000
 trial_top_1210d82,fld_top,eco,1210d82-trial,0.245,0.000,0.035,0,,,2026-12-26
 fld_sector_1210d82,fld_sector,signoff,1210d82,0.021,0.000,0.002,0,0,416835,2026-12-26
 fld_top_1210d82,fld_top,signoff,1210d82,0.104,0.000,0.040,0,0,193326,2026-12-26
-trial_top_tree,fld_top,signoff,b9ec851-trial,0.133,0.000,0.056,0,0,192040,2026-12-26
+trial_top_tree,fld_top,signoff,b9ec851-trial,0.133,0.000,0.056,0,0,192043,2026-12-26
 trial_top_tree_rule_stock_router,fld_top,global_route,b9ec851-trial,0.011,0.000,,0,,,2026-12-26
+fld_sector_b9ec851,fld_sector,signoff,b9ec851,0.021,0.000,0.002,0,0,416835,2026-12-26
+fld_top_b9ec851,fld_top,signoff,b9ec851,0.133,0.000,0.056,0,0,192043,2026-12-26

@@ -15,19 +15,19 @@ fld_sector,timed_endpoints,19468
 fld_sector,wire_length_um,1.10431e+06
 fld_top,bench_drc_latency_dclk4,7
 fld_top,bench_sample_interval_dclk,48
-fld_top,cell_area_um2,193326
+fld_top,cell_area_um2,192043
 fld_top,core_area_um2,8.09871e+06
 fld_top,die_area_um2,8.2656e+06
-fld_top,excepted_endpoints,200
+fld_top,excepted_endpoints,196
 fld_top,exceptions,12
-fld_top,hold_slack_ns,0.040168
+fld_top,hold_slack_ns,0.056301
 fld_top,max_delays_ns,38.477
 fld_top,period_ns,8.477
-fld_top,power_mw,23.9541
-fld_top,setup_slack_ns,0.104129
+fld_top,power_mw,23.9831
+fld_top,setup_slack_ns,0.133231
 fld_top,synth_cells,5995
-fld_top,timed_endpoints,5389
-fld_top,wire_length_um,2.54525e+06
+fld_top,timed_endpoints,5385
+fld_top,wire_length_um,2.52162e+06
 fld_top_drc_max,bench_drc_latency_dclk4,7
 fld_top_drc_max,bench_sample_interval_dclk,48
 fld_top_drc_max,cell_area_um2,198778
