@@ -89,6 +89,19 @@ eight threads, in a checkout of its own.
    ``u_sector1`` (0.922 and 0.920 ns) have the output bank late against that partition's early pin,
    so it needs to aim earlier, or that pin later.
 
+5. After the b9ec851 run: the partition pins given offsets of their own (``u_sector0`` +0.15,
+   ``u_sector1`` +0.20, ``u_sector2`` +0.19 ns, each taken off its arrival when the latest pin is
+   found) and the west register tap 0.15 ns later (-0.26), otherwise as 2. Global routing passed.
+   The tree stage padded the three pins to within a stage of their targets (estimates 1.961 to
+   2.037 ns against 1.931 ns for ``u_sector3``). ``make clock-check``'s script on the trial's
+   ``6_final`` with the flow's own extraction (so against 2's ``6_final`` figures by the same
+   method: insertion 5.020 ns, ``dclk`` hold pairs 0.960 ns, ``dclk``/``dclk2`` pairs 0.877 and
+   0.875 ns, ``dclk4`` setup pairs 0.753 ns) read insertion 5.192 ns at
+   ``u_sector0/u_packer/word[33]_reg``, ``dclk`` hold pairs 0.873 ns, ``dclk``/``dclk2`` pairs 0.810
+   and 0.809 ns and ``dclk4`` setup pairs 0.813 ns: the pairs came closer to the limit, but
+   ``u_sector0`` overshot the far partition by 0.17 ns and set a later insertion delay. The trial
+   was stopped in its ECO stage.
+
 GRT-0183 is a fault of this OpenROAD's global router in its incremental 3D maze routing,
 particularly with resistance-aware routing; the tree's forms that route here are those of
 1210d82 and of 2. The partition was not changed: a tree-stage probe that sized up each partition

@@ -199,7 +199,9 @@ Open:
   the other three, since the tree stage's estimate misses the delay of its two 1,288 um branch
   stages, and a partition's latest registers stand 2.93 ns after its pin. Trees that rebalanced the
   taps, or kept the trunk's double-width rule, stopped in global routing with GRT-0183, this
-  OpenROAD's heap underflow in incremental 3D maze routing (`runs/closure_top_tree.rst`).
+  OpenROAD's heap underflow in incremental 3D maze routing; one that routed, with offsets on the
+  nearer partitions' pins, brought the pairs closer to 0.8 ns but overshot a pin and set a later
+  insertion delay (`runs/closure_top_tree.rst`).
 - The floorplan figures check missed the partition's utilization: 50.75% against 52% on the
   outline held from release 1.1.
 - Hand-off views: on the b9ec851 run's databases the top's views read +0.023 ns (slow) and
