@@ -436,7 +436,8 @@ Register map
 
 AHB-Lite accesses are 32-bit (``hsize`` = 2) and word-aligned. Any other size, an unaligned address,
 an unmapped address or a ``dclk``-side register while the ``hclk`` synchronizer of ``rst_n`` is low
-gives the two-cycle ERROR response, after one wait state. The unmapped addresses are 0x018 to
+gives the two-cycle ERROR response, after one wait state (two in the first ``hclk`` cycle after
+``hresetn`` rises). The unmapped addresses are 0x018 to
 0x040, 0x07C, 0x090 to 0x0FC and 0x500 to 0xFFF (in release 1.0, 0x014 to 0x040, since
 ``DRC_LIMIT`` is new in release 1.1). The slave decodes a registered address phase, so
 every transfer has at least one wait state, and an access to a ``dclk``-side register has more
@@ -720,7 +721,7 @@ means a ``dclk`` edge unless a clock is named.
    * - register handshake
      - an access whose first data-phase cycle sees the ``hclk`` synchronizer of ``rst_n`` low
        (from the second or third ``hclk`` edge after ``rst_n`` is asserted until the fourth or
-       fifth after it rises)
+       fifth after it rises), outside the first ``hclk`` cycle after ``hresetn`` rises
      - ``ID`` answers OKAY. Every other access ends with ERROR.
    * - register handshake
      - an access to the ``dclk`` side after the ``hclk`` synchronizer of ``rst_n`` has released,
@@ -734,8 +735,10 @@ means a ``dclk`` edge unless a clock is named.
    * - register handshake
      - an access in the first ``hclk`` cycle after ``hresetn`` rises
      - The slave takes it. ``ID`` answers after one wait state. An access to the ``dclk`` side
-       waits until the ``dclk`` end leaves reset, on the second or third ``dclk`` edge after
-       ``hresetn`` rises, and it is then performed.
+       ends with ERROR after two wait states if the ``hclk`` reset synchronizer of ``rst_n``, which
+       releases on the second or third ``hclk`` edge after ``rst_n`` rises, is low on its
+       address-phase edge. Otherwise it waits until the ``dclk`` end and the ``dclk`` family leave
+       reset, and it is then performed.
    * - sample input
      - ``smp_valid`` in a cycle that ends before the first edge out of reset
      - The pair is ignored.
