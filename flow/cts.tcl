@@ -313,6 +313,80 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 
+# Hang a clock gate that stands across a macro from its driver on the net that already reaches it
+# The tree builder hung the packer's word gate and the upper slot buffer's read gate, both in the
+# channel between the slot buffers, on a leaf buffer north of the upper slot buffer, whose other
+# loads are gates 350 to 450 um further north; the buffer ahead of that leaf also drives the lower
+# slot buffer's read gate in the same channel. Both nets ran round the slot buffer's east edge, at
+# 152 and 141 fF routed against 61 and 77 fF estimated here (0.27 ns of slew each), and the 124
+# registers below the two gates arrived 2.81 to 2.94 ns after the partition's clock pin, 0.35 ns
+# after the partition's mean (the b9ec851 run at the slow corner): they set the partition's latest
+# register, which the top's insertion delay and its skew at the partition's ports follow. A gate
+# whose straight line to its driver crosses a macro moves to the driver's own input net when that
+# net already has a load within leaf_join of the gate, since its wire then reaches the gate anyway.
+proc segment_crosses {x1 y1 x2 y2 box} {
+  # Sample the straight line every micron against the box
+  set steps [expr {max(1, int((abs($x2 - $x1) + abs($y2 - $y1)) / [microns 1.0]))}]
+  for {set step 0} {$step <= $steps} {incr step} {
+    set x [expr {$x1 + ($x2 - $x1) * $step / double($steps)}]
+    set y [expr {$y1 + ($y2 - $y1) * $step / double($steps)}]
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set macro_boxes [lmap inst [macro_instances $register_tree_masters] {$inst getBBox}]
+set rehung 0
+foreach inst [$block getInsts] {
+  if {$kind ne "partition" || ![string match *lgcp* [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm CLK]
+  set net [$clock getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match clkbuf_* [file tail [$driver getName]]]
+      && ![string match delaybuf_* [file tail [$driver getName]]]} continue
+  lassign [inst_centre $inst] gx gy
+  lassign [inst_centre $driver] dx dy
+  set across 0
+  foreach box $macro_boxes {
+    if {[segment_crosses $dx $dy $gx $gy $box]} {
+      set across 1
+      break
+    }
+  }
+  if {!$across} continue
+  set parent [[$driver findITerm A] getNet]
+  if {$parent eq "NULL"} continue
+  set near ""
+  foreach iterm [$parent getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $driver} continue
+    lassign [inst_centre [$iterm getInst]] lx ly
+    if {abs($lx - $gx) + abs($ly - $gy) <= $leaf_join} {
+      set near [[$iterm getInst] getName]
+      break
+    }
+  }
+  if {$near eq ""} continue
+  $clock disconnect
+  $clock connect $parent
+  incr rehung
+  # A driver left without loads goes
+  set output [[$driver findITerm X] getNet]
+  if {![llength [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+    puts "Removed [$driver getName], left without loads"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $output
+  }
+  puts [format "Gate %s hung from %s on %s, beside %s" [$inst getName] [$driver getName] [$parent getName] $near]
+}
+puts "Clock gates hung one stage up, across a macro from their driver: $rehung"
+estimate_parasitics -placement
+
 # Hang each macro clock pin on the register tree
 # Try a buffer of each size on the input of the leaf buffer that clocks most of the capturing registers,
 # of its driver one level up and of the tree buffers nearest the pin, halfway to the pin, and keep the one

@@ -61,8 +61,29 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 # behind u_slotbuf/_0705_ (Liberty limit 2.507 ns), which the global-route repair had read within
 # the limit. A margin of 10% left u_slotbuf/_0839_ (sg13g2_nor3_1, about 700 um from
 # slot_data[24]_reg) at 2.754 ns in a trial on fb42e33, which sign-off reads with its own
-# extraction: the margin is 20%.
-repair_design -slew_margin 20 -cap_margin 10 -verbose
+# extraction. A margin of 20% left u_slotbuf/_0876_ (sg13g2_nor3_1), which it read at 1.974 ns, at
+# 2.654 ns once routed in a trial on the partition with re-hung gates: the margin is 30%.
+repair_design -slew_margin 30 -cap_margin 10 -verbose
+
+# Size up the buffers that the slew repair added to the reset tree
+# The resizer times a net that it has buffered without parasitics, and it splits a reset net over
+# the fanout limit with sg13g2_buf_1. In a trial, one of them drove eight reset pins at 1.03 ns of
+# slew once extracted, and recovery at u_despread/value[24]_reg missed by 0.211 ns. Each new buffer
+# on the reset tree takes sg13g2_buf_4 at least.
+set reset_driven [list [get_nets rst_n]]
+set new_reset_buffers 0
+for {set index 0} {$index < [llength $reset_driven]} {incr index} {
+  foreach pin [get_pins -quiet -of_objects [lindex $reset_driven $index] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^sg13g2_buf_([0-9]+)$} [get_property $cell ref_name] -> size]} continue
+    lappend reset_driven [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    if {![dict exists $before [get_full_name $cell]] && $size < 4} {
+      [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+      incr new_reset_buffers
+    }
+  }
+}
+puts "Reset tree: $new_reset_buffers buffers of the slew repair sized up to sg13g2_buf_4"
 
 # Repair setup by sizing and pin swaps only
 # Buffering on these paths has strung long rebuffer chains before, and sizing the placement

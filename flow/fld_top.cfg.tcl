@@ -133,6 +133,14 @@ set clock_pad_delay 0.15
 # only while a top register stands 2.45 to 2.69 ns after the pins, so each tap aims at 2.57 ns: its
 # offset is 2.57 less the distance that it routed at in that run, the sample port's earlier 0.15 ns
 # included. The gates of the west region share the predictor gate's offset.
+# The register target stays where the b9ec851 run's taps were measured from (the view's latest
+# register then, 2.620 ns, derated): the partition's re-hung gates (flow/cts.tcl) take its latest
+# registers about 0.35 ns earlier, and the top's registers meet the partition's early registers as
+# well as its late ones, so they keep their place after the pins rather than follow the latest.
+set clock_register_latency 2.751
+# The output bank's rd_next registers stood at its late end, 0.92 ns after u_sector1's sec_active and
+# next_sample registers at their dclk/dclk2 pairs (b9ec851 run, make clock-branches at slow): its
+# dclk2 gate aims 0.2 ns earlier than that run's.
 set clock_tap_offsets {
   west_registers -0.41
   u_clocks/u_gate_dclk4_pred/u_cell -0.37
@@ -143,7 +151,7 @@ set clock_tap_offsets {
   u_clocks/u_gate_dclk4_sector1/u_cell -0.43
   u_clocks/u_gate_dclk4_sector2/u_cell -0.46
   u_clocks/u_gate_dclk4_sector3/u_cell -0.14
-  u_clocks/u_gate_dclk2/u_cell -0.08
+  u_clocks/u_gate_dclk2/u_cell -0.28
   sample_registers -0.24
   u_sample/u_gate_pair/u_cell -0.24
 }
@@ -174,13 +182,13 @@ set global_slew_margin 20
 set global_cap_margin 20
 set global_setup_margin 0.0
 set route_pre_script flow/fld_top.route_pre.tcl
-# Route globally with the wires' resistance in view
-# On the tree stage of the aa13a83 run, the stock global router took the net from wire1333 to
-# u_sector1/cfg_addr[7] and wire1332 round a 4 to 5 mm detour (0.963 pF for an 860 um span), and
-# u_regbus/cfg_addr[7]_reg to u_sector3 read -1.29 ns at slow; repair on those routes stopped at
-# -0.876 ns. With -resistance_aware the same database read +0.030 ns worst setup before any repair,
-# that net at 0.219 pF.
-set global_route_args {-resistance_aware}
+# Route globally with the stock router
+# Resistance-aware routing stops with GRT-0183 (heap underflow during 3D maze routing) in
+# repair_design's first reroute on this tree, with or without the antenna repair ahead of it; the
+# stock router routes it. The stock router once took a cfg_addr net round a 4 to 5 mm detour at the
+# tree stage of the aa13a83 run (0.963 pF for an 860 um span, -1.29 ns at slow): the repair on the
+# global routes and sign-off's timing read such a net.
+set global_route_args {}
 # With the trunk's double width and spacing (flow/clock_top.tcl), resistance-aware routing stopped
 # in the antenna repair's reroute with GRT-0183 (heap underflow during 3D maze routing) on
 # clock_branch_centre_0_net. With the rule taken off its 35 nets, the same database routed,
