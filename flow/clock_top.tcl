@@ -367,16 +367,11 @@ if {![info exists clock_taps]} {
     }
     lappend latencies $value
   }
-  # Aim at the latest register of the view, derated as the constraints derate a late path, unless the
-  # level fixes the registers' latency after the partition pins (clock_register_latency)
+  # Aim at the latest register of the view, derated as the constraints derate a late path
   # The port registers, the only partition registers that the top talks to, sit at the late end of the
   # partition tree. On the flat routed top of 7c1bf83 they were 1.27 to 1.35 ns (mean by partition)
   # behind the partition's clock input, against 0.95 to 1.26 ns in the view, which is not derated.
-  if {[info exists clock_register_latency]} {
-    set internal_latency $clock_register_latency
-  } else {
-    set internal_latency [expr {[lindex $latencies 1] * $clock_partition_derate}]
-  }
+  set internal_latency [expr {[lindex $latencies 1] * $clock_partition_derate}]
   puts [format "Partition internal latency %.3f to %.3f ns, target %.3f ns" {*}$latencies $internal_latency]
 
   # Split the tree roots that drive more than the fanout limit

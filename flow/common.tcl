@@ -76,6 +76,18 @@ proc read_constraints {} {
 
   # Free the scan enable so that repair buffers its tree, which a constant net never gets
   unset_case_analysis [get_ports scan_en]
+
+  # Time the partitions' inputs with the level's own clock uncertainty at their clock pins
+  # (partition_clock_uncertainty: setup, hold), which stands in place of the clock's there
+  global partition_clock_uncertainty block_masters
+  if {[info exists partition_clock_uncertainty]} {
+    set pins [lmap inst [get_cells -quiet -filter "ref_name == [lindex $block_masters 0]" *] {
+      get_pins [get_full_name $inst]/dclk
+    }]
+    set_clock_uncertainty -setup [lindex $partition_clock_uncertainty 0] $pins
+    set_clock_uncertainty -hold [lindex $partition_clock_uncertainty 1] $pins
+    puts "Partition clock pins: [llength $pins], uncertainty $partition_clock_uncertainty ns"
+  }
 }
 
 proc macro_instances {masters} {

@@ -126,21 +126,19 @@ set clock_partition_derate 1.05
 set clock_pad_master sg13g2_buf_2
 set clock_pad_delay 0.15
 # Tap targets moved from the register target (ns)
-# The register target is the latest partition pin plus the view's latest register, so the top's
-# registers stood at the partition's late end, 2.65 to 3.03 ns after the partition pins once routed
-# and derated (1210d82 run, make clock-branches), while the partition's registers span 1.97 (early)
-# to 2.93 ns (late) after its pin. Skew at every pair with a partition register stays within 0.8 ns
-# only while a top register stands 2.45 to 2.69 ns after the pins, so each tap aims at 2.57 ns: its
-# offset is 2.57 less the distance that it routed at in that run, the sample port's earlier 0.15 ns
-# included. The gates of the west region share the predictor gate's offset.
-# The register target stays where the b9ec851 run's taps were measured from (the view's latest
-# register then, 2.620 ns, derated): the partition's re-hung gates (flow/cts.tcl) take its latest
-# registers about 0.35 ns earlier, and the top's registers meet the partition's early registers as
-# well as its late ones, so they keep their place after the pins rather than follow the latest.
-set clock_register_latency 2.751
-# The output bank's rd_next registers stood at its late end, 0.92 ns after u_sector1's sec_active and
-# next_sample registers at their dclk/dclk2 pairs (b9ec851 run, make clock-branches at slow): its
-# dclk2 gate aims 0.2 ns earlier than that run's.
+# The register target is the latest partition pin plus the view's latest register, derated. Each
+# offset was set against a target of 2.751 ns (1210d82 and b9ec851 runs) as 2.57 ns less the distance
+# that its tap routed at after the pins, the sample port's earlier 0.15 ns included, so that a top
+# register stands inside the window in which its skew with both ends of a partition's registers stays
+# within 0.8 ns; the gates of the west region share the predictor gate's offset. With the partition's
+# re-hung gates (flow/cts.tcl) the view's latest register reads 2.415 ns, the target 2.536 ns, and
+# every tap moves 0.215 ns earlier with it: on the 4d5c263 run's top, which kept the 2.751 ns target,
+# the worst pairs were top registers late against a partition's early ones (0.803 ns, setup) and a
+# top register early against a partition's late ones (0.430 ns, hold), and flat setup into
+# u_sector3/u_regs/bad_finger_reg from u_regbus/cfg_addr[2]_reg missed by 0.176 ns.
+# The output bank's rd_next registers stood 0.92 ns after u_sector1's sec_active and next_sample
+# registers at their dclk/dclk2 pairs in the b9ec851 run (make clock-branches at slow): its dclk2
+# gate aims 0.2 ns earlier than that run's.
 set clock_tap_offsets {
   west_registers -0.41
   u_clocks/u_gate_dclk4_pred/u_cell -0.37
@@ -168,6 +166,14 @@ set hold_margin 0.15
 # extracted at nominal capacitance and -0.155 ns at sign-off's. With this margin a trial tree stage
 # read +0.340 ns at dclk against +0.135 ns (dclk4 stayed at +0.119 ns: that path is mended in the RTL).
 set setup_margin 0.3
+# The partition views are written without derates (write_timing_model leaves them out), so a setup
+# arc into a partition lacks the 5% on the partition's own data and clock paths: up to about 0.34 ns
+# at the view's latency. Flat timing of the 4d5c263 run read 0.405 ns less slack than the views from
+# u_regbus/cfg_addr[2]_reg to u_sector3/cfg_addr[2]. The flow times the partitions' inputs with
+# 0.40 ns more setup uncertainty than dclk's 0.255 ns (flow/common.tcl, read_constraints). Sign-off's
+# constraints keep the clock's own: its sdc check reads an uncertainty on a pin against every clock's
+# floor, dclk4's 1.018 ns among them. Flat timing judges these paths.
+set partition_clock_uncertainty {0.655 0.05}
 # The fast corner gets its own session after the tree (flow/hold_fast.tcl)
 set fast_hold_margin 0.05
 # Shift hold on the hclk side gets its own session after the tree (flow/hold_shift.tcl), at the slow
