@@ -369,6 +369,14 @@ driving cell (``write_timing_model`` would otherwise add it to every arc). Case 
 are removed, so that the scan arcs stay in the view and the top applies its own derates. The
 abstract LEF is written in the slow session.
 
+The top's derates scale the views' delay arcs but not their setup and hold arcs, which are timing
+checks, so a setup arc into a partition lacks the 5% on the partition's own data and clock paths
+(``write_timing_model`` writes the same view with the derates loaded). The top's flow therefore times
+the partitions' inputs with 0.40 ns more setup uncertainty at their clock pins than ``dclk``'s
+0.255 ns (``partition_clock_uncertainty`` in ``flow/fld_top.cfg.tcl``, applied by
+``read_constraints``). Sign-off's constraints keep the clock's own uncertainty, and flat timing
+(``make own-checks``) judges these paths.
+
 Partition floorplan
 -------------------
 

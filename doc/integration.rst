@@ -120,7 +120,7 @@ clock tree must therefore bring the edge to the neighbours' port registers at th
 the block brings it to its own. A difference comes out of the budgets in `Port budgets`_. The
 Liberty views are written with the propagated tree, so their arcs include this latency.
 
-.. list-table:: Mean clock arrival at the port registers, from the clock port (sign-off figures ``clock_arrival_*``, b9ec851 run)
+.. list-table:: Mean clock arrival at the port registers, from the clock port (sign-off figures ``clock_arrival_*``, 9cb1650 run)
    :header-rows: 1
 
    * - Clock
@@ -128,31 +128,30 @@ Liberty views are written with the propagated tree, so their arcs include this l
      - Typical
      - Fast
    * - ``dclk``
-     - 4.352 ns
-     - 2.872 ns
-     - 2.024 ns
+     - 4.195 ns
+     - 2.770 ns
+     - 1.950 ns
    * - ``dclk2``
-     - 4.612 ns
-     - 2.971 ns
-     - 2.063 ns
+     - 4.349 ns
+     - 2.806 ns
+     - 1.939 ns
    * - ``dclk4``
-     - 4.409 ns
-     - 2.900 ns
-     - 2.026 ns
+     - 4.390 ns
+     - 2.878 ns
+     - 2.002 ns
    * - ``hclk``
-     - 1.122 ns
-     - 0.689 ns
-     - 0.446 ns
+     - 1.065 ns
+     - 0.659 ns
+     - 0.432 ns
    * - ``scan_clk`` (shift)
-     - 4.523 ns
-     - 2.943 ns
-     - 2.051 ns
+     - 4.389 ns
+     - 2.856 ns
+     - 1.986 ns
 
 The insertion delay from the ``dclk`` port to any flop or SRAM of the block, divided clocks
-included, is 3.748 to 5.137 ns at the slow corner and 1.680 to 2.325 ns at the fast corner
-(``make clock-check`` on the final databases of the b9ec851 run). The specification allows
-5.1 ns, which the slow corner exceeds at the far partition's latest registers
-(``signoff/pending``, clock-check).
+included, is 3.788 to 4.843 ns at the slow corner and 1.700 to 2.241 ns at the fast corner
+(``make clock-check`` on the final databases of the 9cb1650 run), within the 5.1 ns that the
+specification allows.
 
 Port budgets
 ------------

@@ -348,8 +348,9 @@ beside the ``dclk`` root mux, and the ``dclk`` trunk runs unloaded along the sou
 y = 25 um to the middle of the strip, 3.2 mm from the root, with an ``sg13g2_buf_16`` every
 1,100 um or less. Its last stage of wire ends at the first buffers of the branches. The tree
 stage gives the trunk and branch nets double width and spacing on Metal2 to Metal5, and global
-routing takes that rule off again, since with it this OpenROAD's resistance-aware global routing
-stopped with GRT-0183 (``flow/fld_top.cfg.tcl``): they route at the default width.
+routing takes that rule off again, since with it this OpenROAD's global routing stopped with
+GRT-0183 (``flow/fld_top.cfg.tcl``): they route at the default width. The top routes globally with
+the stock router, since the resistance-aware one stopped with GRT-0183 in the slew repair's reroute.
 
 From the middle, branches at y = 55 um, each of two ``sg13g2_buf_16`` stages and a last
 ``sg13g2_buf_16`` beside its taps, run east and west to the taps:
@@ -364,10 +365,10 @@ From the middle, branches at y = 55 um, each of two ``sg13g2_buf_16`` stages and
 tree builder runs, and afterwards pads each tap with ``sg13g2_buf_2`` stages. The partition pins
 are padded to the latest of them, with a partition's pads beside its last branch buffer. Every
 other tap is padded to that arrival plus the partitions' latest internal latency from their slow
-view, derated by 5%, and moved by its own offset (``clock_tap_offsets``): a partition's registers
-stand about 1.97 ns (early) to 2.93 ns (late) after its pin, derated, so the skew of a top
-register with any of them stays within 0.8 ns only while the top register stands about 2.45 to
-2.69 ns after the pins, and each top tap aims at 2.57 ns. The tree builder makes the trees below
+view (2.415 ns), derated by 5%, and moved by its own offset (``clock_tap_offsets``). A partition's
+registers stand about 1.97 ns (early) to 2.42 ns (late) after its pin in the view, and the skew of
+a top register with both ends stays within 0.8 ns only inside a window after the pins; each offset
+puts its tap in it and comes from the routed arrivals of an earlier run (``flow/fld_top.cfg.tcl``). The tree builder makes the trees below
 the taps only, at a fanout of 8. ``hclk`` has an ordinary tree in the west region. In shift its root mux's
 ``scan_clk`` input is padded to the arrival of the ``dclk`` family's registers
 (``flow/hold_shift.tcl``).
@@ -390,9 +391,8 @@ the taps only, at a fanout of 8. ``hclk`` has an ordinary tree in the west regio
    * - total (limit 5.1 ns)
      - 3.8 ns, 4.1 to 4.5 ns from release 2.0
 
-As built, the insertion delay is 3.748 to 5.137 ns at the slow corner and 1.680 to 2.325 ns at
-the fast corner (``make clock-check`` on the final databases of the b9ec851 run): the far
-partition's latest registers exceed the limit (``signoff/pending``, clock-check).
+As built, the insertion delay is 3.788 to 4.843 ns at the slow corner and 1.700 to 2.241 ns at
+the fast corner (``make clock-check`` on the final databases of the 9cb1650 run), within the limit.
 
 The planned skew is 0.4 ns nominal against the 0.8 ns limit, which leaves 0.25 ns for 5% OCV on
 the unshared clock paths. Skew is measured as the difference of two registers' derated clock
@@ -400,33 +400,33 @@ arrivals, net of common-path pessimism and without uncertainty, within each cloc
 crossing register pair between ``dclk`` and a divided clock. The built tree misses the limit at
 three figures of the slow corner (below; ``signoff/pending``, clock-check).
 
-.. list-table:: Skew at the slow corner, ``make clock-check``, b9ec851 run (limit 0.8 ns)
+.. list-table:: Skew at the slow corner, ``make clock-check``, 9cb1650 run (limit 0.8 ns)
    :header-rows: 1
 
    * - Figure
      - Setup
      - Hold
    * - within ``dclk``
-     - 0.703 ns
-     - 0.939 ns
+     - 0.625 ns
+     - 0.816 ns
    * - within ``dclk2``
-     - 0.062 ns
-     - 0.056 ns
+     - 0.055 ns
+     - 0.054 ns
    * - within ``dclk4``
-     - 0.765 ns
-     - 0.751 ns
+     - 0.805 ns
+     - 0.830 ns
    * - ``dclk`` to ``dclk2`` pairs
-     - -0.241 ns
-     - 0.922 ns
+     - 0.349 ns
+     - 0.582 ns
    * - ``dclk`` to ``dclk4`` pairs
-     - 0.423 ns
-     - 0.748 ns
+     - 0.438 ns
+     - 0.662 ns
    * - ``dclk2`` to ``dclk`` pairs
-     - 0.920 ns
-     - -0.239 ns
+     - 0.581 ns
+     - 0.240 ns
    * - ``dclk4`` to ``dclk`` pairs
-     - 0.663 ns
-     - 0.258 ns
+     - 0.660 ns
+     - 0.288 ns
 
 At the fast corner every figure is within the limit.
 
@@ -639,7 +639,11 @@ below its gate, so a closed gate stops its whole branch, buffers included. In th
 datapath gate is placed by the placer among the cells that it drives, and its tree, the unit gates
 and the SRAM clock pins hang below it. An SRAM clock pin is hung on a buffer of its own gated tree
 beside its output registers, never below the read gate of those registers (``flow/cts.tcl``).
-No gate is cloned.
+No gate is cloned. A gate whose straight line to its leaf buffer crosses a macro is hung on that
+buffer's input net where that net already has a load within 80 um of the gate, and a buffer left
+without loads is removed: the tree builder hung the packer's word gate and the upper slot buffer's
+read gate, both in the channel between the slot buffers, on a leaf north of the upper slot buffer,
+and their nets ran round its east edge and set the partition's latest registers.
 
 The read path of the 512x64 leaves about 1.1 ns (see Pipeline and fixed timings). Its output
 registers now clock one gate below the macro's branch, and ``flow/cts.tcl`` hangs the macro's

@@ -81,3 +81,8 @@ trial_top_tree,fld_top,signoff,b9ec851-trial,0.133,0.000,0.056,0,0,192043,2026-1
 trial_top_tree_rule_stock_router,fld_top,global_route,b9ec851-trial,0.011,0.000,,0,,,2026-12-26
 fld_sector_b9ec851,fld_sector,signoff,b9ec851,0.021,0.000,0.002,0,0,416835,2026-12-26
 fld_top_b9ec851,fld_top,signoff,b9ec851,0.133,0.000,0.056,0,0,192043,2026-12-26
+fld_sector_4d5c263,fld_sector,signoff,4d5c263,0.105,0.000,0.009,0,0,416290,2026-12-26
+fld_top_4d5c263,fld_top,signoff,4d5c263,0.261,0.000,0.051,0,0,194480,2026-12-26
+fld_sector_9cb1650,fld_sector,signoff,9cb1650,0.105,0.000,0.009,0,0,416290,2026-12-26
+fld_top_9cb1650,fld_top,signoff,9cb1650,0.217,0.000,0.047,0,0,194734,2026-12-26
+fld_top_bb59655_trial,fld_top,signoff,bb59655-trial,0.269,0.000,0.061,0,0,196050,2026-12-27

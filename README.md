@@ -10,7 +10,7 @@ the AHB-Lite register port. Slot-rate logic runs on `dclk2` and `dclk4`, divided
 
 ![fld_top, routed](runs/fld_top/layout.png)
 
-The picture is the routed top of the b9ec851 run (6,435 x 1,285 um, `make pictures` on its
+The picture is the routed top of the 9cb1650 run (6,435 x 1,285 um, `make pictures` on its
 `7_eco`): the west region with the clocks, the AHB-Lite slave, the predictor and the sequencer, the
 four partitions in a row, and the 155 um south channel with the sector interfaces and the output
 bank. The partition of the same run is in `runs/fld_sector/layout.png`.
@@ -24,16 +24,17 @@ RTL: the MAC channel follows the forward-link subtypes of EV-DO Rev. A (MAC inde
 phase, subtype 2 with indices to 127, DRCLock in place of RPC; new sector register `MAC`), an
 `rst_n` assertion can no longer leave the AHB-Lite slave in no state, the closing word keeps
 `dec_last` and `dec_abort`, and the predictor compares against `THRESH` on `dclk` a cycle ahead of
-the DRC port. The last `make signoff` is the b9ec851 run (`runs/signoff_b9ec851.rst`), one
-uninterrupted `make signoff SIGNOFF_ARGS=--record` in a clean checkout of `b9ec851`:
-**SIGNOFF PASS at `fld_sector`** (setup +0.021 ns, hold +0.002 ns) and **SIGNOFF PASS at
-`fld_top`** (setup +0.133 ns, hold +0.056 ns). Of the project's own checks, flat timing, the
-crossing report, scan shift and four-state passed; the clock check missed insertion delay
-(5.137 ns against 5.1) and skew (0.939 ns within `dclk`, 0.922 and 0.920 ns at pairs between
-`dclk` and `dclk2`, against 0.8), and the floorplan figures missed the partition's utilization (see What is closed and
-what is open); each miss stands in `signoff/pending`. `--release` was not run, so release 2.0 is
-not released.
-The figures below are the b9ec851 run's unless a row names another. Later commits change no build
+the DRC port. The last `make signoff` of a commit on main is the 9cb1650 run (`runs/signoff_9cb1650.rst`), one
+uninterrupted `make signoff SIGNOFF_ARGS=--record` in a clean checkout of `9cb1650`:
+**SIGNOFF PASS at `fld_sector`** (setup +0.105 ns, hold +0.009 ns) and **SIGNOFF PASS at
+`fld_top`** (setup +0.217 ns, hold +0.047 ns, antenna passed). Of the project's own checks, flat
+timing (every mode and corner), the crossing report, scan shift and four-state passed, and the clock
+check met insertion delay (4.843 ns against 5.1) and every crossing pair (0.660 ns at most); it
+missed skew within `dclk` (0.816 ns at hold pairs) and within `dclk4` (0.805 and 0.830 ns) against
+0.8 ns, and the floorplan figures missed the partition's utilization (see What is closed and what
+is open); each miss stands in `signoff/pending`. `--release` was not run, so release 2.0 is not
+released.
+The figures below are the 9cb1650 run's unless a row names another. Later commits change no build
 input and no sign-off item: they add the run's records and documents, and set the pending rows of
 its own-check misses.
 
@@ -42,51 +43,51 @@ its own-check misses.
 Power from sign-off power checks with extracted parasitics, at the typical corner
 (`runs/power_baseline.rst`, `runs/power_steps.rst`).
 
-| Figure | Goal | Release 1.1 | b9ec851 run | 1210d82 run |
+| Figure | Goal | Release 1.1 | 9cb1650 run | b9ec851 run |
 |---|---|---|---|---|
-| running partition, workload run | at most 14.19 mW | 14.19 mW | 5.077 mW | 5.077 mW |
-| held partition, standby run | at most 10% of a running one | 20.15 mW | 0.378 mW, 7.4%: met | 0.378 mW, 7.4% |
-| top's own cells, workload run | | 7.31 mW | 3.677 mW | 3.648 mW |
-| block, workload run (four sectors running) | at most 57.6 mW | 64.06 mW | 23.98 mW: met | 23.95 mW |
-| block in standby (top, one running and three held partitions) | reported | 81.93 mW | 9.89 mW | 9.86 mW |
+| running partition, workload run | at most 14.19 mW | 14.19 mW | 5.068 mW | 5.077 mW |
+| held partition, standby run | at most 10% of a running one | 20.15 mW | 0.380 mW, 7.5%: met | 0.378 mW, 7.4% |
+| top's own cells, workload run | | 7.31 mW | 3.570 mW | 3.677 mW |
+| block, workload run (four sectors running) | at most 57.6 mW | 64.06 mW | 23.84 mW: met | 23.98 mW |
+| block in standby (top, one running and three held partitions) | reported | 81.93 mW | 9.78 mW | 9.89 mW |
 
-The b9ec851 run's standby run read 23.982 mW with the partitions' views, so the block in standby
-draws 3.676 + 5.077 + 3 x 0.378 = 9.89 mW (`runs/fld_top/standby_power_b9ec851.log`,
-`runs/fld_sector/held_power_b9ec851.log`).
+The 9cb1650 run's standby run read 23.839 mW with the partitions' views, so the block in standby
+draws 3.568 + 5.068 + 3 x 0.380 = 9.78 mW (`runs/fld_top/standby_power_9cb1650.log`,
+`runs/fld_sector/held_power_9cb1650.log`).
 
 ## Targets and results
 
-Release 2.0's figures come from the b9ec851 run (`runs/signoff_b9ec851.rst`); release 1.1's from
+Release 2.0's figures come from the 9cb1650 run (`runs/signoff_9cb1650.rst`); release 1.1's from
 the 608c97c run.
 
-| Target | Limit | Release 2.0 (b9ec851 run) | Release 1.1 |
+| Target | Limit | Release 2.0 (9cb1650 run) | Release 1.1 |
 |---|---|---|---|
 | partition sign-off | SIGNOFF PASS | PASS (29 checks passed) | PASS |
-| partition setup, slow corner | >= 0 ns | +0.021 ns | +0.028 ns |
-| partition hold, every corner | >= 0 ns | +0.002 ns (fast) | +0.014 ns |
+| partition setup, slow corner | >= 0 ns | +0.105 ns | +0.028 ns |
+| partition hold, every corner | >= 0 ns | +0.009 ns (fast) | +0.014 ns |
 | partition clock slew | 150 ps | PASS (clocks 10 of 10) | PASS |
-| partition routing, antennas, LVS, DRC, IR | 0 markers, 2.0% drop | PASS (IR 0.060%) | PASS |
+| partition routing, antennas, LVS, DRC, IR | 0 markers, 2.0% drop | PASS (IR 0.063%) | PASS |
 | partition mutants in sign-off | 85% and 70% | 86.7% and 95.0% | 29 and 20 |
 | partition coverage, lines and branches | 90% | 99.3%, 98.8% | 98.8%, 97.5% |
 | top sign-off | SIGNOFF PASS | PASS (30 checks passed, `levels` among them) | PASS |
-| top setup, every mode and corner | >= 0 ns | +0.133 ns (func, slow) | +0.404 ns |
-| top hold, every mode and corner | >= 0 ns | +0.056 ns | +0.019 ns |
+| top setup, every mode and corner | >= 0 ns | +0.217 ns (func, slow) | +0.404 ns |
+| top hold, every mode and corner | >= 0 ns | +0.047 ns | +0.019 ns |
 | top port registers, clock spread | within 0.5 ns of the mean | clocks 19 of 19: PASS | PASS |
 | top antennas, slew, capacitance, fanout | ratio 200; Liberty limits, fanout 8 | antenna PASS; electrical 19 of 19: PASS | PASS |
 | top crossings | every crossing listed, with its structure | 8 of 8: PASS | PASS |
 | top mutants, coverage | 85% and 70%; 90% | 90.0% and 80.0%; 97.8%, 97.6% | 29 and 18; 97.5% |
-| insertion delay, dclk family | <= 5.1 ns | `dclk` 5.137 ns at `u_sector3/u_packer/word[33]_reg`, `dclk2` 4.862 ns, `dclk4` 4.946 ns (own clock check, slow): FAIL | 3.797 ns |
-| skew, within each clock and at crossings | <= 0.8 ns | 0.939 ns within `dclk` (hold pairs), 0.922 ns at `dclk` to `dclk2` pairs (hold) and 0.920 ns at `dclk2` to `dclk` pairs (setup), every other figure within 0.8 ns (own clock check, slow): FAIL | PASS |
-| flat timing across the hierarchy | no negative slack | PASS: worst setup +0.021 ns (func, slow), hold +0.002 ns (func and shift, fast) | PASS |
+| insertion delay, dclk family | <= 5.1 ns | `dclk` 4.843 ns at `u_sector0/u_slotbuf/write_count[7]_reg`, `dclk2` 4.582 ns, `dclk4` 4.817 ns (own clock check, slow): met | 3.797 ns |
+| skew, within each clock and at crossings | <= 0.8 ns | every crossing pair within 0.660 ns; within `dclk` 0.625 ns (setup) and 0.816 ns (hold, `u_clocks/released_reg` to the register above), within `dclk4` 0.805 ns (setup) and 0.830 ns (hold), both between `g_sector_if[1]` and the predictor or sequencer (own clock check, slow): FAIL | PASS |
+| flat timing across the hierarchy | no negative slack | PASS: worst setup +0.111 ns (func, slow), hold +0.009 ns (func and shift, fast) | PASS |
 | crossing report | no negative slack | PASS: 881 endpoints, no negative slack | PASS |
 | outline, partition | <= 1.575 mm2 | 1.567 mm2 (1,478.72 x 1,059.5 um, held) | 1.567 mm2 |
-| partition utilization | 52% | 50.75% on the held outline: missed (own floorplan check) | 52.42% |
+| partition utilization | 52% | 50.72% on the held outline: missed (own floorplan check) | 52.42% |
 | outline, top | <= 8.3 mm2 | 8.266 mm2 (6,434.88 x 1,284.5 um) | 8.266 mm2 |
-| static IR drop, both levels | <= 3% | 0.207% (0.060% + 0.148%) | PASS |
-| cells | | partition 21,898 synthesized, 416,835 um2 placed; top 5,995, 192,043 um2 | 23,056, 442,064 um2; 198,062 um2 |
+| static IR drop, both levels | <= 3% | 0.206% (0.063% + 0.144%) | PASS |
+| cells | | partition 21,898 synthesized, 416,290 um2 placed; top 5,995, 194,734 um2 | 23,056, 442,064 um2; 198,062 um2 |
 | sample interval (bench) | <= 48 dclk | 48 | 48 |
 | DRC latency (bench) | <= 8 dclk4 | 7 | 7 |
-| hand-off views | written; never more optimistic than flat | `make handoff` PASS; `make views-check` FAIL: the views read +0.023 ns (slow) and +0.012 ns (fast) more slack than flat at `ahb_*` input setup (`runs/fld_top/views_vs_flat_b9ec851.rst`) | up to 0.47 ns more |
+| hand-off views | written; never more optimistic than flat | `make handoff` PASS; `make views-check` FAIL: the views read +0.022 ns (slow) and +0.012 ns (fast) more slack than flat at `ahb_*` input setup (`runs/fld_top/views_vs_flat_9cb1650.rst`) | up to 0.47 ns more |
 
 ## Releases
 
@@ -96,7 +97,7 @@ The repository carries no tags, so each release is named by its commit.
 |---|---|---|---|
 | 1.0 | `b143e0f` | first release | the b143e0f run: `make signoff` and `--release`, SIGNOFF PASS at both levels |
 | 1.1 | `608c97c` | `DRC_LIMIT` (0x014) and `DRC = min(count, DRC_MAX)` as an ECO on 1.0's top; divided-clock arcs in the top's Liberty views | the 608c97c run: `make signoff`, SIGNOFF PASS at `fld_sector`, `fld_top` and `fld_top_drc_max`, own checks on both tops, `--release` of the ECO and its hand-off views |
-| 2.0 | not released | the DRC ceiling in the RTL, clock gates and smaller clock buffers for power; the Rev. A MAC channel per forward-link subtype, the AHB-Lite slave's `rst_n` race, the closing word's flags and the registered threshold compare | the b9ec851 run (`make signoff SIGNOFF_ARGS=--record` in a clean checkout of `b9ec851`, uninterrupted): SIGNOFF PASS at `fld_sector` and `fld_top` (`runs/signoff_b9ec851.rst`); the own clock check and floorplan figures missed (`signoff/pending`), and `--release` was not run. Earlier runs: 1210d82 failed the top on one antenna net, b447e35 the partition on slack and clocks, d1a97b2 the top on setup |
+| 2.0 | not released | the DRC ceiling in the RTL, clock gates and smaller clock buffers for power; the Rev. A MAC channel per forward-link subtype, the AHB-Lite slave's `rst_n` race, the closing word's flags and the registered threshold compare | the 9cb1650 run (`make signoff SIGNOFF_ARGS=--record` in a clean checkout of `9cb1650`, uninterrupted): SIGNOFF PASS at `fld_sector` and `fld_top` (`runs/signoff_9cb1650.rst`); the own clock check (skew within `dclk` and `dclk4`) and floorplan figures missed (`signoff/pending`), and `--release` was not run. Earlier runs: 4d5c263 and b9ec851 passed sign-off and missed own checks, 1210d82 failed the top on one antenna net, b447e35 the partition on slack and clocks, d1a97b2 the top on setup |
 
 Release 1.0's `signoff run signoff/NAME.toml --release` on the b143e0f run's databases gave
 SIGNOFF PASS at `fld_sector` (30 passed) and `fld_top` (31 passed)
@@ -147,69 +148,81 @@ ECO figures from the 608c97c run (`runs/fld_top_drc_max/signoff_608c97c.log` and
 
 ## What is closed and what is open
 
-The figures come from the b9ec851 run unless an item names another.
+The figures come from the 9cb1650 run unless an item names another.
 
 Closed:
 - the DRC ceiling folded into `rtl/`, `model/`, `tb/` and `tests/`; release 1.1's ECO files stay in
   the tree outside the build and CI;
-- the power goals: the block's workload 23.98 mW against 57.6 mW, the held partition 0.378 mW
-  (7.4% of a running one); the block's standby power is 9.89 mW against 81.93 mW in release 1.1;
+- the power goals: the block's workload 23.84 mW against 57.6 mW, the held partition 0.380 mW
+  (7.5% of a running one); the block's standby power is 9.78 mW against 81.93 mW in release 1.1;
 - the MAC channel of EV-DO Rev. A (`doc/interface.rst`, MAC channel; plan reviewed as M1 to M5 in
   `doc/design_review.rst`): register `MAC` at 0x40, cover and phase by MAC index, subtype 2, DRCLock
   slots; model, channel and regenerated cases, and the new case `mac_subtype2` in the extra bench
   of both levels; the MAC and slot-buffer latencies are stated;
 - the AHB-Lite slave's `rst_n` race: the slave sees `rst_n` only through an `hclk` synchronizer
   that `hresetn` alone resets, and an unused state code returns to READY; the extra bench
-  `fld_top_reset_race_tb` fails on the earlier RTL (352 of 642 trials) and passes now;
+  `fld_top_reset_race_tb` fails on the earlier RTL (352 of 642 trials) and passes now; the interface
+  notes give the ERROR timing of a `dclk`-side access in the first `hclk` cycle after `hresetn`
+  rises (two wait states);
 - the closing word keeps `dec_last` and `dec_abort` while `dec_valid` is 0; the extra bench
   `fld_top_port_rules_tb` fails on the earlier RTL and passes now;
 - the top's setup miss of the d1a97b2 run (-0.156 ns into `mac_drc`): the predictor registers its
   threshold compares on `dclk` (`doc/plan.rst`, Threshold compare; review T1 to T3);
 - the partition's setup and clock slew misses of the b447e35 run: the tree stage gathers each leaf
-  buffer to its registers (moved to the centre of its largest group, a copy for each distant group),
-  which took the datapath register gate's leaves off the row above the upper slot buffer, and the
-  ECO repairs slew to a 20% margin (`runs/signoff_0f45b14_trial.rst`); the partition passed sign-off
-  with setup +0.021 ns and hold +0.002 ns;
-- the top's global routing: resistance-aware, with the clock trunk's non-default rule taken off,
-  after the stock router detoured a `cfg_addr` net and the aa13a83 run's repair stalled at
-  -0.876 ns (`runs/closure_top_route.rst`);
-- the top's antenna failure of the 1210d82 run (`slot_data[97]` at `u_output/_0937_/A2`, ratio
-  336.27): where no size of a gate has the gate area that its ratio needs, the top's ECO puts a
-  buffer ahead of the pin; on the 1210d82 run's top this mended the net and sign-off's antenna check
-  passed (`runs/fld_top/trial_antenna_buffer.log`), and the b9ec851 run's top passed it;
+  buffer to its registers and the ECO repairs slew (`runs/signoff_0f45b14_trial.rst`);
+- insertion delay: 4.843 ns against 5.1 (5.996 ns in the 1210d82 run, 5.107 ns in the d1a97b2
+  run). The partition hangs a clock gate that stands across a macro from its leaf buffer on the net
+  that already reaches it, which took the partition's latest registers from 2.94 to about 2.70 ns
+  after its clock pin, and the top's registers follow the partition's view
+  (`runs/closure_partition_tail.rst`);
+- skew at every crossing pair between `dclk` and a divided clock: 0.660 ns at most (0.977 ns in the
+  1210d82 run);
+- flat timing in both modes at both corners and the crossing report (the 1210d82 run's `scan_in[8]`
+  hold and `u_sector3/u_regs/bad_finger_reg` setup misses): the top's flow times the partitions'
+  inputs with 0.40 ns more setup uncertainty, since the partition views carry no derates, and the
+  top's registers stand where the partition's view puts them (`doc/flow.rst`, Timing views);
+- the top's antenna failure of the 1210d82 run (`slot_data[97]`): the top's ECO puts a buffer ahead
+  of a gate whose every size is short of the antenna area; sign-off's antenna check passes;
 - the top's clock tree (`runs/closure_top_tree.rst`): an `sg13g2_buf_16` trunk beside the root mux
-  with a stage every 1,100 um, branches of two stages ending beside their taps, and each top tap
-  aimed 2.57 ns after the partition pins. Against the 1210d82 run: insertion 5.137 ns (5.996),
-  skew within `dclk` 0.939 ns (1.175), `dclk4` to `dclk` pairs 0.663 ns (0.977); flat timing and the
-  crossing report pass (the `scan_in[8]` hold and the `u_sector3/u_regs/bad_finger_reg` setup misses
-  are gone);
-- one uninterrupted `make signoff` of one commit (`b9ec851`) from a clean checkout, with SIGNOFF
+  with a stage every 1,100 um and branches of two stages ending beside their taps;
+- one uninterrupted `make signoff` of one commit (`9cb1650`) from a clean checkout, with SIGNOFF
   PASS at both levels and the own checks run;
 - pending rows keyed to the item that fails, one row for each own check's miss.
 
 Open:
-- Own clock check at the slow corner (4 figures over their limit): insertion 5.137 ns at
-  `u_sector3/u_packer/word[33]_reg` against 5.1; skew within `dclk` 0.939 ns (hold pairs,
-  `u_clocks/released_reg` to that register), at `dclk` to `dclk2` pairs 0.922 ns (hold,
-  `u_sector1/u_regs/sec_active_reg` to `u_output/rd_next[2]_reg`) and at `dclk2` to `dclk` pairs
-  0.920 ns (setup, `u_output/rd_next[1]_reg` to `u_sector1/u_slotbuf/next_sample_reg`), against
-  0.8. Each is worse than
-  release 2.0's figure before the RTL mends (d1a97b2 run: insertion 5.107 ns, skew within `dclk`
-  0.915 ns, every crossing pair within 0.8 ns). The far partition's clock pin arrives 0.19 ns after
-  the other three, since the tree stage's estimate misses the delay of its two 1,288 um branch
-  stages, and a partition's latest registers stand 2.93 ns after its pin. Trees that rebalanced the
-  taps, or kept the trunk's double-width rule, stopped in global routing with GRT-0183, this
-  OpenROAD's heap underflow in incremental 3D maze routing; one that routed, with offsets on the
-  nearer partitions' pins, brought the pairs closer to 0.8 ns but overshot a pin and set a later
-  insertion delay (`runs/closure_top_tree.rst`).
-- The floorplan figures check missed the partition's utilization: 50.75% against 52% on the
+- Own clock check at the slow corner, skew within a clock (3 figures over 0.8 ns): within `dclk`
+  0.816 ns at hold pairs (`u_clocks/released_reg` to `u_sector0/u_slotbuf/write_count[7]_reg`;
+  the same register's pairs with the other partitions read 0.64 to 0.70 ns), within `dclk4`
+  0.805 ns at setup pairs (`u_sequencer/read_buffer_reg` to `g_sector_if[1].u_sector_if/rd_start_reg`)
+  and 0.830 ns at hold pairs (`g_sector_if[1].u_sector_if/sinr[10]_reg` to
+  `u_predictor/filtered[22]_reg`). The `dclk` figure is within release 2.0's 0.915 ns before the RTL
+  mends (d1a97b2 run). The predictor's `dclk4` gate stood 0.044 ns past its target after three
+  pads, and the west registers 0.086 ns short of theirs with none; `u_sector0`'s clock pin routed
+  about 0.12 ns later than the other partitions', against the tree stage's estimate
+  (`runs/closure_partition_tail.rst`). The trial of the flow's own extraction read these figures at
+  0.758, 0.692 and 0.715 ns: sign-off's parasitics put them 0.06 to 0.12 ns higher. The `dclk4`
+  figures are worse than release 2.0's before the RTL mends (0.582 and 0.529 ns in the d1a97b2
+  run). A trial with the predictor's `dclk4` gate aimed 0.10 ns earlier and the west registers
+  0.07 ns later (offsets -0.47 and -0.34 in `clock_tap_offsets`, commit `bb59655`, not on main) passed the clock check on sign-off's parasitics
+  (insertion 4.838 ns, within `dclk` 0.666 ns, within `dclk4` 0.680 ns, crossing pairs within
+  0.559 ns) but failed the top's sign-off on slew at two pins of the `rst_dclk_n` tree (1.195 ns
+  against 1.0), where the top's ECO sizes drivers only and the driver was already an
+  `sg13g2_buf_16`; the ECO has no step that splits such a net yet.
+- The floorplan figures check missed the partition's utilization: 50.72% against 52% on the
   outline held from release 1.1.
-- Hand-off views: on the b9ec851 run's databases the top's views read +0.023 ns (slow) and
-  +0.012 ns (fast) more slack than flat timing at `ahb_*` input setup; every other group reads less
-  slack in the view (`runs/fld_top/views_vs_flat_b9ec851.rst`). `make handoff` and `make
-  views-check` ran in the run's checkout after `make signoff`.
-- The partition's hold at the fast corner passed by +0.002 ns, with no margin for a later change.
-- The top's clock trunk and branches route at the default width and spacing.
+- Hand-off views: the top's views read +0.022 ns (slow) and +0.012 ns (fast) more slack than flat
+  timing at `ahb_*` input setup; every other group reads less slack in the view
+  (`runs/fld_top/views_vs_flat_9cb1650.rst`). `make handoff` and `make views-check` ran in the
+  run's checkout after `make signoff`.
+- The partition views used by the top carry no derates on their check arcs: the top's flow allows
+  0.40 ns for it at every partition input, and the top's sign-off, which reads the views with the
+  clock's own uncertainty, is optimistic there by up to about that much; flat timing judges these
+  paths. The same uncertainty in the top's sign-off constraints failed sign-off's `sdc` check,
+  which reads a pin's uncertainty against every clock's floor.
+- The partition's hold at the fast corner passed by +0.009 ns, with little margin for a later change.
+- The top's clock trunk and branches route at the default width and spacing, and the top routes
+  globally with the stock router: with the re-hung partition, resistance-aware global routing
+  stopped with GRT-0183 in the slew repair's reroute.
 - The `dclk` end of the register handshake reads `state`, which `hresetn` clears at once through
   its reset synchronizer, in strobe registers that only `rst_n` resets. Cutting that with a
   synchronized flag failed the locked bench's `rst_dclk` run, which expects a strobe to be dropped
@@ -217,7 +230,7 @@ Open:
 - The subtype 2 rows of the MAC channel (symbols in slots with `x mod 4 = 0`, DRCLock period 8 or
   16) cite the standard's section, whose text is not on this machine; no test vector comes from it
   (review M4).
-- `--release` was not run at either level. The partition's bench runs took 90 s against the 40 s
+- `--release` was not run at either level. The partition's bench runs took 63 s against the 40 s
   that the command notes.
 - Mutant survivors: partition `hold_settled` stuck at 1, a sum gate's clock inverted at the slot
   buffer's read gate, the despreader's hold condition stuck at 0, `raw_valid` never reset, a
@@ -241,7 +254,7 @@ IHP SG13G2 PDK under `$PDK_ROOT`. `rumur` (Debian package) runs the Murphi model
 | `make ci` | the test command: model tests, bench with coverage and mutants, the partition through global placement, the floorplan check and its failing input, early sign-off of both levels |
 | `make LEVEL=fld_sector gds eco` | the partition from RTL to GDS, one checkpoint a stage, then the setup ECO |
 | `make LEVEL=fld_top place` | the top through placement, on the partition's views |
-| `make signoff` | both levels from RTL to GDS, `signoff run` on the partition and the held-partition power beside the top's layout, then on the top, then the standby power and `make own-checks`; verdicts in `build/signoff/<name>.log`, and a summary of both levels, the power runs and the own checks. Runs with `SIGNOFF_ARGS=--record` for a new revision, since its figures replace `runs/signoff.csv`; the b9ec851 run used the defaults `NUM_THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_TOP_JOBS=12` (the thread count is among each stage's recorded inputs) |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on the partition and the held-partition power beside the top's layout, then on the top, then the standby power and `make own-checks`; verdicts in `build/signoff/<name>.log`, and a summary of both levels, the power runs and the own checks. Runs with `SIGNOFF_ARGS=--record` for a new revision, since its figures replace `runs/signoff.csv`; the 9cb1650 run used the defaults `NUM_THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_TOP_JOBS=12` (the thread count is among each stage's recorded inputs) |
 | `make handoff` | hand-off views of both levels under `build/handoff/` (`doc/integration.rst`) |
 | `make views-check` | the top's port slack from its Liberty views against flat timing, as a record under `runs/fld_top/` |
 | `make strict-antenna` | the kit's antenna deck without diodes joined only by a higher metal, on the top's GDS (about 20 minutes) |
