@@ -78,7 +78,7 @@ The 4d5c263 run
 ---------------
 
 ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of ``4d5c263`` (defaults ``NUM_THREADS=8
-SIGNOFF_JOBS=6 SIGNOFF_TOP_JOBS=12``, 92 minutes). The partition's ``7_eco.def`` equalled trial 3's.
+SIGNOFF_JOBS=6 SIGNOFF_TOP_JOBS=12``, 92 minutes). Its partition ECO read the same setup and hold slack as trial 3's.
 
 - ``SIGNOFF PASS fld_sector`` (29 passed): setup +0.105 ns, hold +0.009 ns; held partition
   0.380 mW. ``SIGNOFF PASS fld_top`` (30 passed): setup +0.261 ns, hold +0.051 ns, antenna passed.
