@@ -176,7 +176,10 @@ net to a fanout of 8, clock nets included, so leaves are clustered in groups of 
 placed every 200 um on the trunk. From release 2.0 the trees are ``sg13g2_buf_4`` below an
 ``sg13g2_buf_8`` root, with no dummy loads. Release 1.1's trees of ``sg13g2_buf_16`` spent half
 of a partition's power (``runs/power_baseline.rst``). The tree builder can still give one buffer
-more than eight loads, so the stage splits such a buffer into copies of eight loads each. It
+more than eight loads, so the stage splits such a buffer into copies of eight loads each. In a
+partition, a clock gate whose straight line to its leaf buffer crosses a macro then moves to that
+buffer's input net where the net already has a load within ``leaf_join`` (80 um), and a buffer
+left without loads is removed, since the gate's wire would otherwise run round the macro. It
 stops on a clock gate that the tree builder cloned, because the clone's net gets no tree where the
 top lists the nets to build.
 
@@ -254,7 +257,10 @@ ECO
 ``eco.tcl`` works on the routed partition. It times ``6_final.odb`` with the extracted parasitics
 scaled to the sign-off RC corners (capacitance times 1.12 at slow and 0.88 at fast), repairs setup
 by sizing and pin swaps only, with a 0.25 ns margin because the resizer re-estimates the nets it
-touches low, and repairs hold at zero margin. Unchanged cells are locked while the changed ones
+touches low, and repairs hold at zero margin. Slew and capacitance are repaired first with margins
+of 30% and 10%, and each buffer of fewer than four drive units that this repair adds to the
+``rst_n`` tree becomes ``sg13g2_buf_4``, because the resizer times a net that it has just buffered
+without parasitics. Unchanged cells are locked while the changed ones
 are legalized, the wires of every net on a changed cell are removed, and those nets are routed
 again incrementally before antenna repair and fill. ``global_route -start_incremental`` must come
 before ``repair_timing`` on a routed database, which otherwise stops in the global router. The
