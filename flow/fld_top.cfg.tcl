@@ -139,9 +139,14 @@ set clock_pad_delay 0.15
 # The output bank's rd_next registers stood 0.92 ns after u_sector1's sec_active and next_sample
 # registers at their dclk/dclk2 pairs in the b9ec851 run (make clock-branches at slow): its dclk2
 # gate aims 0.2 ns earlier than that run's.
+# In the 9cb1650 run (own clock check at slow) the predictor's dclk4 gate stood 0.044 ns past its
+# target with three pads, and its registers 0.8 ns after sector interface 1's (0.830 ns hold pairs,
+# 0.805 ns setup pairs with the sequencer): it aims 0.10 ns earlier, which takes one pad. The west
+# registers stood 0.086 ns short of their target with no pad, and u_clocks/released_reg met
+# u_sector0's latest registers at 0.816 ns (hold pairs): they aim 0.07 ns later, which takes one pad.
 set clock_tap_offsets {
-  west_registers -0.41
-  u_clocks/u_gate_dclk4_pred/u_cell -0.37
+  west_registers -0.34
+  u_clocks/u_gate_dclk4_pred/u_cell -0.47
   u_registers/u_gate_write/u_cell -0.37
   u_regbus/u_gate_rdata/u_cell -0.37
   u_regbus/u_gate_access/u_cell -0.37
