@@ -554,6 +554,124 @@ proc size_slew_drivers {clock_cells} {
   }
 }
 
+# Split each net with a pin over the slew limit whose driver has no larger size
+# Sizing mends a slew only while the driver has a larger size. In the bb59655 trial, net845 of the
+# rst_dclk_n tree ran 3.06 mm along the south channel from fanout848 (sg13g2_buf_16, at x = 143 um)
+# to fanout807 (x = 2,608 um) and fanout845 (x = 3,205 um): sign-off read 1.128 and 1.195 ns at their
+# inputs against 1.0, and neither the slew passes nor the pin-slew passes (which then sized fanout807
+# up, loading the net further) could mend it. A repeater halfway along the straight line from the
+# driver to the farthest load takes every load farther from the driver than itself, so that each of
+# the two nets has about half of the length. The step runs after the pin-slew passes, so that it
+# judges the loads that they leave; registers, partitions and clock cells are not such drivers (see
+# lighten_register_loads and buffer_partition_outputs), and antenna diodes stay on the driver's net.
+proc split_slew_nets {master clock_cells} {
+  global split_buffer_count
+  if {![info exists split_buffer_count]} {
+    set split_buffer_count 0
+  }
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dont_use [split $::env(DONT_USE_CELLS)]
+  set nets [dict create]
+  foreach pin [slew_violators] {
+    set inst_name [file dirname $pin]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [file tail $pin]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL"} continue
+    dict set nets [$net getName] $net
+  }
+  set split 0
+  foreach net_name [dict keys $nets] {
+    set net [dict get $nets $net_name]
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]]} {
+      puts "Split: $net_name has no single cell driver, left alone"
+      continue
+    }
+    set driver [lindex $drivers 0]
+    set driver_inst [$driver getInst]
+    set driver_master [[$driver_inst getMaster] getName]
+    if {[dict exists $clock_cells [$driver_inst getName]] || [[$driver_inst getMaster] isBlock]
+        || [regexp {^sg13g2_(s?df|dl|s?lgcp)} $driver_master]} {
+      puts "Split: $net_name is driven by [$driver_inst getName] ($driver_master), left to the other passes"
+      continue
+    }
+    # A driver with a larger size is left to the slew passes
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $driver_master -> family size]} {
+      puts "Split: $net_name is driven by $driver_master, which the ECO does not size"
+      continue
+    }
+    set larger 0
+    foreach candidate {1 2 4 8 16} {
+      if {$candidate > $size && "${family}_$candidate" ni $dont_use && [$db findMaster ${family}_$candidate] ne "NULL"} {
+        set larger 1
+      }
+    }
+    if {$larger} {
+      puts "Split: $net_name has a driver ($driver_master) that can be sized, left to the slew passes"
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    if {!$found} {
+      error "split_slew_nets: no location for the driver of $net_name"
+    }
+    set loads {}
+    set farthest 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "split_slew_nets: no location for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      lappend loads [list $iterm $x $y $distance]
+      if {$distance > $farthest} {
+        set farthest $distance
+        set fx $x
+        set fy $y
+      }
+    }
+    if {$farthest == 0} {
+      puts "Split: $net_name has no load away from its driver"
+      continue
+    }
+    set bx [expr {($dx + $fx) / 2}]
+    set by [expr {($dy + $fy) / 2}]
+    set reach [expr {abs($bx - $dx) + abs($by - $dy)}]
+    set moved {}
+    foreach load $loads {
+      lassign $load iterm x y distance
+      if {$distance <= $reach || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[llength $pin] != 1} {
+        error "split_slew_nets: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      lappend moved $pin
+    }
+    set index [incr split_buffer_count]
+    set buffer_name split_slew_$index
+    insert_buffer -buffer_cell $master -load_pins $moved -location [list [in_microns $bx] [in_microns $by]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    puts [format "Split: %s (driver %s, %s, %.0f um to its farthest load) gets %s %s at (%.1f, %.1f) for %d of %d loads" \
+      $net_name [$driver_inst getName] $driver_master [in_microns $farthest] $master $buffer_name \
+      [in_microns $bx] [in_microns $by] [llength $moved] [llength $loads]]
+    incr split
+  }
+  puts "Split: [dict size $nets] nets over the slew limit, $split split"
+  return $split
+}
+
 # Size up each gate that an antenna violation names, until its gate area brings the ratio under the rule
 # Repair diodes cannot mend a gate on a long wire of a low metal when the router joins them only on a
 # higher one. In the trial top of 6ef8145's configuration, net891 ran 1,075 um on Metal2 up the
@@ -827,6 +945,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     buffer_partition_outputs 0.9 sg13g2_buf_16
     size_slew_drivers $clock_cells
     size_pin_drivers [get_pins u_sector*/rst_n] $eco_partition_reset_slew $clock_cells
+    split_slew_nets sg13g2_buf_16 $clock_cells
     size_antenna_gates $out/${name}_antenna_gates.rpt $clock_cells
     set_max_transition 1.0 [current_design]
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal \
