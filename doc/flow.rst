@@ -282,7 +282,12 @@ register-bus path missed setup by 1.094 ns, so repair keeps every buffer size. B
 the session sizes up each gate that ``check_antennas`` names over its ratio to a size with the gate
 area that the ratio needs; where no size of the gate has it, the smallest buffer that has it goes
 ahead of the pin (the 1210d82 run's top failed sign-off on one such pin, ``slot_data[97]`` at an
-``sg13g2_a22oi_1``). ``eco_rounds`` (default 1) sets how many rounds of
+``sg13g2_a22oi_1``). After the slew passes and the pin-slew passes at the partitions' ``rst_n``
+pins, a net still over the limit whose driver has no larger size gets an ``sg13g2_buf_16``
+halfway along the straight line from the driver to its farthest load, and that buffer drives every
+load farther from the driver than itself (``split_slew_nets``; the bb59655 trial's top failed
+sign-off on such a net of the ``rst_dclk_n`` tree, 3.06 mm from an ``sg13g2_buf_16``, at 1.195 ns
+against 1.0). ``eco_rounds`` (default 1) sets how many rounds of
 repair, route and extraction a session runs; a second slow round would judge the first round's
 extracted wires, at the cost of another detailed route (25 to 70 minutes at the top).
 The second session (``CORNERS`` = fast, from ``7_eco``) repairs func hold at zero margin and then

@@ -120,7 +120,7 @@ clock tree must therefore bring the edge to the neighbours' port registers at th
 the block brings it to its own. A difference comes out of the budgets in `Port budgets`_. The
 Liberty views are written with the propagated tree, so their arcs include this latency.
 
-.. list-table:: Mean clock arrival at the port registers, from the clock port (sign-off figures ``clock_arrival_*``, 9cb1650 run)
+.. list-table:: Mean clock arrival at the port registers, from the clock port (sign-off figures ``clock_arrival_*``, fbf7016 run)
    :header-rows: 1
 
    * - Clock
@@ -128,29 +128,29 @@ Liberty views are written with the propagated tree, so their arcs include this l
      - Typical
      - Fast
    * - ``dclk``
-     - 4.195 ns
-     - 2.770 ns
-     - 1.950 ns
+     - 4.235 ns
+     - 2.798 ns
+     - 1.970 ns
    * - ``dclk2``
-     - 4.349 ns
-     - 2.806 ns
-     - 1.939 ns
+     - 4.232 ns
+     - 2.726 ns
+     - 1.885 ns
    * - ``dclk4``
-     - 4.390 ns
-     - 2.878 ns
-     - 2.002 ns
+     - 4.268 ns
+     - 2.810 ns
+     - 1.962 ns
    * - ``hclk``
-     - 1.065 ns
-     - 0.659 ns
-     - 0.432 ns
+     - 1.085 ns
+     - 0.671 ns
+     - 0.438 ns
    * - ``scan_clk`` (shift)
-     - 4.389 ns
-     - 2.856 ns
-     - 1.986 ns
+     - 4.348 ns
+     - 2.834 ns
+     - 1.974 ns
 
 The insertion delay from the ``dclk`` port to any flop or SRAM of the block, divided clocks
-included, is 3.788 to 4.843 ns at the slow corner and 1.700 to 2.241 ns at the fast corner
-(``make clock-check`` on the final databases of the 9cb1650 run), within the 5.1 ns that the
+included, is 3.745 to 4.838 ns at the slow corner and 1.679 to 2.239 ns at the fast corner
+(``make clock-check`` on the final databases of the fbf7016 run), within the 5.1 ns that the
 specification allows.
 
 Port budgets

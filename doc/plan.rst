@@ -391,42 +391,42 @@ the taps only, at a fanout of 8. ``hclk`` has an ordinary tree in the west regio
    * - total (limit 5.1 ns)
      - 3.8 ns, 4.1 to 4.5 ns from release 2.0
 
-As built, the insertion delay is 3.788 to 4.843 ns at the slow corner and 1.700 to 2.241 ns at
-the fast corner (``make clock-check`` on the final databases of the 9cb1650 run), within the limit.
+As built, the insertion delay is 3.745 to 4.838 ns at the slow corner and 1.679 to 2.239 ns at
+the fast corner (``make clock-check`` on the final databases of the fbf7016 run), within the limit.
 
 The planned skew is 0.4 ns nominal against the 0.8 ns limit, which leaves 0.25 ns for 5% OCV on
 the unshared clock paths. Skew is measured as the difference of two registers' derated clock
 arrivals, net of common-path pessimism and without uncertainty, within each clock and at every
-crossing register pair between ``dclk`` and a divided clock. The built tree misses the limit at
-three figures of the slow corner (below; ``signoff/pending``, clock-check).
+crossing register pair between ``dclk`` and a divided clock. The built tree meets the limit at
+every figure (below).
 
-.. list-table:: Skew at the slow corner, ``make clock-check``, 9cb1650 run (limit 0.8 ns)
+.. list-table:: Skew at the slow corner, ``make clock-check``, fbf7016 run (limit 0.8 ns)
    :header-rows: 1
 
    * - Figure
      - Setup
      - Hold
    * - within ``dclk``
-     - 0.625 ns
-     - 0.816 ns
+     - 0.651 ns
+     - 0.665 ns
    * - within ``dclk2``
-     - 0.055 ns
-     - 0.054 ns
+     - 0.060 ns
+     - 0.060 ns
    * - within ``dclk4``
-     - 0.805 ns
-     - 0.830 ns
+     - 0.651 ns
+     - 0.675 ns
    * - ``dclk`` to ``dclk2`` pairs
-     - 0.349 ns
-     - 0.582 ns
+     - 0.455 ns
+     - 0.499 ns
    * - ``dclk`` to ``dclk4`` pairs
-     - 0.438 ns
-     - 0.662 ns
+     - 0.557 ns
+     - 0.416 ns
    * - ``dclk2`` to ``dclk`` pairs
-     - 0.581 ns
-     - 0.240 ns
+     - 0.497 ns
+     - 0.346 ns
    * - ``dclk4`` to ``dclk`` pairs
-     - 0.660 ns
-     - 0.288 ns
+     - 0.444 ns
+     - 0.278 ns
 
 At the fast corner every figure is within the limit.
 

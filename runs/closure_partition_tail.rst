@@ -162,3 +162,31 @@ the west registers 0.07 ns later (-0.34) in ``flow/fld_top.cfg.tcl``, otherwise 
 A mend needs the ECO to split such a net (a buffer where the driver is at its largest size) and to
 leave a buffer's size alone when its input net is over the limit. Neither was built or run before
 this record.
+
+Split nets in the top's ECO, and the fbf7016 run
+------------------------------------------------
+
+``fbf7016`` carries bb59655's two offsets and a step of the top's ECO, ``split_slew_nets`` in
+``flow/eco_top.tcl``: after the slew passes and the pin-slew passes at the partitions' ``rst_n``
+pins, each net with a pin over the limit (0.9 ns in that part of the slow round) whose driver is a
+cell with no larger size gets an ``sg13g2_buf_16`` halfway along the straight line from the driver
+to its farthest load, and the buffer takes every load farther from the driver than itself; antenna
+diodes stay on the driver's net, and registers, partitions and clock cells are left to the other
+passes. Since the step follows the pin-slew passes, it judges the loads that they leave, so the
+sizing of ``fanout807`` no longer lands on an unmended net.
+
+Trial on the bb59655 run's databases (its checkout, ``flow/eco_top.tcl`` of ``fbf7016``, the top's
+``eco`` stage and then ``make signoff-top`` and ``make own-checks``): the ECO split ``net845``
+(``split_slew_1`` at (1673.9, 194.5) um for ``fanout807`` and ``fanout845``) and ``read_start[2]``
+(435 um from an ``sg13g2_nor2_2``); the flow's extraction then read no slew, capacitance or fanout
+violation at slow, sign-off passed every check but ``record`` (run without ``--record``: setup
++0.065 ns against bb59655's recorded +0.269 ns), and the own checks passed flat timing, the crossing
+report and the clock check.
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of ``fbf7016`` (``runs/signoff_fbf7016.rst``)
+gave the same databases (the top's ``6_final.def`` equals bb59655's, the partition's ``7_eco.def``
+the 9cb1650 run's) and SIGNOFF PASS at both levels. The clock check passed at both corners:
+insertion 4.838 ns, within ``dclk`` 0.651 and 0.665 ns, within ``dclk4`` 0.651 and 0.675 ns, every
+crossing pair within 0.557 ns. Flat timing passed with worst setup +0.066 ns (``dclk`` to ``dclk4``,
+``u_registers/out_enable_reg`` to ``g_sector_if[3].u_sector_if/rd_buf_reg``, +0.111 ns in the
+9cb1650 run) and hold +0.009 ns.

@@ -86,3 +86,5 @@ fld_top_4d5c263,fld_top,signoff,4d5c263,0.261,0.000,0.051,0,0,194480,2026-12-26
 fld_sector_9cb1650,fld_sector,signoff,9cb1650,0.105,0.000,0.009,0,0,416290,2026-12-26
 fld_top_9cb1650,fld_top,signoff,9cb1650,0.217,0.000,0.047,0,0,194734,2026-12-26
 fld_top_bb59655_trial,fld_top,signoff,bb59655-trial,0.269,0.000,0.061,0,0,196050,2026-12-27
+fld_sector_fbf7016,fld_sector,signoff,fbf7016,0.105,0.000,0.009,0,0,416290,2026-12-27
+fld_top_fbf7016,fld_top,signoff,fbf7016,0.065,0.000,0.061,0,0,196167,2026-12-27

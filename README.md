@@ -10,7 +10,7 @@ the AHB-Lite register port. Slot-rate logic runs on `dclk2` and `dclk4`, divided
 
 ![fld_top, routed](runs/fld_top/layout.png)
 
-The picture is the routed top of the 9cb1650 run (6,435 x 1,285 um, `make pictures` on its
+The picture is the routed top of the fbf7016 run (6,435 x 1,285 um, `make pictures` on its
 `7_eco`): the west region with the clocks, the AHB-Lite slave, the predictor and the sequencer, the
 four partitions in a row, and the 155 um south channel with the sector interfaces and the output
 bank. The partition of the same run is in `runs/fld_sector/layout.png`.
@@ -24,43 +24,41 @@ RTL: the MAC channel follows the forward-link subtypes of EV-DO Rev. A (MAC inde
 phase, subtype 2 with indices to 127, DRCLock in place of RPC; new sector register `MAC`), an
 `rst_n` assertion can no longer leave the AHB-Lite slave in no state, the closing word keeps
 `dec_last` and `dec_abort`, and the predictor compares against `THRESH` on `dclk` a cycle ahead of
-the DRC port. The last `make signoff` of a commit on main is the 9cb1650 run (`runs/signoff_9cb1650.rst`), one
-uninterrupted `make signoff SIGNOFF_ARGS=--record` in a clean checkout of `9cb1650`:
+the DRC port. The last `make signoff` of a commit on main is the fbf7016 run (`runs/signoff_fbf7016.rst`), one
+uninterrupted `make signoff SIGNOFF_ARGS=--record` in a clean checkout of `fbf7016`:
 **SIGNOFF PASS at `fld_sector`** (setup +0.105 ns, hold +0.009 ns) and **SIGNOFF PASS at
-`fld_top`** (setup +0.217 ns, hold +0.047 ns, antenna passed). Of the project's own checks, flat
-timing (every mode and corner), the crossing report, scan shift and four-state passed, and the clock
-check met insertion delay (4.843 ns against 5.1) and every crossing pair (0.660 ns at most); it
-missed skew within `dclk` (0.816 ns at hold pairs) and within `dclk4` (0.805 and 0.830 ns) against
-0.8 ns, and the floorplan figures missed the partition's utilization (see What is closed and what
-is open); each miss stands in `signoff/pending`. `--release` was not run, so release 2.0 is not
-released.
-The figures below are the 9cb1650 run's unless a row names another. Later commits change no build
-input and no sign-off item: they add the run's records and documents, and set the pending rows of
-its own-check misses.
+`fld_top`** (setup +0.065 ns, hold +0.061 ns, antenna passed). Of the project's own checks, flat
+timing (every mode and corner), the crossing report, the clock check (insertion delay 4.838 ns
+against 5.1; skew within each clock 0.675 ns at most and at every crossing pair 0.557 ns at most,
+against 0.8), scan shift and four-state passed; the floorplan figures missed the partition's
+utilization (see What is closed and what is open), which stands in `signoff/pending`. `--release`
+was not run, so release 2.0 is not released.
+The figures below are the fbf7016 run's unless a row names another. Later commits change no build
+input and no sign-off item: they add the run's records and documents, and set the pending rows.
 
 ## Release 2.0 power
 
 Power from sign-off power checks with extracted parasitics, at the typical corner
 (`runs/power_baseline.rst`, `runs/power_steps.rst`).
 
-| Figure | Goal | Release 1.1 | 9cb1650 run | b9ec851 run |
+| Figure | Goal | Release 1.1 | fbf7016 run | 9cb1650 run |
 |---|---|---|---|---|
-| running partition, workload run | at most 14.19 mW | 14.19 mW | 5.068 mW | 5.077 mW |
-| held partition, standby run | at most 10% of a running one | 20.15 mW | 0.380 mW, 7.5%: met | 0.378 mW, 7.4% |
-| top's own cells, workload run | | 7.31 mW | 3.570 mW | 3.677 mW |
-| block, workload run (four sectors running) | at most 57.6 mW | 64.06 mW | 23.84 mW: met | 23.98 mW |
-| block in standby (top, one running and three held partitions) | reported | 81.93 mW | 9.78 mW | 9.89 mW |
+| running partition, workload run | at most 14.19 mW | 14.19 mW | 5.068 mW | 5.068 mW |
+| held partition, standby run | at most 10% of a running one | 20.15 mW | 0.380 mW, 7.5%: met | 0.380 mW, 7.5% |
+| top's own cells, workload run | | 7.31 mW | 3.575 mW | 3.570 mW |
+| block, workload run (four sectors running) | at most 57.6 mW | 64.06 mW | 23.85 mW: met | 23.84 mW |
+| block in standby (top, one running and three held partitions) | reported | 81.93 mW | 9.78 mW | 9.78 mW |
 
-The 9cb1650 run's standby run read 23.839 mW with the partitions' views, so the block in standby
-draws 3.568 + 5.068 + 3 x 0.380 = 9.78 mW (`runs/fld_top/standby_power_9cb1650.log`,
-`runs/fld_sector/held_power_9cb1650.log`).
+The fbf7016 run's standby run read 23.846 mW with the partitions' views, so the block in standby
+draws 3.574 + 5.068 + 3 x 0.380 = 9.78 mW (`runs/fld_top/standby_power_fbf7016.log`,
+`runs/fld_sector/held_power_fbf7016.log`).
 
 ## Targets and results
 
-Release 2.0's figures come from the 9cb1650 run (`runs/signoff_9cb1650.rst`); release 1.1's from
+Release 2.0's figures come from the fbf7016 run (`runs/signoff_fbf7016.rst`); release 1.1's from
 the 608c97c run.
 
-| Target | Limit | Release 2.0 (9cb1650 run) | Release 1.1 |
+| Target | Limit | Release 2.0 (fbf7016 run) | Release 1.1 |
 |---|---|---|---|
 | partition sign-off | SIGNOFF PASS | PASS (29 checks passed) | PASS |
 | partition setup, slow corner | >= 0 ns | +0.105 ns | +0.028 ns |
@@ -70,24 +68,24 @@ the 608c97c run.
 | partition mutants in sign-off | 85% and 70% | 86.7% and 95.0% | 29 and 20 |
 | partition coverage, lines and branches | 90% | 99.3%, 98.8% | 98.8%, 97.5% |
 | top sign-off | SIGNOFF PASS | PASS (30 checks passed, `levels` among them) | PASS |
-| top setup, every mode and corner | >= 0 ns | +0.217 ns (func, slow) | +0.404 ns |
-| top hold, every mode and corner | >= 0 ns | +0.047 ns | +0.019 ns |
+| top setup, every mode and corner | >= 0 ns | +0.065 ns (func, slow, `dclk` to `dclk4`) | +0.404 ns |
+| top hold, every mode and corner | >= 0 ns | +0.061 ns | +0.019 ns |
 | top port registers, clock spread | within 0.5 ns of the mean | clocks 19 of 19: PASS | PASS |
 | top antennas, slew, capacitance, fanout | ratio 200; Liberty limits, fanout 8 | antenna PASS; electrical 19 of 19: PASS | PASS |
 | top crossings | every crossing listed, with its structure | 8 of 8: PASS | PASS |
 | top mutants, coverage | 85% and 70%; 90% | 90.0% and 80.0%; 97.8%, 97.6% | 29 and 18; 97.5% |
-| insertion delay, dclk family | <= 5.1 ns | `dclk` 4.843 ns at `u_sector0/u_slotbuf/write_count[7]_reg`, `dclk2` 4.582 ns, `dclk4` 4.817 ns (own clock check, slow): met | 3.797 ns |
-| skew, within each clock and at crossings | <= 0.8 ns | every crossing pair within 0.660 ns; within `dclk` 0.625 ns (setup) and 0.816 ns (hold, `u_clocks/released_reg` to the register above), within `dclk4` 0.805 ns (setup) and 0.830 ns (hold), both between `g_sector_if[1]` and the predictor or sequencer (own clock check, slow): FAIL | PASS |
-| flat timing across the hierarchy | no negative slack | PASS: worst setup +0.111 ns (func, slow), hold +0.009 ns (func and shift, fast) | PASS |
+| insertion delay, dclk family | <= 5.1 ns | `dclk` 4.838 ns at `u_sector0/u_slotbuf/write_count[7]_reg`, `dclk2` 4.460 ns, `dclk4` 4.627 ns (own clock check, slow): met | 3.797 ns |
+| skew, within each clock and at crossings | <= 0.8 ns | within `dclk` 0.651 ns (setup) and 0.665 ns (hold), within `dclk2` 0.060 ns, within `dclk4` 0.651 ns (setup) and 0.675 ns (hold); every crossing pair within 0.557 ns (own clock check, slow): met | PASS |
+| flat timing across the hierarchy | no negative slack | PASS: worst setup +0.066 ns (func, slow, `dclk` to `dclk4` at `g_sector_if[3].u_sector_if/rd_buf_reg`), hold +0.009 ns (func and shift, fast) | PASS |
 | crossing report | no negative slack | PASS: 881 endpoints, no negative slack | PASS |
 | outline, partition | <= 1.575 mm2 | 1.567 mm2 (1,478.72 x 1,059.5 um, held) | 1.567 mm2 |
 | partition utilization | 52% | 50.72% on the held outline: missed (own floorplan check) | 52.42% |
 | outline, top | <= 8.3 mm2 | 8.266 mm2 (6,434.88 x 1,284.5 um) | 8.266 mm2 |
-| static IR drop, both levels | <= 3% | 0.206% (0.063% + 0.144%) | PASS |
-| cells | | partition 21,898 synthesized, 416,290 um2 placed; top 5,995, 194,734 um2 | 23,056, 442,064 um2; 198,062 um2 |
+| static IR drop, both levels | <= 3% | 0.186% (0.063% + 0.123%) | PASS |
+| cells | | partition 21,898 synthesized, 416,290 um2 placed; top 5,995, 196,167 um2 | 23,056, 442,064 um2; 198,062 um2 |
 | sample interval (bench) | <= 48 dclk | 48 | 48 |
 | DRC latency (bench) | <= 8 dclk4 | 7 | 7 |
-| hand-off views | written; never more optimistic than flat | `make handoff` PASS; `make views-check` FAIL: the views read +0.022 ns (slow) and +0.012 ns (fast) more slack than flat at `ahb_*` input setup (`runs/fld_top/views_vs_flat_9cb1650.rst`) | up to 0.47 ns more |
+| hand-off views | written; never more optimistic than flat | `make handoff` PASS; `make views-check` FAIL: the views read +0.018 ns (slow) and +0.010 ns (fast) more slack than flat at `ahb_*` input setup (`runs/fld_top/views_vs_flat_fbf7016.rst`) | up to 0.47 ns more |
 
 ## Releases
 
@@ -97,7 +95,7 @@ The repository carries no tags, so each release is named by its commit.
 |---|---|---|---|
 | 1.0 | `b143e0f` | first release | the b143e0f run: `make signoff` and `--release`, SIGNOFF PASS at both levels |
 | 1.1 | `608c97c` | `DRC_LIMIT` (0x014) and `DRC = min(count, DRC_MAX)` as an ECO on 1.0's top; divided-clock arcs in the top's Liberty views | the 608c97c run: `make signoff`, SIGNOFF PASS at `fld_sector`, `fld_top` and `fld_top_drc_max`, own checks on both tops, `--release` of the ECO and its hand-off views |
-| 2.0 | not released | the DRC ceiling in the RTL, clock gates and smaller clock buffers for power; the Rev. A MAC channel per forward-link subtype, the AHB-Lite slave's `rst_n` race, the closing word's flags and the registered threshold compare | the 9cb1650 run (`make signoff SIGNOFF_ARGS=--record` in a clean checkout of `9cb1650`, uninterrupted): SIGNOFF PASS at `fld_sector` and `fld_top` (`runs/signoff_9cb1650.rst`); the own clock check (skew within `dclk` and `dclk4`) and floorplan figures missed (`signoff/pending`), and `--release` was not run. Earlier runs: 4d5c263 and b9ec851 passed sign-off and missed own checks, 1210d82 failed the top on one antenna net, b447e35 the partition on slack and clocks, d1a97b2 the top on setup |
+| 2.0 | not released | the DRC ceiling in the RTL, clock gates and smaller clock buffers for power; the Rev. A MAC channel per forward-link subtype, the AHB-Lite slave's `rst_n` race, the closing word's flags and the registered threshold compare | the fbf7016 run (`make signoff SIGNOFF_ARGS=--record` in a clean checkout of `fbf7016`, uninterrupted): SIGNOFF PASS at `fld_sector` and `fld_top` (`runs/signoff_fbf7016.rst`); of the own checks only the floorplan figures missed (`signoff/pending`), and `--release` was not run. Earlier runs: 9cb1650, 4d5c263 and b9ec851 passed sign-off and missed own checks, 1210d82 failed the top on one antenna net, b447e35 the partition on slack and clocks, d1a97b2 the top on setup |
 
 Release 1.0's `signoff run signoff/NAME.toml --release` on the b143e0f run's databases gave
 SIGNOFF PASS at `fld_sector` (30 passed) and `fld_top` (31 passed)
@@ -148,12 +146,12 @@ ECO figures from the 608c97c run (`runs/fld_top_drc_max/signoff_608c97c.log` and
 
 ## What is closed and what is open
 
-The figures come from the 9cb1650 run unless an item names another.
+The figures come from the fbf7016 run unless an item names another.
 
 Closed:
 - the DRC ceiling folded into `rtl/`, `model/`, `tb/` and `tests/`; release 1.1's ECO files stay in
   the tree outside the build and CI;
-- the power goals: the block's workload 23.84 mW against 57.6 mW, the held partition 0.380 mW
+- the power goals: the block's workload 23.85 mW against 57.6 mW, the held partition 0.380 mW
   (7.5% of a running one); the block's standby power is 9.78 mW against 81.93 mW in release 1.1;
 - the MAC channel of EV-DO Rev. A (`doc/interface.rst`, MAC channel; plan reviewed as M1 to M5 in
   `doc/design_review.rst`): register `MAC` at 0x40, cover and phase by MAC index, subtype 2, DRCLock
@@ -170,13 +168,21 @@ Closed:
   threshold compares on `dclk` (`doc/plan.rst`, Threshold compare; review T1 to T3);
 - the partition's setup and clock slew misses of the b447e35 run: the tree stage gathers each leaf
   buffer to its registers and the ECO repairs slew (`runs/signoff_0f45b14_trial.rst`);
-- insertion delay: 4.843 ns against 5.1 (5.996 ns in the 1210d82 run, 5.107 ns in the d1a97b2
+- insertion delay: 4.838 ns against 5.1 (5.996 ns in the 1210d82 run, 5.107 ns in the d1a97b2
   run). The partition hangs a clock gate that stands across a macro from its leaf buffer on the net
   that already reaches it, which took the partition's latest registers from 2.94 to about 2.70 ns
   after its clock pin, and the top's registers follow the partition's view
   (`runs/closure_partition_tail.rst`);
-- skew at every crossing pair between `dclk` and a divided clock: 0.660 ns at most (0.977 ns in the
-  1210d82 run);
+- skew within each clock and at every crossing pair between `dclk` and a divided clock: within
+  `dclk` 0.665 ns (1.175 ns in the 1210d82 run, 0.915 ns in the d1a97b2 run), within `dclk4`
+  0.675 ns, crossing pairs 0.557 ns at most (0.977 ns in the 1210d82 run). The predictor's `dclk4`
+  gate aims 0.10 ns earlier and the west registers 0.07 ns later than in the 9cb1650 run, whose
+  figures were 0.816 ns within `dclk` and 0.830 ns within `dclk4`
+  (`runs/closure_partition_tail.rst`);
+- the top's slew on long nets whose driver has no larger size: the top's ECO splits such a net
+  with an `sg13g2_buf_16` halfway to its farthest load (the bb59655 trial failed sign-off on
+  `net845` of the `rst_dclk_n` tree at 1.195 ns against 1.0; the fbf7016 run's top passes
+  `electrical`);
 - flat timing in both modes at both corners and the crossing report (the 1210d82 run's `scan_in[8]`
   hold and `u_sector3/u_regs/bad_finger_reg` setup misses): the top's flow times the partitions'
   inputs with 0.40 ns more setup uncertainty, since the partition views carry no derates, and the
@@ -185,34 +191,16 @@ Closed:
   of a gate whose every size is short of the antenna area; sign-off's antenna check passes;
 - the top's clock tree (`runs/closure_top_tree.rst`): an `sg13g2_buf_16` trunk beside the root mux
   with a stage every 1,100 um and branches of two stages ending beside their taps;
-- one uninterrupted `make signoff` of one commit (`9cb1650`) from a clean checkout, with SIGNOFF
-  PASS at both levels and the own checks run;
+- one uninterrupted `make signoff` of one commit (`fbf7016`) from a clean checkout, with SIGNOFF
+  PASS at both levels and every own check but the floorplan figures passing;
 - pending rows keyed to the item that fails, one row for each own check's miss.
 
 Open:
-- Own clock check at the slow corner, skew within a clock (3 figures over 0.8 ns): within `dclk`
-  0.816 ns at hold pairs (`u_clocks/released_reg` to `u_sector0/u_slotbuf/write_count[7]_reg`;
-  the same register's pairs with the other partitions read 0.64 to 0.70 ns), within `dclk4`
-  0.805 ns at setup pairs (`u_sequencer/read_buffer_reg` to `g_sector_if[1].u_sector_if/rd_start_reg`)
-  and 0.830 ns at hold pairs (`g_sector_if[1].u_sector_if/sinr[10]_reg` to
-  `u_predictor/filtered[22]_reg`). The `dclk` figure is within release 2.0's 0.915 ns before the RTL
-  mends (d1a97b2 run). The predictor's `dclk4` gate stood 0.044 ns past its target after three
-  pads, and the west registers 0.086 ns short of theirs with none; `u_sector0`'s clock pin routed
-  about 0.12 ns later than the other partitions', against the tree stage's estimate
-  (`runs/closure_partition_tail.rst`). The trial of the flow's own extraction read these figures at
-  0.758, 0.692 and 0.715 ns: sign-off's parasitics put them 0.06 to 0.12 ns higher. The `dclk4`
-  figures are worse than release 2.0's before the RTL mends (0.582 and 0.529 ns in the d1a97b2
-  run). A trial with the predictor's `dclk4` gate aimed 0.10 ns earlier and the west registers
-  0.07 ns later (offsets -0.47 and -0.34 in `clock_tap_offsets`, commit `bb59655`, not on main) passed the clock check on sign-off's parasitics
-  (insertion 4.838 ns, within `dclk` 0.666 ns, within `dclk4` 0.680 ns, crossing pairs within
-  0.559 ns) but failed the top's sign-off on slew at two pins of the `rst_dclk_n` tree (1.195 ns
-  against 1.0), where the top's ECO sizes drivers only and the driver was already an
-  `sg13g2_buf_16`; the ECO has no step that splits such a net yet.
 - The floorplan figures check missed the partition's utilization: 50.72% against 52% on the
   outline held from release 1.1.
-- Hand-off views: the top's views read +0.022 ns (slow) and +0.012 ns (fast) more slack than flat
+- Hand-off views: the top's views read +0.018 ns (slow) and +0.010 ns (fast) more slack than flat
   timing at `ahb_*` input setup; every other group reads less slack in the view
-  (`runs/fld_top/views_vs_flat_9cb1650.rst`). `make handoff` and `make views-check` ran in the
+  (`runs/fld_top/views_vs_flat_fbf7016.rst`). `make handoff` and `make views-check` ran in the
   run's checkout after `make signoff`.
 - The partition views used by the top carry no derates on their check arcs: the top's flow allows
   0.40 ns for it at every partition input, and the top's sign-off, which reads the views with the
@@ -230,8 +218,14 @@ Open:
 - The subtype 2 rows of the MAC channel (symbols in slots with `x mod 4 = 0`, DRCLock period 8 or
   16) cite the standard's section, whose text is not on this machine; no test vector comes from it
   (review M4).
-- `--release` was not run at either level. The partition's bench runs took 63 s against the 40 s
+- `--release` was not run at either level. The partition's bench runs took 74 s against the 40 s
   that the command notes.
+- The top's setup passes by +0.065 ns at sign-off and +0.066 ns in flat timing, on a `dclk` to
+  `dclk4` path from `u_registers/out_enable_reg` through the sequencer to
+  `g_sector_if[3].u_sector_if/rd_buf_reg` (+0.217 ns in the 9cb1650 run), with little margin for a
+  later change.
+- The top's ECO sizes the repeater that it puts on a split net at `sg13g2_buf_16` whatever the
+  loads; the fbf7016 run's split of `read_start[2]` drives a single load with it.
 - Mutant survivors: partition `hold_settled` stuck at 1, a sum gate's clock inverted at the slot
   buffer's read gate, the despreader's hold condition stuck at 0, `raw_valid` never reset, a
   combined-sum gate enable with `hold` stuck at 0; top `step[4]` inverted, a constant in `show_valid`'s hold branch, `cfg_addr` never reset, the AHB
@@ -254,7 +248,7 @@ IHP SG13G2 PDK under `$PDK_ROOT`. `rumur` (Debian package) runs the Murphi model
 | `make ci` | the test command: model tests, bench with coverage and mutants, the partition through global placement, the floorplan check and its failing input, early sign-off of both levels |
 | `make LEVEL=fld_sector gds eco` | the partition from RTL to GDS, one checkpoint a stage, then the setup ECO |
 | `make LEVEL=fld_top place` | the top through placement, on the partition's views |
-| `make signoff` | both levels from RTL to GDS, `signoff run` on the partition and the held-partition power beside the top's layout, then on the top, then the standby power and `make own-checks`; verdicts in `build/signoff/<name>.log`, and a summary of both levels, the power runs and the own checks. Runs with `SIGNOFF_ARGS=--record` for a new revision, since its figures replace `runs/signoff.csv`; the 9cb1650 run used the defaults `NUM_THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_TOP_JOBS=12` (the thread count is among each stage's recorded inputs) |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on the partition and the held-partition power beside the top's layout, then on the top, then the standby power and `make own-checks`; verdicts in `build/signoff/<name>.log`, and a summary of both levels, the power runs and the own checks. Runs with `SIGNOFF_ARGS=--record` for a new revision, since its figures replace `runs/signoff.csv`; the fbf7016 run used the defaults `NUM_THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_TOP_JOBS=12` (the thread count is among each stage's recorded inputs) |
 | `make handoff` | hand-off views of both levels under `build/handoff/` (`doc/integration.rst`) |
 | `make views-check` | the top's port slack from its Liberty views against flat timing, as a record under `runs/fld_top/` |
 | `make strict-antenna` | the kit's antenna deck without diodes joined only by a higher metal, on the top's GDS (about 20 minutes) |
