@@ -436,8 +436,8 @@ Register map
 
 AHB-Lite accesses are 32-bit (``hsize`` = 2) and word-aligned. Any other size, an unaligned address,
 an unmapped address or a ``dclk``-side register while the ``hclk`` synchronizer of ``rst_n`` is low
-gives the two-cycle ERROR response, after one wait state (two in the first ``hclk`` cycle after
-``hresetn`` rises). The unmapped addresses are 0x018 to
+gives the two-cycle ERROR response, after one wait state (two for a ``dclk``-side register in the
+first ``hclk`` cycle after ``hresetn`` rises). The unmapped addresses are 0x018 to
 0x040, 0x07C, 0x090 to 0x0FC and 0x500 to 0xFFF (in release 1.0, 0x014 to 0x040, since
 ``DRC_LIMIT`` is new in release 1.1). The slave decodes a registered address phase, so
 every transfer has at least one wait state, and an access to a ``dclk``-side register has more
