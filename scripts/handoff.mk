@@ -51,6 +51,9 @@ handoff-level:
 	@mkdir -p $(handoff_out) $(handoff_log)
 	$(call handoff_step,layout,$(HANDOFF_ENV) $(HANDOFF_OPENROAD) scripts/handoff.tcl)
 	$(call handoff_step,antenna,$(HANDOFF_ENV) $(HANDOFF_OPENROAD) -python scripts/handoff_lef_antenna.py)
+	$(call handoff_step,references_slow,$(HANDOFF_ENV) CORNERS=slow $(HANDOFF_STA) scripts/handoff_references.tcl)
+	$(call handoff_step,references_typ,$(HANDOFF_ENV) CORNERS=typ $(HANDOFF_STA) scripts/handoff_references.tcl)
+	$(call handoff_step,references_fast,$(HANDOFF_ENV) CORNERS=fast $(HANDOFF_STA) scripts/handoff_references.tcl)
 	$(call handoff_step,timing_slow,$(HANDOFF_ENV) CORNERS=slow $(HANDOFF_OPENROAD) scripts/handoff_timing.tcl)
 	$(call handoff_step,timing_typ,$(HANDOFF_ENV) CORNERS=typ $(HANDOFF_OPENROAD) scripts/handoff_timing.tcl)
 	$(call handoff_step,timing_fast,$(HANDOFF_ENV) CORNERS=fast $(HANDOFF_OPENROAD) scripts/handoff_timing.tcl)
@@ -100,7 +103,19 @@ handoff-fault:
 	@grep -q "^FAIL: handoff, fld_top: .*no_divided_arcs.lib has no arc against dclk on dec_" $(HANDOFF_FAULTS)/no_divided_arcs.log \
 	  || { echo "FAIL: the arc check did not name the dec_ pins"; grep -h '^FAIL' $(HANDOFF_FAULTS)/no_divided_arcs.log; exit 1; }
 	@grep -h '^FAIL' $(HANDOFF_FAULTS)/no_divided_arcs.log
-	@echo "PASS: handoff rejected the missing database, the unmatched pin and the view without divided-clock arcs"
+	@echo "Partition view without its budget references"
+	@rm -rf $(HANDOFF_FAULTS)/no_references && mkdir -p $(HANDOFF_FAULTS)/no_references
+	@if $(HANDOFF_RUN) $(HANDOFF_FAULTS)/no_references.log $(HANDOFF_TIMEOUT) env LEVEL=fld_sector \
+	    BUILD_DIR=$(HANDOFF_DIR)/fld_sector ABSTRACT_DIR=$(HANDOFF_DIR)/fld_sector HANDOFF_LEVEL=fld_sector \
+	    HANDOFF_OUT=$(HANDOFF_DIR)/fld_sector HANDOFF_WORK=$(HANDOFF_FAULTS)/no_references CORNERS=slow \
+	    $(HANDOFF_OPENROAD) scripts/handoff_timing.tcl > /dev/null; then \
+	  echo "FAIL: the partition view was written without its budget references"; exit 1; \
+	fi
+	@grep -q "^FAIL: handoff, fld_sector slow view: missing $(HANDOFF_FAULTS)/no_references/fld_sector_slow_references.txt" \
+	    $(HANDOFF_FAULTS)/no_references.log \
+	  || { echo "FAIL: the view session did not name the missing references"; grep -h '^FAIL' $(HANDOFF_FAULTS)/no_references.log; exit 1; }
+	@grep -h '^FAIL: handoff' $(HANDOFF_FAULTS)/no_references.log
+	@echo "PASS: handoff rejected the missing database, the unmatched pin, the view without divided-clock arcs and the view without budget references"
 
 # Compare the top's port timing from its view with flat timing of the same hand-off
 # Each corner takes a flat session and then a session of the view alone. Both read the netlists

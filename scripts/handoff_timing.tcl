@@ -31,12 +31,15 @@ foreach name {dclk hclk scan_clk} {
     lappend clock_ports $name
   }
 }
+set ::clock_drivers {}
 rename ::set_driving_cell ::sdc_set_driving_cell
 proc ::set_driving_cell {args} {
   set driven {}
   foreach port [sta::get_ports_error ports [lindex $args end]] {
     if {[get_full_name $port] ni $::clock_ports} {
       lappend driven $port
+    } else {
+      dict set ::clock_drivers [get_full_name $port] [lrange $args 0 end-1]
     }
   }
   if {[llength $driven]} {
@@ -47,7 +50,8 @@ proc ::set_driving_cell {args} {
 # Drop the reference pins of the port budgets
 # write_timing_model sets every port delay aside, so the reference pins change no arc. OpenSTA
 # crashes in the next update when a port delay with a reference pin loses its clock, which the
-# divided clocks do below.
+# divided clocks do below. The check arcs' margins take the references from the session of
+# scripts/handoff_references.tcl, which chooses them as flat timing does.
 foreach command {set_input_delay set_output_delay} {
   rename ::$command ::sdc_$command
   proc ::$command {args} [string map [list COMMAND $command] {
@@ -91,24 +95,33 @@ set_load -pin_load 0 [all_outputs]
 puts "Reading $handoff/${level}_$corner.spef"
 read_spef $handoff/${level}_$corner.spef
 
-# Time the input checks with and without the derates, then leave the derates to the integrator
-# The integrator's derates scale the view's delay arcs but never its check arcs, so the margin that
-# the derates take from each input's check paths is added to its arcs below.
+# Take the derates and the budget references
 set constrained $work/${level}_${corner}_derates.sdc
 write_sdc -no_timestamp $constrained
 lassign [constraint_derates $constrained] early late
 puts "Derates of the constraints: early $early, late $late"
-launch_inputs_ideally $clock_ports [get_property [lindex [all_clocks] 0] period]
-set derated [input_check_slacks $clock_ports]
-unset_timing_derate
-set margins [check_margins [input_check_slacks $clock_ports] $derated $early $late]
+set references $work/${level}_${corner}_references.txt
+if {![file readable $references]} {
+  puts "FAIL: handoff, $level $corner view: missing $references"
+  exit 1
+}
+set budgets [exec cat $references]
+if {[dict get $budgets corner] ne $corner} {
+  puts "FAIL: handoff, $level $corner view: $references is of the [dict get $budgets corner] corner"
+  exit 1
+}
+dict for {clock entry} [dict get $budgets clocks] {
+  puts [format "Budget reference of %s at %s: setup term %.3f ns, hold term %.3f ns" $clock [dict get $entry pin] \
+    [expr {[dict get $entry late] - [dict get $entry mean]}] [expr {[dict get $entry mean] - [dict get $entry early]}]]
+}
 
-# Add the hold uncertainty to the hold arcs
-# With the derates' margin alone, the top's smp_ and ahb_ inputs still read up to 0.037 ns more
-# hold slack from the view than from flat timing, which the derates do not explain.
-set hold_uncertainty [constraint_hold_uncertainty $constrained]
-puts "Hold uncertainty added to the hold arcs: $hold_uncertainty ns"
-set margins [add_hold_margin $margins $hold_uncertainty]
+# Time the input checks without the derates, as the view's check arcs are written
+# The integrator's derates scale the view's delay arcs but never its check arcs, so the margin that
+# the derates take from each input's check paths is added to its arcs once the view is written.
+launch_inputs_ideally $clock_ports [get_property [lindex [all_clocks] 0] period]
+unset_timing_derate
+set nominal [input_check_slacks $clock_ports]
+set driver_delays [input_driver_delays $clock_ports]
 
 # Check the port drivers as the view sees them
 set written $work/${level}_${corner}_view.sdc
@@ -139,6 +152,49 @@ report_clock_latency -include_internal_latency -digits 3
 set lib $handoff/${level}_$corner.lib
 puts "Writing $lib"
 write_timing_model -library_name ${level}_$corner -cell_name $level $lib
+
+# Time the input checks again as flat timing does: with the derates, and the clock ports driven
+# The arcs are written from an ideal edge at each clock port, but the constraints drive the clock
+# ports like the other inputs, and the driving cell's delay and slew make every register's clock
+# later. A clock port that the constraints leave undriven for the view takes the driving cell of
+# the other inputs.
+set driver_options [lsort -unique [lmap line [split [exec cat $written] "\n"] {
+  expr {[regexp {^set_driving_cell (.*) \[get_ports } $line -> options] ? $options : [continue]}
+}]]
+foreach name $clock_ports {
+  if {[dict exists $::clock_drivers $name]} {
+    set options [dict get $::clock_drivers $name]
+  } elseif {[llength $driver_options] == 1} {
+    set options [lindex $driver_options 0]
+  } else {
+    puts "FAIL: handoff, $level $corner view: no single driving cell for clock port $name ([llength $driver_options] among the inputs)"
+    exit 1
+  }
+  set_driving_cell {*}$options [get_ports $name]
+  puts "Clock port $name driven for the margins: $options"
+}
+set derate_lines [lmap line [split [exec cat $constrained] "\n"] {
+  expr {[string match "set_timing_derate *" $line] ? $line : [continue]}
+}]
+if {![llength $derate_lines]} {
+  puts "FAIL: handoff, $level $corner view: the constraints set no derate"
+  exit 1
+}
+foreach line $derate_lines {
+  eval $line
+}
+set derated [input_check_slacks $clock_ports]
+set margins [check_margins $nominal $derated $budgets $early $late]
+set unreferenced [lmap name [dict keys $margins] {
+  expr {[dict exists $budgets inputs $name] ? [continue] : $name}
+}]
+puts "Inputs without a reference pin, margined by their capturing register's clock derate: [join $unreferenced {, }]"
+set margins [add_driver_delays $margins $driver_delays]
+set largest [lindex [lsort -stride 2 -index 1 -real -decreasing $driver_delays] 0]
+puts [format "Driver delays added to the hold arcs: %d inputs, median %.3f ns, largest %.3f ns at %s" \
+  [dict size $driver_delays] [lindex [lsort -real [dict values $driver_delays]] [expr {[dict size $driver_delays] / 2}]] \
+  [dict get $driver_delays $largest] $largest]
+
 report_check_margins $margins
 set file [open $work/${level}_${corner}_margins.txt w]
 dict for {name checks} $margins {

@@ -41,17 +41,102 @@ proc input_check_slacks {clock_ports} {
   return $slacks
 }
 
+# Delay of each input's driving cell, bounded by the port's arrival at its nearest load (ns)
+# Timed from the ideal launch of launch_inputs_ideally. OpenSTA gives a port's own pin no arrival
+# beyond its input delay, and counts the driver's delay on the way to the loads of the port's net,
+# which carries the port's name. Each load's later transition bounds the driver's delay, and the
+# load reached first bounds it closest.
+proc input_driver_delays {clock_ports} {
+  set delays [dict create]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} {
+      continue
+    }
+    set delay ""
+    set net [get_nets -quiet $name]
+    if {$net ne ""} {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set arrival ""
+        foreach property {arrival_max_rise arrival_max_fall} {
+          set value [get_property $pin $property]
+          if {[string is double -strict $value]} {
+            set arrival [expr {$arrival eq "" ? $value : max($arrival, $value)}]
+          }
+        }
+        if {$arrival ne ""} {
+          set delay [expr {$delay eq "" ? $arrival : min($delay, $arrival)}]
+        }
+      }
+    }
+    dict set delays $name [expr {$delay eq "" ? 0.0 : $delay}]
+  }
+  return $delays
+}
+
+# Add each input's driver delay to its hold arcs
+# write_timing_model times the check arcs with the inputs driven as the constraints drive them, so
+# each arc already holds the driving cell's delay, and the chip, which drives the pin again, counts
+# it twice. That makes a setup arc pessimistic and a hold arc optimistic by the driver's delay.
+proc add_driver_delays {margins delays} {
+  dict for {name checks} $margins {
+    if {[dict exists $checks hold] && [dict exists $delays $name]} {
+      dict set margins $name hold [expr {[dict get $checks hold] + [dict get $delays $name]}]
+    }
+  }
+  return $margins
+}
+
+# Keep the clock and the reference pin of an input delay, from the arguments of set_input_delay
+# index is the position of -reference_pin in args, and the ports are the last argument.
+proc record_input_reference {arguments index} {
+  set clock_index [lsearch -exact $arguments -clock]
+  if {$clock_index < 0} {
+    error "set_input_delay with a reference pin and no clock: $arguments"
+  }
+  set clock [get_name [get_clocks [lindex $arguments [expr {$clock_index + 1}]]]]
+  set pin [get_full_name [get_pins [lindex $arguments [expr {$index + 1}]]]]
+  foreach port [sta::get_ports_error ports [lindex $arguments end]] {
+    set name [get_full_name $port]
+    if {![dict exists $::input_references $name] || [list $clock $pin] ni [dict get $::input_references $name]} {
+      dict lappend ::input_references $name [list $clock $pin]
+    }
+  }
+}
+
+# How far a port budget's launch stands from the mean arrival that the chip counts it from (ns)
+# budgets is the record of scripts/handoff_references.tcl. A budget counts from its reference
+# register's derated arrival, late for setup and early for hold, while the chip counts it from the
+# block's mean clock arrival. An input with budgets on several clocks takes the largest term.
+proc reference_term {budgets name check} {
+  if {![dict exists $budgets inputs $name]} {
+    return ""
+  }
+  set term ""
+  foreach clock [dict get $budgets inputs $name] {
+    set late [dict get $budgets clocks $clock late]
+    set early [dict get $budgets clocks $clock early]
+    set mean [dict get $budgets clocks $clock mean]
+    set value [expr {$check eq "setup" ? $late - $mean : $mean - $early}]
+    set term [expr {$term eq "" ? $value : max($term, $value)}]
+  }
+  return $term
+}
+
 # Margin that each input's check arcs lack against timing with the derates
 # write_timing_model sets the derates aside, so a check arc holds the nominal margin. Two terms are
-# missing from it for each path. The first is the slack that the derates take from the data path
-# and the capture clock path. The second is the derate of the neighbour's clock, since the port
-# budgets count from the block's own clock arrival, which the constraints take from a reference pin
-# and derate with the rest of the tree. That arrival is taken as the capturing register's. The
-# largest sum over the paths bounds what the arc lacks, whichever path the derates make the worst.
-proc check_margins {nominal derated early late} {
+# missing from it for each path. The first is the slack that the derates and the clock ports'
+# driving cell take from the data path and the capture clock path, since the arcs are written
+# with an ideal clock edge at the port (nominal: nominal timing without the driving cell; derated:
+# derated timing with it). The second is the distance of the port budget's launch from the mean
+# clock arrival that the chip counts the budget from (reference_term). An input without a
+# reference pin takes the derate of the capturing register's clock arrival instead. The largest
+# sum over the paths bounds what the arc lacks, whichever path the derates make the worst.
+proc check_margins {nominal derated budgets early late} {
   set margins [dict create]
   dict for {name checks} $derated {
     dict for {check transitions} $checks {
+      set reference [reference_term $budgets $name $check]
       set margin 0.0
       set factor [expr {$check eq "setup" ? $late - 1.0 : 1.0 - $early}]
       dict for {transition ends} $transitions {
@@ -60,7 +145,8 @@ proc check_margins {nominal derated early late} {
             error "No nominal $check path from $name ($transition) to $endpoint"
           }
           lassign [dict get $nominal $name $check $transition $endpoint] slack latency
-          set lost [expr {$slack - [lindex $timing 0] + $factor * $latency}]
+          set launch [expr {$reference eq "" ? $factor * $latency : $reference}]
+          set lost [expr {$slack - [lindex $timing 0] + $launch}]
           set margin [expr {max($margin, $lost)}]
         }
       }
@@ -84,29 +170,6 @@ proc constraint_derates {sdc} {
   }
   close $file
   return [list $early $late]
-}
-
-# Largest hold uncertainty that the constraints set
-proc constraint_hold_uncertainty {sdc} {
-  set largest 0.0
-  set file [open $sdc]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^set_clock_uncertainty -hold ([0-9.]+) } $line -> value]} {
-      set largest [expr {max($largest, $value)}]
-    }
-  }
-  close $file
-  return $largest
-}
-
-# Add a fixed margin to every hold arc that has one
-proc add_hold_margin {margins value} {
-  dict for {name checks} $margins {
-    if {[dict exists $checks hold]} {
-      dict set margins $name hold [expr {[dict get $checks hold] + $value}]
-    }
-  }
-  return $margins
 }
 
 # Add each pin's margin to its setup and hold arcs in a written Liberty view
