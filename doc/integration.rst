@@ -642,16 +642,47 @@ the difference (0.254 ns and 0.763 ns) to the max outside time of the ``dec_`` a
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views-check`` times the top's ports at the slow and fast corners twice. The flat session
-links the hand-off netlists of both levels with their SPEF and the functional constraints. The
-view session links ``fld_top_<corner>.lib`` alone in a wrapper, with ``dclk`` and ``hclk`` at its
-ports, the multicycles above, the drivers, loads, derates and uncertainties of the functional
-constraints, and the budgets of `Port budgets`_ counted from the mean clock arrivals that the
-flat session measures. The record of the run is
-``runs/fld_top/views_vs_flat_dfc26d2.rst``. That run, at ``dfc26d2`` on the release 1.0 databases,
-gave these differences between the view's worst slack and the flat one (view less flat):
+The views carry no derates, and a chip that times the block from them counts each port budget
+from the block's mean clock arrival, while the block's own constraints count it from a reference
+register and derate the whole clock tree. Each view's arcs are written so that timing from the
+view reads no more slack than flat timing of both levels with the functional constraints:
 
-.. list-table:: View less flat, worst slack of each group (ns), views-check run of dfc26d2
+* Clock-to-output arcs hold the block's clock latency, which your derates scale with the rest of
+  the arc. On outputs the view therefore reads less slack than flat timing, which takes back the
+  common clock path.
+* Setup and hold arcs are timing checks, which your derates do not scale. Each input's check arcs
+  get a margin, and ``<level>_<corner>_margins.txt`` beside the hand-off logs lists it for every
+  pin (``scripts/view_margins.tcl``). The margin is the largest, over the pin's check paths, of
+  the slack that the derates take from the data path and the capturing clock path, plus the
+  distance of the budget's launch from the mean arrival.
+* The constraints set each input budget on a reference register, the one nearest the clock's mean
+  arrival, so that flat timing launches a setup budget at that register's late arrival and a hold
+  budget at its early one. Setup arcs get the late arrival less the mean and hold arcs the mean
+  less the early arrival. A hand-off step of its own (``scripts/handoff_references.tcl``) finds the
+  reference and the mean as flat timing does: it links the hand-off netlists, the partition's
+  included at the top, reads their SPEF and then the constraints. At the slow corner ``hclk``'s
+  reference reads 1.176 ns late and 1.063 ns early against a mean of 1.085 ns, so the ``ahb_``
+  setup arcs get 0.091 ns and the hold arcs 0.022 ns (hand-off of the fbf7016 run's databases at
+  ``cfb6df1``). ``scan_en`` has no budget and takes the derate of its capturing register's clock
+  arrival instead.
+* The arcs are written from an ideal edge at each clock port, while the constraints drive the
+  clock ports like the other inputs, which makes every register's clock later. The derated timing
+  of the margins drives the clock ports as the constraints do.
+* Each check arc already holds the delay of the input's driving cell, which your own driver adds
+  again. Every hold arc gets that delay, bounded by the port's arrival at its nearest load; the
+  setup arcs keep it, which makes them pessimistic by that delay.
+
+``make views-check`` tests this. It times the top's ports at the slow and fast corners twice. The
+flat session links the hand-off netlists of both levels with their SPEF and the functional
+constraints. The view session links ``fld_top_<corner>.lib`` alone in a wrapper, with ``dclk`` and
+``hclk`` at its ports, the multicycles above, the drivers, loads, derates and uncertainties of the
+functional constraints, and the budgets of `Port budgets`_ counted from the mean clock arrivals
+that the flat session measures. It fails when any group reads more slack from the views than from
+flat timing. On the fbf7016 run's databases, with the views written at ``cfb6df1``, every group
+reads less slack or the same from the views, at both corners
+(``runs/fld_top/views_vs_flat_cfb6df1.rst``):
+
+.. list-table:: View less flat, worst slack of each group (ns), views-check run of cfb6df1
    :header-rows: 1
 
    * - Ports
@@ -660,125 +691,45 @@ gave these differences between the view's worst slack and the flat one (view les
      - Setup, fast
      - Hold, fast
    * - ``dec_`` outputs (``dclk2``)
-     - -0.257
-     - -0.126
-     - -0.108
-     - -0.050
-   * - ``dec_ready`` (``dclk2``)
-     - +0.214
-     - +0.112
-     - +0.084
-     - +0.043
-   * - ``mac_`` outputs (``dclk4``)
-     - -0.238
-     - -0.118
+     - -0.184
+     - -0.236
+     - -0.085
      - -0.102
-     - -0.046
-   * - ``dec_phase``, ``mac_phase`` (``dclk``)
-     - -0.229
-     - -0.115
-     - -0.098
-     - -0.047
-   * - ``smp_`` inputs (``dclk``)
-     - +0.467
-     - +0.397
-     - +0.191
-     - +0.163
-   * - ``ahb_`` inputs (``hclk``)
-     - +0.188
-     - +0.166
-     - +0.077
-     - +0.066
-   * - ``ahb_`` outputs (``hclk``)
-     - -0.112
-     - +0.009
-     - -0.048
-     - +0.006
-
-Every flat and view slack of the run is positive, and the new ``dec_`` and ``mac_`` rows differ
-from flat timing by as much as the ``smp_`` and ``ahb_`` rows, whose arcs are the same as in the
-release views. The differences come from the derates, not from the arcs. On outputs the view
-reads less slack, because your late derate scales the whole clock-to-output arc, the block's
-clock latency included, while the flat run counts each budget from a register on the same tree
-and takes back the common path. On inputs the view reads more slack, because its setup and hold
-arcs are timing checks, which the derates do not scale, so the view carries no OCV on the input
-paths and on the block's clock path to their registers.
-
-The hand-off views now carry this margin in their input check arcs. Each view session times
-every input's check paths with and without the derates, from an ideal clock of its own, and adds
-to each pin's setup and hold arcs the largest slack that the derates take from one of its paths,
-plus the derate of the capturing register's clock arrival, since the budgets count from the
-block's own derated arrival. Every hold arc also gets the constraints' hold uncertainty (0.05 ns),
-because with the derates alone the ``smp_`` and ``ahb_`` inputs still read up to 0.037 ns more
-hold slack than flat timing (``runs/fld_top/views_vs_flat_5f43773.rst``). The margins that each
-session added are in ``<level>_<corner>_margins.txt`` beside the hand-off logs
-(``scripts/view_margins.tcl``). ``make views-check`` fails when any group reads more slack from
-the views than from flat timing. On the release 1.1 databases the views of ``b41ad7d`` failed it
-on 14 group checks.
-
-The output arcs had a fault of their own. ``write_timing_model`` adds the load on each output to
-the arrival at the block's own load, but the arrivals still held the constraints' 20 fF, with
-which the parasitics had been read (a later, smaller ``set_load`` did not change the load at the
-driver), so every clock-to-output arc counted that load twice. At the
-``ahb_hrdata`` outputs, driven by ``sg13g2_buf_1``, the arcs were about 0.08 ns late at the slow
-corner, which exceeded the pessimism of the early derate on the ``hclk`` latency, so the views read
-up to 0.009 ns more hold slack than flat timing (``runs/fld_top/views_vs_flat_312fee6.rst``).
-Each view session now takes the output loads off before it reads the parasitics. With that
-change every group reads less slack from the views than from flat timing, at both corners
-(``runs/fld_top/views_vs_flat_432ce89.rst``, on copies of the 608c97c run's databases):
-
-.. list-table:: View less flat, worst slack of each group (ns), views-check run of 432ce89
-   :header-rows: 1
-
-   * - Ports
-     - Setup, slow
-     - Hold, slow
-     - Setup, fast
-     - Hold, fast
-   * - ``dec_`` outputs (``dclk2``)
-     - -0.155
-     - -0.204
-     - -0.066
-     - -0.082
    * - ``dec_ready`` (``dclk2``)
-     - -0.348
-     - -0.422
-     - -0.141
-     - -0.202
+     - -0.387
+     - -0.458
+     - -0.174
+     - -0.200
    * - ``mac_`` outputs (``dclk4``)
-     - -0.140
-     - -0.195
-     - -0.061
-     - -0.078
+     - -0.187
+     - -0.237
+     - -0.090
+     - -0.105
    * - ``dec_phase``, ``mac_phase`` (``dclk``)
-     - -0.144
-     - -0.192
-     - -0.063
-     - -0.079
+     - -0.187
+     - -0.234
+     - -0.088
+     - -0.104
    * - ``smp_`` inputs (``dclk``)
-     - -0.048
-     - -0.013
-     - -0.015
-     - -0.036
+     - -0.042
+     - -0.002
+     - -0.019
+     - -0.002
    * - ``ahb_`` inputs (``hclk``)
-     - -0.029
-     - -0.014
-     - -0.011
-     - -0.037
+     - -0.008
+     - -0.001
+     - -0.003
+     - -0.001
    * - ``ahb_`` outputs (``hclk``)
-     - -0.015
-     - -0.068
-     - -0.007
+     - -0.061
+     - -0.048
      - -0.027
+     - -0.016
 
-Output setup now reads closer to flat timing than before, and output hold further from it, since
-your early derate scales the block's own clock latency inside each arc. Note that the ``smp_``
-hold slack at the fast corner is -0.005 ns from the views against 0.031 ns flat, because the input
-hold arcs carry the 0.05 ns hold uncertainty that your own constraints add again. It stays in the
-arcs, since without it the ``smp_`` and ``ahb_`` inputs read up to 0.037 ns more hold slack than
-flat timing, for a reason that has not been found. Where a port's slack
-from the views is negative but no more negative than its difference in the table, time that port
-flat before you change the design.
+The ``smp_`` and ``ahb_`` inputs read within 0.042 ns of flat timing. The outputs read up to
+0.237 ns less, the derate of the block's clock latency inside each arc, and ``dec_ready`` up to
+0.458 ns less, which that run did not trace further. Where a port's slack from the views is negative but no
+more negative than its difference in the table, time that port flat before you change the design.
 
 Open items
 ----------

@@ -32,9 +32,12 @@ timing (every mode and corner), the crossing report, the clock check (insertion 
 against 5.1; skew within each clock 0.675 ns at most and at every crossing pair 0.557 ns at most,
 against 0.8), scan shift and four-state passed; the floorplan figures missed the partition's
 utilization (see What is closed and what is open), which stands in `signoff/pending`. `--release`
-was not run, so release 2.0 is not released.
-The figures below are the fbf7016 run's unless a row names another. Later commits change no build
-input and no sign-off item: they add the run's records and documents, and set the pending rows.
+was not run, so release 2.0 is not released. The hand-off views of the run's databases, written by
+`make handoff` at `cfb6df1`, pass `make views-check` at both corners
+(`runs/fld_top/views_vs_flat_cfb6df1.rst`).
+The figures below are the fbf7016 run's unless a row names another. Later commits change no layout
+input and no sign-off item: `cfb6df1` changes how the hand-off views are written, and the others
+add the runs' records and documents and set the pending rows.
 
 ## Release 2.0 power
 
@@ -85,7 +88,7 @@ the 608c97c run.
 | cells | | partition 21,898 synthesized, 416,290 um2 placed; top 5,995, 196,167 um2 | 23,056, 442,064 um2; 198,062 um2 |
 | sample interval (bench) | <= 48 dclk | 48 | 48 |
 | DRC latency (bench) | <= 8 dclk4 | 7 | 7 |
-| hand-off views | written; never more optimistic than flat | `make handoff` PASS; `make views-check` FAIL: the views read +0.018 ns (slow) and +0.010 ns (fast) more slack than flat at `ahb_*` input setup (`runs/fld_top/views_vs_flat_fbf7016.rst`) | up to 0.47 ns more |
+| hand-off views | written; never more optimistic than flat | views written at `cfb6df1` from the fbf7016 run's databases: `make handoff` PASS; `make views-check` PASS, every group at both corners reads at most the flat slack (inputs: `ahb_*` setup -0.008 ns slow, hold -0.001 ns; `smp_*` hold -0.002 ns; `runs/fld_top/views_vs_flat_cfb6df1.rst`) | up to 0.47 ns more |
 
 ## Releases
 
@@ -95,7 +98,7 @@ The repository carries no tags, so each release is named by its commit.
 |---|---|---|---|
 | 1.0 | `b143e0f` | first release | the b143e0f run: `make signoff` and `--release`, SIGNOFF PASS at both levels |
 | 1.1 | `608c97c` | `DRC_LIMIT` (0x014) and `DRC = min(count, DRC_MAX)` as an ECO on 1.0's top; divided-clock arcs in the top's Liberty views | the 608c97c run: `make signoff`, SIGNOFF PASS at `fld_sector`, `fld_top` and `fld_top_drc_max`, own checks on both tops, `--release` of the ECO and its hand-off views |
-| 2.0 | not released | the DRC ceiling in the RTL, clock gates and smaller clock buffers for power; the Rev. A MAC channel per forward-link subtype, the AHB-Lite slave's `rst_n` race, the closing word's flags and the registered threshold compare | the fbf7016 run (`make signoff SIGNOFF_ARGS=--record` in a clean checkout of `fbf7016`, uninterrupted): SIGNOFF PASS at `fld_sector` and `fld_top` (`runs/signoff_fbf7016.rst`); of the own checks only the floorplan figures missed (`signoff/pending`), and `--release` was not run. Earlier runs: 9cb1650, 4d5c263 and b9ec851 passed sign-off and missed own checks, 1210d82 failed the top on one antenna net, b447e35 the partition on slack and clocks, d1a97b2 the top on setup |
+| 2.0 | not released | the DRC ceiling in the RTL, clock gates and smaller clock buffers for power; the Rev. A MAC channel per forward-link subtype, the AHB-Lite slave's `rst_n` race, the closing word's flags and the registered threshold compare | the fbf7016 run (`make signoff SIGNOFF_ARGS=--record` in a clean checkout of `fbf7016`, uninterrupted): SIGNOFF PASS at `fld_sector` and `fld_top` (`runs/signoff_fbf7016.rst`); of the own checks only the floorplan figures missed (`signoff/pending`), and `--release` was not run. Its databases' hand-off views, written at `cfb6df1`, pass `make views-check`. Earlier runs: 9cb1650, 4d5c263 and b9ec851 passed sign-off and missed own checks, 1210d82 failed the top on one antenna net, b447e35 the partition on slack and clocks, d1a97b2 the top on setup |
 
 Release 1.0's `signoff run signoff/NAME.toml --release` on the b143e0f run's databases gave
 SIGNOFF PASS at `fld_sector` (30 passed) and `fld_top` (31 passed)
@@ -193,15 +196,21 @@ Closed:
   with a stage every 1,100 um and branches of two stages ending beside their taps;
 - one uninterrupted `make signoff` of one commit (`fbf7016`) from a clean checkout, with SIGNOFF
   PASS at both levels and every own check but the floorplan figures passing;
+- hand-off views no more optimistic than flat timing: each input's check arcs carry the distance
+  of its budget's launch from the mean clock arrival, found as flat timing finds it, the effect of
+  the clock ports' driver, and on hold the input driver's delay that the chip counts again
+  (`doc/integration.rst`, Views against flat timing); `make views-check` passes at both corners
+  on the fbf7016 run's databases with the views of `cfb6df1` (it read +0.018 ns slow and
+  +0.010 ns fast at `ahb_*` input setup with the views of `fbf7016`);
 - pending rows keyed to the item that fails, one row for each own check's miss.
 
 Open:
 - The floorplan figures check missed the partition's utilization: 50.72% against 52% on the
   outline held from release 1.1.
-- Hand-off views: the top's views read +0.018 ns (slow) and +0.010 ns (fast) more slack than flat
-  timing at `ahb_*` input setup; every other group reads less slack in the view
-  (`runs/fld_top/views_vs_flat_fbf7016.rst`). `make handoff` and `make views-check` ran in the
-  run's checkout after `make signoff`.
+- Hand-off views: the `ahb_*` and `smp_*` hold rows read 0.001 to 0.002 ns less slack from the
+  views than flat timing, so a later layout can take them past it; the setup arcs keep the input
+  driver's delay twice, and the partition's hold arcs take a bound of up to 0.136 ns (slow, at
+  `smp_data[14]`, whose port wire is long) for a driver delay of a few picoseconds.
 - The partition views used by the top carry no derates on their check arcs: the top's flow allows
   0.40 ns for it at every partition input, and the top's sign-off, which reads the views with the
   clock's own uncertainty, is optimistic there by up to about that much; flat timing judges these
