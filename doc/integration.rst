@@ -554,7 +554,8 @@ Nothing here is committed, since each view is rebuilt.
    * - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
      - Timing views at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
        corners. Each is written in a session with its corner alone, from an SDC without a driving
-       cell on the clock port, so that no arc includes a driver of the block's own. At the top
+       cell on the clock ports, so that no arc includes a clock driver of the block's own; the
+       check arcs hold the inputs' driving cell (`Views against flat timing`_). At the top
        the ``dec_`` and ``mac_`` ports carry arcs against ``dclk``, which need the multicycles of
        `Divided-clock ports`_. You time the chip with them, with propagated clocks.
    * - ``<level>.v``
