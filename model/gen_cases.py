@@ -67,6 +67,7 @@ class Case:
         self.held = ()
         self.start_slots = [0] * 4
         self.exact_releases = ()
+        self.launch_race = False
         self.fading_db = 1.5
         self.steps = []
         self.filter_shift = 1
@@ -674,6 +675,34 @@ def check_hold_release(block):
     return problems
 
 
+# Hold at a slot launch
+
+# The raced hold starts this many dclk cycles before the pair after the one that completes the
+# source's slot 1. In the RTL, sec_active then falls after the last dclk4 edge on which the
+# sequencer still sees the sector active and before the dclk2 edge after the launch, so the
+# output mux answers the launch with the closing word alone. Leads of 15 to 17 do this and pass
+# the bench (tb/README.rst, Hold at a slot launch).
+LAUNCH_LEAD = 16
+
+
+def actions_hold_launch(case, block):
+    source = serving_at(block, SLOT_PAIRS - 1)
+    done = first_completion(block, source, 1)
+    return [(done, ACTION_HOLD_RACE, LAUNCH_LEAD << 8 | source)]
+
+
+def check_hold_launch(block):
+    problems = []
+    streams = [(stream.slot, stream.sector, stream.start_pair, stream.aborted)
+               for _, stream in block.log.streams]
+    races = [pair for _, pair, kind, _, _ in block.log.notes if kind == "hold_race"]
+    if len(streams) != 1 or len(races) != 1:
+        problems.append("streams %s and hold races at pairs %s, expected one of each" % (streams, races))
+    elif streams[0][0] != 1 or streams[0][2] != races[0] or not streams[0][3]:
+        problems.append("stream %s, expected slot 1 launched at pair %d and aborted" % (streams[0], races[0]))
+    return problems
+
+
 def build_cases():
     cases = []
 
@@ -801,6 +830,14 @@ def build_cases():
     case.actions = actions_subtype2
     case.check = check_subtype2
     cases.append(case)
+
+    case = Case("hold_launch", 8704, 1515, "The source of slot 1 is held as the sequencer launches "
+                "its read, so the output mux ends the slot with the closing word alone.")
+    case.actions = actions_hold_launch
+    case.check = check_hold_launch
+    case.launch_race = True
+    case.timing_dependent = True
+    cases.append(case)
     return cases
 
 
@@ -863,7 +900,17 @@ def check_actions(case, block, actions):
         if address in (ACTION_HRESETN, ACTION_READY_LOW):
             continue
         window = range(pair - 1, pair + 3)
-        if address == ACTION_HOLD_RACE:
+        if address == ACTION_HOLD_RACE and case.launch_race:
+            # The hold meets the launch of the slot that the sector completes with pair k
+            sector = data & 3
+            launched = [stream for stream_segment, stream in block.log.streams
+                        if stream_segment == segment and stream.sector == sector
+                        and stream.start_pair == pair and stream.aborted]
+            if len(launched) != 1:
+                problems.append("pair %d: held sector %d launches no slot" % (pair, sector))
+            related = lambda event, sector=sector, pair=pair: event.kind in ("sinr", "pcb", "slot") and not (
+                event.kind == "slot" and event.sector == sector and event.pair == pair)
+        elif address == ACTION_HOLD_RACE:
             sector = data & 3
             raced = [event for event_segment, event in events if event_segment == segment
                      and event.kind == "lost" and event.result == "sinr" and event.sector == sector

@@ -357,6 +357,29 @@ def test_hold_race_loses_the_sinr():
     print("hold at pair %d: SINR lost, register keeps %d" % (last_pilot, block.read(0x134)))
 
 
+def test_hold_race_at_launch_aborts_the_slot():
+    block, _ = clean_run()
+    streams = [stream for _, stream in block.log.streams]
+    assert [(stream.slot, stream.sector, stream.aborted) for stream in streams] == [(1, 0, False)]
+    launch = streams[0].start_pair
+    completed = [event.pair for _, event in block.log.slot_events if event.slot == 1]
+    assert completed == [launch]
+
+    # Hold the source beside the pair after the launch, as the hold_launch case does
+    signal = SectorSignal(12, [(10, 0.0)], mac_index=10, other_covers=())
+    samples, _, _ = generate([signal], 8704, seed=5, noise_rms=0.0)
+    timing = 10 | ((signal.mac_index & 0x3F) << 8) | (9 << 16)
+    setup = [(0x104, signal.pn_init(0)), (0x108, timing), (0x140, signal.mac_register()),
+             (0x110, (1 << 31) | 10), (0x100, 0), (0x004, 1)]
+    raced = model.run(samples, setup, [(launch, model.ACTION_HOLD_RACE, 0)], 4)
+    streams = [(stream.slot, stream.start_pair, stream.aborted) for _, stream in raced.log.streams]
+    assert streams == [(1, launch, True)]
+    aborts = [(pair, fields["slot"]) for _, pair, kind, _, fields in raced.log.notes if kind == "abort"]
+    assert aborts == [(launch + 1, 1)]
+    assert raced.read(0x010) & 0xFFFF == 1 and raced.read(0x100) == 1
+    print("slot 1 launched at pair %d and aborted by the hold at pair %d" % (launch, launch + 1))
+
+
 def test_register_map():
     block = model.Block(4)
     assert block.read(0x000) == model.ID_VALUE

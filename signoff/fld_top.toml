@@ -124,11 +124,13 @@ top = "fld_top_tb"
 files = ["tb/fld_top_tb.sv"]
 plusargs = ["+test=standby", "+test=hold_release", "+test=mac_subtype2"]
 
-# Decoder port rule after a closing word, on the run that holds sector 3 while it streams
+# Port rules: the decoder port after a closing word, on the run that holds sector 3 while it
+# streams; the closing word alone, on the run that holds a source as its slot is launched; and
+# scan_out tied to 0 in the RTL, on both
 [[extra_bench]]
 top = "fld_top_port_rules_tb"
 files = ["tb/fld_top_tb.sv", "tb/fld_top_port_rules_tb.sv"]
-plusargs = ["+test=ahb"]
+plusargs = ["+test=ahb", "+test=hold_launch +launch_closing"]
 
 # rst_n against every hclk edge of a register access, with the slave's flops mixed. A mix can
 # leave the state at an unused code, which the unique case check would stop on, so the run

@@ -202,6 +202,13 @@ Closed:
   (`doc/integration.rst`, Views against flat timing); `make views-check` passes at both corners
   on the fbf7016 run's databases with the views of `cfb6df1` (it read +0.018 ns slow and
   +0.010 ns fast at `ahb_*` input setup with the views of `fbf7016`);
+- two one-line faults of the RTL that passed every test at `45be3d8` now fail the top's
+  benches (`tb/README.rst`, Decoder port rule testbench). A source held as its slot is launched
+  must get the closing word alone: the new case `hold_launch` holds sector 0 at the launch of
+  slot 1, and `fld_top_port_rules_tb` runs it with `+launch_closing`, which fails the run unless
+  the closing word comes on the edge that starts the slot. The same bench holds `scan_out` at 0,
+  as the RTL ties it, through the `ahb` and `hold_launch` runs. Each fault, made in a scratch copy
+  of the RTL, fails these runs; the RTL is unchanged;
 - pending rows keyed to the item that fails, one row for each own check's miss.
 
 Open:
@@ -243,6 +250,10 @@ Open:
 - The reset-race bench mixes five flops of the slave at one clock phase, and its mutant runs have
   no probe (the flattened copy), so they race the reset alone (`tb/README.rst`).
 - The partition's view gives `rst_n` one scalar setup time.
+- The top bench counts a sector as held only when its `CTRL` write has completed on the AHB-Lite
+  port, so a closing word taken in the few cycles before that fails the run although the design
+  behaves as specified. `hold_launch` holds its sector with a lead that stays clear of this; leads
+  12 to 14 `dclk` cycles hit it (`tb/README.rst`, Hold at a slot launch).
 
 ## Tools
 
