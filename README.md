@@ -36,8 +36,10 @@ was not run, so release 2.0 is not released. The hand-off views of the run's dat
 `make handoff` at `cfb6df1`, pass `make views-check` at both corners
 (`runs/fld_top/views_vs_flat_cfb6df1.rst`).
 The figures below are the fbf7016 run's unless a row names another. Later commits change no layout
-input and no sign-off item: `cfb6df1` changes how the hand-off views are written, and the others
-add the runs' records and documents and set the pending rows.
+input: `cfb6df1` changes how the hand-off views are written, `99c3633` adds the case `hold_launch`
+and two port checks to the top's extra bench (the function checks of the CI run of `99c3633`
+pass, `runs/fld_top/function_99c3633.log`), and the others add the runs' records and documents
+and set the pending rows.
 
 ## Release 2.0 power
 
@@ -76,7 +78,7 @@ the 608c97c run.
 | top port registers, clock spread | within 0.5 ns of the mean | clocks 19 of 19: PASS | PASS |
 | top antennas, slew, capacitance, fanout | ratio 200; Liberty limits, fanout 8 | antenna PASS; electrical 19 of 19: PASS | PASS |
 | top crossings | every crossing listed, with its structure | 8 of 8: PASS | PASS |
-| top mutants, coverage | 85% and 70%; 90% | 90.0% and 80.0%; 97.8%, 97.6% | 29 and 18; 97.5% |
+| top mutants, coverage | 85% and 70%; 90% | 90.0% and 80.0%; 97.8%, 97.6% (at `99c3633`, with the `hold_launch` run and the port checks: 90.0% and 80.0%; 98.2%, 97.8%, CI run, `runs/fld_top/function_99c3633.log`) | 29 and 18; 97.5% |
 | insertion delay, dclk family | <= 5.1 ns | `dclk` 4.838 ns at `u_sector0/u_slotbuf/write_count[7]_reg`, `dclk2` 4.460 ns, `dclk4` 4.627 ns (own clock check, slow): met | 3.797 ns |
 | skew, within each clock and at crossings | <= 0.8 ns | within `dclk` 0.651 ns (setup) and 0.665 ns (hold), within `dclk2` 0.060 ns, within `dclk4` 0.651 ns (setup) and 0.675 ns (hold); every crossing pair within 0.557 ns (own clock check, slow): met | PASS |
 | flat timing across the hierarchy | no negative slack | PASS: worst setup +0.066 ns (func, slow, `dclk` to `dclk4` at `g_sector_if[3].u_sector_if/rd_buf_reg`), hold +0.009 ns (func and shift, fast) | PASS |
