@@ -6,14 +6,17 @@ hardened partition ``fld_sector``. You place it between the RF front end to the 
 turbo decoder to the south, with the reverse-link MAC and the fabric to the west. Everything that
 you need is built from this repository by ``make`` (see `Hand-off views`_).
 
-Both levels are signed off, and the limits that remain are listed in `Open items`_. Figures
-below name the run that made them. "The a33c8df run" is a ``make signoff SIGNOFF_ARGS=--record``
-run from a clone of ``ddb889f`` that was pulled to ``a33c8df`` before the top's ECO stage, the only
-stage that the commits between them change (``runs/fld_top/eco_closure.rst``). "The b143e0f run"
-is one ``make signoff`` from a clean checkout of release 1.0 (``b143e0f``), which rebuilt both
-levels with byte for byte the same netlists and the same sign-off figures and own-check reports
-(``runs/signoff_b143e0f.rst``). A figure that names the a33c8df run therefore holds for the final
-databases of either run.
+Release 2.0 passes sign-off at both levels in the fbf7016 run but misses the partition's
+utilization target, and it is not released (`Open items`_). Figures below name the run that made
+them. "The fbf7016 run" is one uninterrupted ``make signoff SIGNOFF_ARGS=--record`` in a clean
+checkout of ``fbf7016`` (``runs/signoff_fbf7016.rst``); no later commit changes a layout input.
+Figures that name the a33c8df or b143e0f run are release 1.0's. "The a33c8df run" is a ``make
+signoff SIGNOFF_ARGS=--record`` run from a clone of ``ddb889f`` that was pulled to ``a33c8df``
+before the top's ECO stage, the only stage that the commits between them change
+(``runs/fld_top/eco_closure.rst``). "The b143e0f run" is one ``make signoff`` from a clean checkout
+of release 1.0 (``b143e0f``), which rebuilt both levels with byte for byte the same netlists and
+the same sign-off figures and own-check reports (``runs/signoff_b143e0f.rst``). A figure that names
+the a33c8df run therefore holds for the final databases of either run.
 
 Outline and pins
 ----------------
@@ -534,8 +537,10 @@ Hand-off views
 
 ``make handoff`` builds, for each level from its final database (``7_eco``), the views below
 under ``build/handoff/<level>/``, with ``<level>`` being ``fld_top`` or ``fld_sector``. You
-integrate ``fld_top``. The ``fld_sector`` views are those that the top is built and timed with.
-Nothing here is committed, since each view is rebuilt.
+integrate ``fld_top``. ``make handoff`` writes the ``fld_sector`` views with the same scripts as
+the top's, and reads them for the top's views. The top itself is built and timed with the views
+that ``make abstract`` writes (``flow/abstract.tcl``, in ``build/fld_sector``). Nothing here is
+committed, since each view is rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -735,19 +740,24 @@ more negative than its difference in the table, time that port flat before you c
 Open items
 ----------
 
-Both levels are signed off in the b143e0f run, one ``make signoff`` of the release commit from a
-clean checkout. Its sign-off logs end in ``SIGNOFF PASS fld_sector`` (30 passed) and ``SIGNOFF
-PASS fld_top`` (31 passed), and its own checks ended in ``PASS: own checks``
-(``runs/fld_sector/signoff_b143e0f.log``, ``runs/fld_top/signoff_b143e0f.log``,
-``runs/fld_top/own_checks_b143e0f.log``). ``signoff run --release`` on its databases passed at
-both levels. No miss is listed in ``signoff/pending``.
+Release 2.0 is not released. In the fbf7016 run the sign-off logs end in ``SIGNOFF PASS
+fld_sector`` (29 passed) and ``SIGNOFF PASS fld_top`` (30 passed)
+(``runs/fld_sector/signoff_fbf7016.log``, ``runs/fld_top/signoff_fbf7016.log``). Of its own checks
+(``runs/fld_top/own_checks_fbf7016.log``), flat timing, the crossing report, the clock check, scan
+shift and four-state passed, and the floorplan figures failed on the partition's utilization
+alone: 50.72% against the 52% target, on the partition outline held from release 1.1. That miss
+is the one row of ``signoff/pending``. ``signoff run --release`` was not run on the fbf7016 run's
+databases. Release 1.1 (``608c97c``) is the last release signed off with ``--release``
+(``runs/signoff_608c97c.rst``).
 
-One limit remains:
+The top's sign-off antenna check has one limit:
 
-* The top's sign-off antenna check cannot see the partitions' inputs, because the partition
-  abstract carries no gate area. ``make strict-antenna`` covers them with a copy of the kit's deck
-  that counts no diode joined only through a higher metal. On the GDS of the routed top
+* It cannot see the partitions' inputs, because the partition abstract carries no gate area.
+  ``make strict-antenna`` covers them with a copy of the kit's deck that counts no diode joined
+  only through a higher metal. On the GDS of release 1.0's routed top
   (``7_eco.gds``) it found 0 markers (worst cumulative ratio 0.0, limit 220), in the a33c8df run
-  (``runs/fld_top/antenna_strict.rst``) and in the b143e0f run (``runs/signoff_b143e0f.rst``).
+  (``runs/fld_top/antenna_strict.rst``) and in the b143e0f run (``runs/signoff_b143e0f.rst``), and
+  on release 1.1's GDS in the 608c97c run (``runs/fld_top_drc_max/eco_record.rst``). It was not
+  run on the fbf7016 run's GDS.
 
-``README.md`` gives the status of the whole project.
+``README.md`` gives the status of the whole project and lists every item that is open.
